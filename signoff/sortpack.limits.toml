@@ -1,0 +1,63 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                  # ceiling, twice the planned 50,000
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# PORTS
+[[timing.port]]
+name = "host_t*"
+modes = ["func"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = "tx_t*"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+# LAYOUT AND POWER
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_128x64 = 2.5
+macro_mw.fakeram7_64x256 = 2.5
+
+# THROUGHPUT
+# 540 cycles per 256-element vector without bank conflicts, 5% for conflicts under random addresses
+[[goal]]
+figure = "bench_vector_cycles"
+max = 567
