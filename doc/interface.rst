@@ -456,7 +456,9 @@ Where requests meet
      - put: highest index wins; add: sum modulo 2\ :sup:`64`
    * - read and write requests on one run bank in one cycle
      - merge write-back first, then leaf refill reads in round-robin order,
-       then network writes; each waits at most eight cycles
+       then network writes; a refill read waits at most eight cycles, and a
+       network write waits until neither of the others wants the bank, which
+       can hold off the host but never the merge
    * - transmit read and pack write on one staging bank
      - transmit first; the pack write waits a cycle
    * - ring write while a vector is open
