@@ -468,4 +468,6 @@ Where requests meet
    * - two frames addressed to this node
      - performed in arrival order
    * - first beat of a vector while both slots are busy
-     - waits with ``host_tready`` low
+     - taken only when it directly follows the previous vector's last beat,
+       and then held inside ingress until a slot is free; any later beat
+       waits with ``host_tready`` low
