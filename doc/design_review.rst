@@ -1,0 +1,139 @@
+sortpack design review
+======================
+
+The plan was reviewed once before design work, by reviewers who had only the
+requirements and the plan, and a second list of cases was found later by
+reading the plan. Every finding below was checked against the plan and the
+kit's views, and the plan carries its fix. No requirement was eased.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 256 elements on 256 pages make 512 transmit words, and 16 fixed
+       packet slots would hold the second pass to the port's rate (about 764
+       cycles a vector).
+     - serious
+     - Staging is a 256-word ring of variable-length packets, header written
+       last, so a scattered vector drains during the next vector's first
+       pass. The port bound is stated in the interface specification.
+     - bench runs ``test=workload`` (``FIGURE vector_cycles``) and
+       ``test=scattered`` (``FIGURE scattered_cycles``)
+   * - R2
+     - In a striped second pass a leaf's far-bank return (6 cycles) can be
+       overtaken by its next near-bank return (4 cycles), and element 16 of
+       a duplicate pair lands before element 15, so the wrong put wins.
+     - serious
+     - Every bank-to-leaf return path has the farthest bank's latency, and a
+       leaf issues its requests in order and holds the next while one waits.
+     - bench run with duplicates split across banks in the second pass; the
+       crossbar unit testbench (latency of every leaf and bank pair, order
+       under contention)
+   * - R3
+     - The first-pass write-back collides with a refill once a run, and all
+       second-pass leaves start on bank 0, about 20 cycles a vector.
+     - minor
+     - The write-back has fixed priority over refills, and second-pass run j
+       starts its stripe at bank 2j.
+     - ``FIGURE vector_cycles`` against the 567-cycle goal
+   * - R4
+     - At power-up the sequencer closes every gate before the gated flops
+       see their synchronous reset, so ``tx_tvalid`` and the unit counters
+       keep unknown values.
+     - serious
+     - Every gate is held open while the core reset is asserted, ``rst_n``
+       is held at least four cycles, and the payload banks have their own
+       gate.
+     - four-state simulation with no control output unknown after reset;
+       bench core-reset run
+   * - R5
+     - A core reset after beat 50 of 128 turns beat 51 into element 0 of a
+       new 154-element vector, and a packet cut after 6 of 16 words runs into
+       the next one.
+     - serious
+     - ``host_tuser[2]`` marks a vector's first beat and ingress discards
+       beats until one arrives. ``tx_tuser[0]`` marks each header.
+       ``host_tready`` and ``tx_tvalid`` fall with the reset.
+     - bench core-reset run on both ports, with a beat in the first cycle
+       after the reset
+   * - R6
+     - A ring reset in the middle of a frame makes the downstream node take
+       the next frame's flits as data and decode later data flits as
+       commands.
+     - serious
+     - ``ring_in_sof`` and ``ring_out_sof`` mark a frame's first flit, and a
+       node leaving reset neither decodes nor forwards until it sees one.
+     - bench ring-reset run with traffic for two engines, and a frame in the
+       first ring cycle after the reset
+   * - R7
+     - After a core reset the configuration handshake takes 19 to 25 core
+       cycles, while the host's held beats would be taken from cycle 3 with
+       reset values.
+     - serious
+     - The core asks for the configuration after its reset and keeps
+       ``host_tready`` low until it has arrived.
+     - bench configuration run: non-default configuration, core reset alone,
+       first vector checked
+   * - R8
+     - Elements 256 and 257 of an overlong vector wrap to index 0 and 1 and
+       overwrite their data and run 0.
+     - minor
+     - Close at 256, discard up to ``host_tlast``, count the error; a
+       first-beat marker inside an open vector closes it as truncated.
+     - bench error run (overlong vector, missing last beat)
+   * - R9
+     - An SRAM clock 40 ps after its launching flops needs 98 ps of data
+       delay against about 55 ps at FF on 1,932 inputs, about 5,800 delay
+       buffers.
+     - serious
+     - The SRAM clock arrives about 40 ps before its launching registers,
+       and setup at the SRAM inputs takes the cost.
+     - hold at FF in sign-off, hold-buffer count in the clock tree's run
+       record
+   * - R10
+     - 5,500 flops and their logic fill the 40 x 86 um space between the
+       bank columns to about 78%, and a soft blockage would empty it.
+     - serious
+     - The channel is a placement region for exactly the crossbar, prefetch
+       and merge tree and runs the full core height. The staging channel is
+       a region too. No blockage covers either.
+     - floorplan check; placed utilization and congestion per region in the
+       first placement's run record
+   * - R11
+     - The budget left out the scan flop's 103 to 125 ps clock-to-output and
+       33 ps setup at SS, and two compare-exchange levels take about 880 ps.
+     - serious
+     - Budget about 690 ps between registers, and a register after every
+       network level.
+     - placed timing at SS within 5% of the period
+
+Cases found later
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``rst_n`` falls just before a ``clk`` edge and forces ``tx_tvalid``
+       and ``host_tready`` low at once, inside the setup window of the
+       neighbours' registers, which are not in reset.
+     - serious
+     - The core reset is synchronized on both edges, so the port registers
+       clear on the ``clk`` edge that starts the core's synchronous reset.
+     - bench core-reset run checks that both signals change only on clock
+       edges, within two edges of ``rst_n`` falling

@@ -1,0 +1,1494 @@
+`timescale 1ns/1ps
+
+module sortpack_tb;
+
+  localparam logic [31:0] ID_VALUE = 32'h5350_0001;
+  localparam logic [31:0] CTRL_DEFAULT = 32'h0000_2D01;
+  localparam logic [31:0] CTRL_BITS = 32'h0000_3F01;
+  localparam int RING_FRAMES = 1024;
+  localparam int ERROR_LIMIT = 12;
+  localparam int SNAPSHOT_WAIT = 140;                 // ring cycles, two snapshot ages and margin
+  localparam int SETTLE_WAIT = 24;                    // ring cycles from a register write to the core
+
+  // CLOCKS AND RESETS
+  real period_ns = 0.909;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // PORTS
+  logic [255:0] host_tdata = '0;
+  logic host_tvalid = 1'b0;
+  logic host_tlast = 1'b0;
+  logic [2:0] host_tuser = '0;
+  wire host_tready;
+  wire [255:0] tx_tdata;
+  wire tx_tvalid;
+  wire tx_tlast;
+  wire [0:0] tx_tuser;
+  logic tx_tready = 1'b1;
+  logic [15:0] ring_in_data = '0;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_sof = 1'b0;
+  wire [15:0] ring_out_data;
+  wire ring_out_valid;
+  wire ring_out_sof;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  sortpack dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .host_tdata(host_tdata),
+    .host_tvalid(host_tvalid),
+    .host_tlast(host_tlast),
+    .host_tuser(host_tuser),
+    .host_tready(host_tready),
+    .tx_tdata(tx_tdata),
+    .tx_tvalid(tx_tvalid),
+    .tx_tlast(tx_tlast),
+    .tx_tuser(tx_tuser),
+    .tx_tready(tx_tready),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_sof(ring_in_sof),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_sof(ring_out_sof),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // TEST STATE
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %s cycle %0d ring cycle %0d: %s", test_name, cycle, ring_cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors, stopped", errors);
+      $finish;
+    end
+  endtask
+
+  // CORE CLOCK
+  // Whole picoseconds for each half, so that the period is exactly the one asked for.
+  initial begin
+    int high_ps;
+    int low_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ps = $rtoi(period_ns * 500.0);
+    low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
+    forever begin
+      #(low_ps * 0.001);
+      clk = 1'b1;
+      #(high_ps * 0.001);
+      clk = 1'b0;
+    end
+  end
+
+  // RING CLOCK
+  // An odd start offset, so that the two clocks drift through every phase.
+  initial begin
+    #1.337;
+    forever begin
+      ring_clk = 1'b1;
+      #2.5;
+      ring_clk = 1'b0;
+      #2.5;
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    #400us;
+    $display("BENCH FAIL: watchdog at %0t, test %s did not finish", $realtime, test_name);
+    $finish;
+  end
+
+  // HOST DRIVER
+  typedef struct packed {
+    logic [2:0] user;
+    logic last;
+    logic [255:0] data;
+  } beat_t;
+
+  beat_t host_queue[$];
+  int host_gap_percent = 0;
+  bit host_taken = 1'b0;
+  bit host_hold = 1'b0;
+
+  always @(negedge clk) begin
+    if (host_tvalid && host_taken) begin
+      void'(host_queue.pop_front());
+      host_tvalid = 1'b0;
+    end
+    if (!host_tvalid && !host_hold && host_queue.size() > 0 && $urandom_range(99) >= host_gap_percent) begin
+      host_tvalid = 1'b1;
+      host_tdata = host_queue[0].data;
+      host_tlast = host_queue[0].last;
+      host_tuser = host_queue[0].user;
+    end
+    if (!host_tvalid) begin
+      host_tdata = {8{$urandom}};
+      host_tlast = 1'(($urandom_range(3)) == 0);
+      host_tuser = 3'($urandom_range(7));
+    end
+  end
+
+  // TRANSMIT READY
+  // Modes: 0 always ready, 1 random, 2 random with long stalls, 3 set by the test.
+  int ready_mode = 0;
+  int ready_percent = 60;
+  int stall_left = 0;
+
+  always @(negedge clk) begin
+    case (ready_mode)
+      0: tx_tready = 1'b1;
+      1: tx_tready = ($urandom_range(99) < ready_percent);
+      2: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          tx_tready = 1'b0;
+        end else if ($urandom_range(299) == 0) begin
+          stall_left = $urandom_range(400, 40);
+          tx_tready = 1'b0;
+        end else begin
+          tx_tready = ($urandom_range(99) < ready_percent);
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  // CONFIGURATION AS HELD
+  logic [31:0] ring_ctrl = CTRL_DEFAULT;
+  logic [31:0] ring_tag = 32'h0;
+  logic [5:0] core_max_entries = 6'd45;
+  logic [7:0] core_tag = 8'h00;
+  logic core_enable = 1'b1;
+  bit cfg_unsettled = 1'b0;
+
+  // SCOREBOARD
+  typedef struct packed {
+    logic vector_end;
+    logic user;
+    logic last;
+    logic [255:0] data;
+  } word_t;
+
+  word_t expect_queue[$];
+  bit sb_open = 1'b0;
+  bit sb_discarding = 1'b0;
+  logic sb_operation = 1'b0;
+  int sb_count = 0;
+  logic [47:0] sb_address[256];
+  logic [63:0] sb_data[256];
+  logic [5:0] sb_max_entries;
+  logic [7:0] sb_tag;
+  logic [7:0] sb_sequence;
+  int next_sequence = 0;
+  int count_overlong = 0;
+  int count_truncated = 0;
+  int count_elements = 0;
+  int count_vectors = 0;
+  int count_packets = 0;
+  int count_discarded_beats = 0;
+  int vectors_opened = 0;
+  longint vector_end_cycles[$];
+
+  task automatic predict_vector();
+    int order[256];
+    logic [47:0] entry_address[256];
+    logic [63:0] entry_data[256];
+    int entries;
+    int limit;
+    int first;
+    int run_end;
+    word_t word;
+    entries = 0;
+    for (int i = 0; i < sb_count; i++) begin
+      int j;
+      int moving;
+      moving = i;
+      j = i;
+      while (j > 0 && sb_address[order[j - 1]] > sb_address[moving]) begin
+        order[j] = order[j - 1];
+        j--;
+      end
+      order[j] = moving;
+    end
+    for (int i = 0; i < sb_count; i++) begin
+      if (entries > 0 && entry_address[entries - 1] == sb_address[order[i]]) begin
+        if (sb_operation)
+          entry_data[entries - 1] = entry_data[entries - 1] + sb_data[order[i]];
+        else
+          entry_data[entries - 1] = sb_data[order[i]];
+      end else begin
+        entry_address[entries] = sb_address[order[i]];
+        entry_data[entries] = sb_data[order[i]];
+        entries++;
+      end
+    end
+    limit = (sb_max_entries == 0 || sb_max_entries > 45) ? 45 : int'(sb_max_entries);
+    first = 0;
+    while (first < entries) begin
+      run_end = first;
+      while (run_end < entries && entry_address[run_end][47:21] == entry_address[first][47:21])
+        run_end++;
+      for (int start = first; start < run_end; start += limit) begin
+        int count;
+        bit last_packet;
+        count = (run_end - start < limit) ? run_end - start : limit;
+        last_packet = (start + count == entries);
+        word = '0;
+        word.user = 1'b1;
+        word.data[15:0] = entry_address[start][47:32];
+        word.data[26:16] = entry_address[start][31:21];
+        word.data[27] = sb_operation;
+        word.data[28] = last_packet;
+        word.data[39:32] = 8'(count);
+        word.data[55:48] = sb_tag;
+        word.data[71:64] = sb_sequence;
+        expect_queue.push_back(word);
+        for (int w = 0; w < count; w += 3) begin
+          word = '0;
+          for (int s = 0; s < 3 && w + s < count; s++)
+            word.data[85 * s +: 85] = {entry_address[start + w + s][20:0], entry_data[start + w + s]};
+          word.last = (w + 3 >= count);
+          word.vector_end = word.last && last_packet;
+          expect_queue.push_back(word);
+        end
+      end
+      first = run_end;
+    end
+  endtask
+
+  task automatic close_vector();
+    predict_vector();
+    count_elements += sb_count;
+    sb_open = 1'b0;
+  endtask
+
+  task automatic ingress_beat(input logic [2:0] user, input logic last, input logic [255:0] data);
+    if (user[2]) begin
+      if (sb_open) begin
+        count_truncated++;
+        close_vector();
+      end
+      if (!core_enable)
+        fail("a first beat was taken while CTRL.enable is 0");
+      if (cfg_unsettled)
+        fail("bench sequencing: a vector opened while a configuration change was on its way");
+      sb_open = 1'b1;
+      sb_discarding = 1'b0;
+      sb_operation = user[0];
+      sb_count = 0;
+      sb_max_entries = core_max_entries;
+      sb_tag = core_tag;
+      sb_sequence = 8'(next_sequence);
+      next_sequence++;
+      vectors_opened++;
+    end else if (!sb_open && !sb_discarding) begin
+      count_discarded_beats++;
+      return;
+    end
+    if (sb_discarding) begin
+      if (last)
+        sb_discarding = 1'b0;
+      return;
+    end
+    for (int half = 0; half < 2; half++) begin
+      if (half == 1 && last && !user[1])
+        break;
+      if (sb_count == 256) begin
+        count_overlong++;
+        close_vector();
+        sb_discarding = !last;
+        return;
+      end
+      sb_address[sb_count] = data[128 * half + 64 +: 48];
+      sb_data[sb_count] = data[128 * half +: 64];
+      sb_count++;
+    end
+    if (last)
+      close_vector();
+  endtask
+
+  // DIRECTED CASES FROM THE MODEL
+  logic [259:0] file_beats[0:2047];
+  logic [257:0] file_words[0:2047];
+  logic [31:0] file_counts[0:7];
+  bit file_compare = 1'b0;
+  int file_word_next = 0;
+
+  // CORE MONITOR
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_checking = 1'b0;
+  bit prev_tx_valid = 1'b0;
+  bit prev_tx_ready = 1'b0;
+  bit prev_in_reset = 1'b1;
+  logic [257:0] prev_tx_word = '0;
+  bit tx_in_packet = 1'b0;
+  bit fresh_header_due = 1'b0;
+  int cut_packets = 0;
+  int cut_vectors = 0;
+  longint last_progress = 0;
+  longint first_valid_cycle = -1;
+  longint first_ready_cycle = -1;
+  bit tx_taken = 1'b0;
+  int words_taken = 0;
+
+  task automatic check_word();
+    word_t want;
+    logic [257:0] seen;
+    seen = {tx_tuser, tx_tlast, tx_tdata};
+    if (fresh_header_due && !tx_tuser[0])
+      fail($sformatf("the first word after a core reset is no header: %064h", tx_tdata));
+    fresh_header_due = 1'b0;
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("unexpected word user %0d last %0d %064h", tx_tuser, tx_tlast, tx_tdata));
+    end else begin
+      want = expect_queue.pop_front();
+      if (seen !== {want.user, want.last, want.data})
+        fail($sformatf("word %0d: expected user %0d last %0d %064h, seen user %0d last %0d %064h",
+                       words_taken, want.user, want.last, want.data, tx_tuser, tx_tlast, tx_tdata));
+      if (want.vector_end) begin
+        count_vectors++;
+        vector_end_cycles.push_back(cycle);
+      end
+    end
+    if (file_compare) begin
+      if (file_word_next + 1 > int'(file_words[0]))
+        fail("the model's cases hold no more words");
+      else if (seen !== file_words[file_word_next + 1])
+        fail($sformatf("model word %0d: expected %065h, seen %065h", file_word_next, file_words[file_word_next + 1], seen));
+      file_word_next++;
+    end
+    if (tx_tlast)
+      count_packets++;
+    tx_in_packet = !tx_tlast;
+    words_taken++;
+  endtask
+
+  task automatic core_reset_taken();
+    if (tx_in_packet)
+      cut_packets++;
+    if (sb_open || expect_queue.size() > 0)
+      cut_vectors++;
+    tx_in_packet = 1'b0;
+    fresh_header_due = 1'b1;
+    expect_queue.delete();
+    sb_open = 1'b0;
+    sb_discarding = 1'b0;
+    next_sequence = 0;
+    count_overlong = 0;
+    count_truncated = 0;
+    count_elements = 0;
+    count_vectors = 0;
+    count_packets = 0;
+    core_max_entries = ring_ctrl[13:8];
+    core_tag = ring_tag[7:0];
+    core_enable = ring_ctrl[0];
+  endtask
+
+  // Outputs change only at clock edges, the reset's fall included.
+  logic [259:0] core_outputs_mid = '0;
+  logic [17:0] ring_outputs_mid = '0;
+
+  always @(negedge clk)
+    core_outputs_mid = {host_tready, tx_tvalid, tx_tlast, tx_tuser, tx_tdata};
+
+  always @(negedge ring_clk)
+    ring_outputs_mid = {ring_out_valid, ring_out_sof, ring_out_data};
+
+  always @(posedge clk) begin
+    bit in_reset;
+    cycle++;
+    if (core_checking && {host_tready, tx_tvalid, tx_tlast, tx_tuser, tx_tdata} !== core_outputs_mid)
+      fail($sformatf("host_tready or tx_* changed between clock edges, rst_n %0d, changed bits %065h", rst_n, {host_tready, tx_tvalid, tx_tlast, tx_tuser, tx_tdata} ^ core_outputs_mid));
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_low_edges = 0;
+      if (core_high_edges < 1000000)
+        core_high_edges++;
+    end
+    host_taken = host_tvalid && host_tready;
+    tx_taken = tx_tvalid && tx_tready;
+    in_reset = !rst_n;
+
+    if (core_low_edges == 3) begin
+      core_reset_taken();
+      core_checking = 1'b1;
+    end
+    if (core_high_edges == 1) begin
+      core_max_entries = ring_ctrl[13:8];
+      core_tag = ring_tag[7:0];
+      core_enable = ring_ctrl[0];
+    end
+
+    if (core_checking) begin
+      if ($isunknown({host_tready, tx_tvalid}))
+        fail("host_tready or tx_tvalid is unknown");
+      if (tx_tvalid === 1'b1 && $isunknown({tx_tdata, tx_tlast, tx_tuser}))
+        fail("tx word is unknown while valid");
+      if (scan_out !== 8'h00)
+        fail($sformatf("scan_out is %02h in functional operation", scan_out));
+      if (core_low_edges >= 3) begin
+        if (host_tready !== 1'b0)
+          fail("host_tready is high in a core reset");
+        if (tx_tvalid !== 1'b0)
+          fail("tx_tvalid is high in a core reset");
+      end
+      if (rst_n && core_high_edges <= 8 && host_tready !== 1'b0)
+        fail($sformatf("host_tready is high %0d cycles after the core reset ends, before the configuration can have arrived",
+                       core_high_edges));
+      if (tx_tvalid !== 1'b1 && (tx_tdata !== '0 || tx_tlast !== 1'b0 || tx_tuser !== 1'b0))
+        fail("tx_tdata, tx_tlast or tx_tuser is not zero while tx_tvalid is low");
+      if (prev_tx_valid && !prev_tx_ready && !in_reset && !prev_in_reset) begin
+        if (tx_tvalid !== 1'b1)
+          fail("tx_tvalid fell before the word was taken");
+        else if ({tx_tuser, tx_tlast, tx_tdata} !== prev_tx_word)
+          fail("the tx word changed while it waited for tx_tready");
+      end
+      if (host_taken)
+        ingress_beat(host_tuser, host_tlast, host_tdata);
+      if (tx_taken)
+        check_word();
+      if (host_taken || tx_taken || (expect_queue.size() == 0 && host_queue.size() == 0))
+        last_progress = cycle;
+      if (cycle - last_progress > 6000) begin
+        fail($sformatf("no progress for 6000 cycles, %0d words and %0d beats waiting", expect_queue.size(), host_queue.size()));
+        last_progress = cycle;
+      end
+      if (first_valid_cycle < 0 && host_tvalid)
+        first_valid_cycle = cycle;
+      if (first_ready_cycle < 0 && host_tready === 1'b1)
+        first_ready_cycle = cycle;
+    end
+    prev_tx_valid = tx_tvalid;
+    prev_tx_ready = tx_tready;
+    prev_tx_word = {tx_tuser, tx_tlast, tx_tdata};
+    prev_in_reset = in_reset;
+  end
+
+  // RING DRIVER
+  typedef struct packed {
+    logic valid;
+    logic sof;
+    logic [15:0] data;
+    logic [15:0] frame;
+  } flit_t;
+
+  flit_t ring_queue[$];
+  logic [15:0] ring_in_frame = '0;
+  int ring_next_frame = 1;
+  bit ring_done[RING_FRAMES];
+  logic [31:0] ring_result[RING_FRAMES];
+
+  always @(negedge ring_clk) begin
+    flit_t flit;
+    if (ring_queue.size() > 0) begin
+      flit = ring_queue.pop_front();
+      ring_in_valid = flit.valid;
+      ring_in_sof = flit.sof && flit.valid;
+      ring_in_data = flit.valid ? flit.data : 16'($urandom);
+      ring_in_frame = flit.frame;
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_sof = 1'b0;
+      ring_in_data = 16'($urandom);
+      ring_in_frame = '0;
+    end
+  end
+
+  // RING MONITOR
+  // The node's rules, flit by flit: what leaves one ring_clk cycle after each flit is sampled.
+  int ring_low_edges = 0;
+  int ring_high_edges = 0;
+  bit ring_checking = 1'b0;
+  bit ring_synced = 1'b0;
+  int ring_position = 0;
+  logic [1:0] ring_command;
+  bit ring_perform = 1'b0;
+  logic [7:0] ring_register;
+  logic [15:0] ring_low_half;
+  logic [15:0] ring_frame_id;
+  bit expect_masked = 1'b1;
+  logic expect_valid = 1'b0;
+  logic expect_sof = 1'b0;
+  logic [15:0] expect_data = '0;
+  bit expect_data_free = 1'b0;
+  int capture_half = 0;
+  logic [15:0] capture_frame = '0;
+  int ring_flits_out = 0;
+
+  function automatic logic [31:0] register_value(input logic [7:0] number, output bit known);
+    known = 1'b1;
+    case (number)
+      8'd0: return ID_VALUE;
+      8'd1: return ring_ctrl & CTRL_BITS;
+      8'd2: return ring_tag & 32'hFF;
+      8'd3, 8'd4, 8'd5, 8'd6: begin
+        known = 1'b0;
+        return 32'h0;
+      end
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic ring_write_effect(input logic [7:0] number, input logic [31:0] value);
+    case (number)
+      8'd1: ring_ctrl = value & CTRL_BITS;
+      8'd2: ring_tag = value & 32'hFF;
+      default: ;
+    endcase
+  endtask
+
+  always @(posedge ring_clk) begin
+    bit node_reset;
+    bit known;
+    logic [31:0] value;
+    ring_cycle++;
+    if (ring_checking && {ring_out_valid, ring_out_sof, ring_out_data} !== ring_outputs_mid)
+      fail("ring_out_* changed between clock edges");
+    if (!ring_rst_n) begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+    end else begin
+      ring_low_edges = 0;
+      if (ring_high_edges < 1000000)
+        ring_high_edges++;
+    end
+
+    // output of the flit sampled one edge ago
+    if (ring_checking) begin
+      if ($isunknown(ring_out_valid))
+        fail("ring_out_valid is unknown");
+      if (ring_out_valid !== 1'b1 && (ring_out_data !== '0 || ring_out_sof !== 1'b0))
+        fail($sformatf("ring_out_data %04h or ring_out_sof %0d not zero while ring_out_valid is low", ring_out_data, ring_out_sof));
+      if (!expect_masked) begin
+        if (ring_out_valid !== expect_valid || (expect_valid && ring_out_sof !== expect_sof))
+          fail($sformatf("ring out: expected valid %0d sof %0d, seen valid %0d sof %0d", expect_valid, expect_sof,
+                         ring_out_valid, ring_out_sof));
+        else if (expect_valid && !expect_data_free && ring_out_data !== expect_data)
+          fail($sformatf("ring out: expected flit %04h, seen %04h", expect_data, ring_out_data));
+        if (ring_out_valid === 1'b1)
+          ring_flits_out++;
+      end
+      if (capture_half == 1)
+        ring_result[capture_frame % RING_FRAMES][15:0] = ring_out_data;
+      if (capture_half == 2) begin
+        ring_result[capture_frame % RING_FRAMES][31:16] = ring_out_data;
+        ring_done[capture_frame % RING_FRAMES] = 1'b1;
+      end
+    end
+    capture_half = 0;
+
+    // reset of the node, with the synchronizer's two edges either way
+    node_reset = !ring_rst_n || ring_high_edges <= 2;
+    if (ring_low_edges == 2) begin
+      ring_checking = 1'b1;
+      ring_ctrl = CTRL_DEFAULT;
+      ring_tag = 32'h0;
+    end
+    expect_masked = (ring_low_edges == 1) || !ring_checking;
+    expect_valid = 1'b0;
+    expect_sof = 1'b0;
+    expect_data = '0;
+    expect_data_free = 1'b0;
+    if (node_reset) begin
+      ring_synced = 1'b0;
+      ring_perform = 1'b0;
+    end else if (ring_in_valid && (ring_in_sof || ring_synced)) begin
+      expect_valid = 1'b1;
+      expect_sof = ring_in_sof;
+      expect_data = ring_in_data;
+      if (ring_in_sof) begin
+        ring_synced = 1'b1;
+        ring_position = 0;
+        ring_frame_id = ring_in_frame;
+        ring_command = ring_in_data[15:14];
+        ring_perform = 1'b0;
+        if (!ring_in_data[13] && (ring_in_data[15:14] == 2'd1 || ring_in_data[15:14] == 2'd2)) begin
+          if (ring_in_data[7:0] != 8'd0)
+            expect_data[7:0] = ring_in_data[7:0] - 8'd1;
+          else begin
+            expect_data[13] = 1'b1;
+            ring_perform = 1'b1;
+          end
+        end
+      end else begin
+        ring_position++;
+      end
+      case (ring_position)
+        1: ring_register = ring_in_data[7:0];
+        2: begin
+          ring_low_half = ring_in_data;
+          if (ring_perform && ring_command == 2'd2) begin
+            value = register_value(ring_register, known);
+            expect_data = value[15:0];
+            expect_data_free = !known;
+          end
+          capture_half = 1;
+          capture_frame = ring_frame_id;
+        end
+        3: begin
+          if (ring_perform && ring_command == 2'd2) begin
+            value = register_value(ring_register, known);
+            expect_data = value[31:16];
+            expect_data_free = !known;
+          end
+          if (ring_perform && ring_command == 2'd1)
+            ring_write_effect(ring_register, {ring_in_data, ring_low_half});
+          capture_half = 2;
+          capture_frame = ring_frame_id;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // RING ACCESS
+  task automatic push_frame(input logic [15:0] head, input logic [15:0] second, input logic [31:0] value, input bit gaps,
+                            output int id);
+    logic [15:0] flits[4];
+    id = ring_next_frame;
+    ring_next_frame = (ring_next_frame % 60000) + 1;
+    ring_done[id % RING_FRAMES] = 1'b0;
+    flits[0] = head;
+    flits[1] = second;
+    flits[2] = value[15:0];
+    flits[3] = value[31:16];
+    for (int i = 0; i < 4; i++) begin
+      if (gaps)
+        repeat ($urandom_range(3) == 0 ? $urandom_range(3, 1) : 0)
+          ring_queue.push_back('{valid: 1'b0, sof: 1'b0, data: 16'h0, frame: 16'(id)});
+      ring_queue.push_back('{valid: 1'b1, sof: (i == 0), data: flits[i], frame: 16'(id)});
+    end
+  endtask
+
+  task automatic wait_frame(input int id, output logic [31:0] result);
+    int waited;
+    waited = 0;
+    while (!ring_done[id % RING_FRAMES]) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("ring frame %0d did not come back", id));
+        result = 'x;
+        return;
+      end
+    end
+    result = ring_result[id % RING_FRAMES];
+  endtask
+
+  task automatic ring_access(input logic [1:0] command, input logic [7:0] hop, input logic [7:0] number,
+                             input logic [31:0] value, output logic [31:0] result);
+    int id;
+    push_frame({command, 1'b0, 5'b0, hop}, {8'h0, number}, value, 1'b1, id);
+    wait_frame(id, result);
+  endtask
+
+  task automatic ring_write(input logic [7:0] number, input logic [31:0] value);
+    logic [31:0] result;
+    ring_access(2'd1, 8'd0, number, value, result);
+  endtask
+
+  task automatic ring_read(input logic [7:0] number, output logic [31:0] value);
+    ring_access(2'd2, 8'd0, number, 32'h0, value);
+  endtask
+
+  task automatic expect_register(input logic [7:0] number, input logic [31:0] want, input string what);
+    logic [31:0] value;
+    ring_read(number, value);
+    if (value !== want)
+      fail($sformatf("%s: register %0d reads %08h, expected %08h", what, number, value, want));
+  endtask
+
+  // Settles the core's copy of the configuration: the ring side offers it after the write.
+  task automatic write_config(input logic [7:0] number, input logic [31:0] value);
+    cfg_unsettled = 1'b1;
+    ring_write(number, value);
+    repeat (SETTLE_WAIT) @(negedge ring_clk);
+    @(negedge clk);
+    core_max_entries = ring_ctrl[13:8];
+    core_tag = ring_tag[7:0];
+    core_enable = ring_ctrl[0];
+    cfg_unsettled = 1'b0;
+  endtask
+
+  // Harmless traffic for this node and the next: reads here, anything with a hop count or done.
+  bit ring_noise = 1'b0;
+
+  always @(negedge ring_clk) begin
+    int id;
+    int kind;
+    if (ring_noise && ring_queue.size() == 0 && $urandom_range(3) == 0) begin
+      kind = $urandom_range(5);
+      case (kind)
+        0: push_frame({2'd2, 1'b0, 5'b0, 8'd0}, {8'h0, 8'($urandom_range(8))}, $urandom, 1'b1, id);
+        1: push_frame({2'd1, 1'b0, 5'b0, 8'd1}, {8'h0, 8'($urandom_range(3))}, $urandom, 1'b1, id);
+        2: push_frame({2'd2, 1'b0, 5'b0, 8'($urandom_range(255, 1))}, {8'h0, 8'($urandom_range(6))}, $urandom, 1'b1, id);
+        3: push_frame({2'($urandom_range(2, 1)), 1'b1, 5'b0, 8'($urandom_range(2))}, {8'h0, 8'($urandom_range(3))}, $urandom, 1'b1, id);
+        4: push_frame({($urandom_range(1) == 0) ? 2'd0 : 2'd3, 1'b0, 5'b0, 8'($urandom_range(2))}, {8'h0, 8'($urandom_range(3))},
+                      $urandom, 1'b1, id);
+        default: push_frame({2'd1, 1'b0, 5'b0, 8'd0}, {8'h0, (($urandom_range(1) == 0) ? 8'd0 : 8'd9)}, $urandom, 1'b1, id);
+      endcase
+    end
+  end
+
+  // VECTOR GENERATION
+  logic [47:0] gen_address[$];
+  logic [63:0] gen_data[$];
+  logic [26:0] pairs[8];
+  logic [20:0] windows[8];
+
+  function automatic logic [63:0] random64();
+    return {$urandom, $urandom};
+  endfunction
+
+  task automatic new_pairs();
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = {16'($urandom), 11'($urandom)};
+      windows[i] = 21'($urandom_range(2 ** 21 - 2048)) & ~21'h7;
+    end
+  endtask
+
+  task automatic gen_clear();
+    gen_address.delete();
+    gen_data.delete();
+  endtask
+
+  task automatic gen_paged(input int count, input int pair_count, input int slots);
+    gen_clear();
+    for (int i = 0; i < count; i++) begin
+      int p;
+      p = $urandom_range(pair_count - 1);
+      gen_address.push_back({pairs[p], windows[p] + 21'(8 * $urandom_range(slots - 1))});
+      gen_data.push_back(random64());
+    end
+  endtask
+
+  task automatic gen_scattered(input int count);
+    logic [15:0] node;
+    node = 16'($urandom);
+    gen_clear();
+    for (int i = 0; i < count; i++) begin
+      gen_address.push_back({node + 16'(i), 11'($urandom), 21'($urandom)});
+      gen_data.push_back(random64());
+    end
+  endtask
+
+  task automatic gen_same(input int count);
+    logic [47:0] address;
+    address = {16'($urandom), 32'($urandom)};
+    gen_clear();
+    for (int i = 0; i < count; i++) begin
+      gen_address.push_back(address);
+      gen_data.push_back((i % 3 == 0) ? ~64'(i) : random64());
+    end
+  endtask
+
+  // Ascending or descending addresses on one page, with element k and k+1 sharing an address wherever
+  // k+1 starts a run of eight, so that the pair is split over run banks.
+  task automatic gen_boundaries(input int count, input bit descending, input int width);
+    logic [47:0] base;
+    logic [47:0] address;
+    base = {pairs[0], 21'h0};
+    gen_clear();
+    address = descending ? base + 48'h1F_0000 : base;
+    for (int i = 0; i < count; i++) begin
+      if (i > 0 && (i % width) != 0)
+        address = descending ? address - 48'd8 : address + 48'd8;
+      gen_address.push_back(address);
+      gen_data.push_back(random64());
+    end
+  endtask
+
+  task automatic gen_random(input int count);
+    gen_clear();
+    for (int i = 0; i < count; i++) begin
+      int p;
+      p = $urandom_range(7);
+      case ($urandom_range(3))
+        0: gen_address.push_back({16'($urandom), 32'($urandom)});
+        1: gen_address.push_back({pairs[p], 21'($urandom)});
+        default: gen_address.push_back({pairs[p], windows[p] + 21'(8 * $urandom_range(31))});
+      endcase
+      gen_data.push_back(random64());
+    end
+  endtask
+
+  // Beats for the generated elements. The operation on later beats, the upper-valid bit on beats before
+  // the last, the reserved bits and an unused upper half carry noise, which the port must ignore.
+  task automatic push_vector(input logic operation, input bit first_marker = 1'b1, input bit last_marker = 1'b1);
+    int count;
+    beat_t beat;
+    count = gen_address.size();
+    for (int i = 0; i < count; i += 2) begin
+      bit upper;
+      bit first;
+      bit last;
+      upper = (i + 1 < count);
+      first = first_marker && i == 0;
+      last = last_marker && i + 2 >= count;
+      beat.data = {8{$urandom}};
+      beat.data[63:0] = gen_data[i];
+      beat.data[111:64] = gen_address[i];
+      if (upper) begin
+        beat.data[191:128] = gen_data[i + 1];
+        beat.data[239:192] = gen_address[i + 1];
+      end
+      beat.user[0] = first ? operation : 1'($urandom);
+      beat.user[1] = last ? upper : 1'($urandom);
+      beat.user[2] = first;
+      beat.last = last;
+      host_queue.push_back(beat);
+    end
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_drained(input int limit = 200000);
+    int waited;
+    waited = 0;
+    while (host_queue.size() > 0 || host_tvalid || expect_queue.size() > 0 || sb_open) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("not drained after %0d cycles: %0d beats and %0d words waiting, vector open %0d", limit,
+                       host_queue.size(), expect_queue.size(), sb_open));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic off_edge_clk();
+    @(negedge clk);
+    #(period_ns * (0.1 + 0.05 * $urandom_range(5)));
+  endtask
+
+  task automatic off_edge_ring();
+    @(negedge ring_clk);
+    #(0.3 + 0.1 * $urandom_range(15));
+  endtask
+
+  task automatic core_reset(input int length);
+    off_edge_clk();
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    off_edge_clk();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    off_edge_ring();
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    off_edge_clk();
+    rst_n = 1'b1;
+    wait_cycles(100);
+  endtask
+
+  // COUNTERS AND STATUS
+  task automatic check_counters(input string what);
+    repeat (SNAPSHOT_WAIT) @(negedge ring_clk);
+    expect_register(8'd4, 32'(count_vectors), {what, ", VECTORS"});
+    expect_register(8'd5, 32'(count_packets), {what, ", PACKETS"});
+    expect_register(8'd6, 32'(count_elements), {what, ", ELEMENTS"});
+  endtask
+
+  // WAKE FROM IDLE
+  task automatic check_wake(input string what);
+    longint valid_at;
+    longint ready_at;
+    wait_drained();
+    wait_cycles(60 + $urandom_range(200));
+    if (host_tready !== 1'b0)
+      fail({what, ": host_tready is high on an idle engine"});
+    first_valid_cycle = -1;
+    first_ready_cycle = -1;
+    gen_paged(2 * $urandom_range(8, 1), 2, 64);
+    push_vector(1'($urandom));
+    while (first_ready_cycle < 0 && cycle < first_valid_cycle + 100 || first_valid_cycle < 0)
+      @(negedge clk);
+    valid_at = first_valid_cycle;
+    ready_at = first_ready_cycle;
+    if (ready_at - valid_at != 2)
+      fail($sformatf("%s: host_tready rose %0d cycles after host_tvalid on an idle engine, not 2", what, ready_at - valid_at));
+  endtask
+
+  // TESTS
+  task automatic run_stream(input int vectors, input bit scattered, output real mean);
+    int skip;
+    new_pairs();
+    for (int v = 0; v < vectors; v++) begin
+      if (scattered)
+        gen_scattered(256);
+      else
+        gen_paged(256, 8, 128);
+      push_vector(1'(v % 2));
+    end
+    wait_drained();
+    skip = 2;
+    if (vector_end_cycles.size() < skip + 2) begin
+      fail("too few vectors for a rate");
+      mean = 0.0;
+    end else begin
+      mean = real'(vector_end_cycles[vector_end_cycles.size() - 1] - vector_end_cycles[skip])
+             / real'(vector_end_cycles.size() - 1 - skip);
+    end
+  endtask
+
+  task automatic test_workload();
+    real mean;
+    ready_mode = 0;
+    run_stream(16, 1'b0, mean);
+    $display("FIGURE vector_cycles %0.1f", mean);
+    check_counters("after the workload");
+  endtask
+
+  task automatic test_scattered();
+    real mean;
+    ready_mode = 0;
+    run_stream(8, 1'b1, mean);
+    $display("FIGURE scattered_cycles %0.1f", mean);
+    check_counters("after the scattered vectors");
+  endtask
+
+  task automatic test_sizes();
+    int sizes[9] = '{1, 7, 8, 9, 63, 64, 65, 255, 256};
+    new_pairs();
+    foreach (sizes[i]) begin
+      gen_paged(sizes[i], 8, 64);
+      push_vector(1'($urandom));
+    end
+    host_gap_percent = 20;
+    foreach (sizes[i]) begin
+      gen_paged(sizes[i], 1 + $urandom_range(7), 16);
+      push_vector(1'($urandom));
+      if ($urandom_range(1) == 0)
+        wait_drained();
+    end
+    host_gap_percent = 0;
+    for (int i = 0; i < 12; i++) begin
+      gen_random(1 + $urandom_range(255));
+      push_vector(1'($urandom));
+    end
+    wait_drained();
+    check_counters("after the sizes");
+  endtask
+
+  task automatic test_duplicates();
+    new_pairs();
+    gen_same(256);
+    push_vector(1'b0);
+    gen_same(256);
+    push_vector(1'b1);
+    gen_same(64);
+    push_vector(1'b1);
+    gen_same(9);
+    push_vector(1'b0);
+    for (int width = 8; width <= 64; width *= 2) begin
+      gen_boundaries(256, 1'b0, width);
+      push_vector(1'b0);
+      gen_boundaries(256, 1'b1, width);
+      push_vector(1'b1);
+    end
+    gen_boundaries(256, 1'b0, 128);
+    push_vector(1'b0);
+    gen_boundaries(200, 1'b1, 16);
+    push_vector(1'b0);
+    gen_paged(256, 1, 256);
+    push_vector(1'b1);
+    gen_paged(256, 2, 256);
+    push_vector(1'b0);
+    wait_drained();
+    check_counters("after the duplicates");
+  endtask
+
+  task automatic test_backpressure();
+    new_pairs();
+    ready_mode = 2;
+    ready_percent = 50;
+    host_gap_percent = 25;
+    for (int v = 0; v < 10; v++) begin
+      case (v % 3)
+        0: gen_scattered(128 + $urandom_range(128));
+        1: gen_paged(256, 8, 128);
+        default: gen_random(1 + $urandom_range(255));
+      endcase
+      push_vector(1'($urandom));
+    end
+    wait_cycles(1500);
+    ready_mode = 3;
+    tx_tready = 1'b0;
+    wait_cycles(1200);
+    ready_mode = 1;
+    ready_percent = 20;
+    wait_drained();
+    ready_mode = 0;
+    host_gap_percent = 0;
+    check_counters("after back-pressure");
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    new_pairs();
+
+    // tx held mid-packet, host mid-vector
+    ready_mode = 1;
+    ready_percent = 30;
+    for (int v = 0; v < 4; v++) begin
+      gen_paged(256, 8, 128);
+      push_vector(1'($urandom));
+    end
+    while (!(vectors_opened >= 3 && sb_open))
+      @(negedge clk);
+    host_hold = 1'b1;
+    while (!tx_in_packet)
+      @(negedge clk);
+    ready_mode = 3;
+    tx_tready = 1'b0;
+    wait_cycles(3);
+    off_edge_clk();
+    rst_n = 1'b0;
+    host_hold = 1'b0;
+    repeat (2) @(negedge clk);
+    tx_tready = 1'b1;
+    ring_read(8'd0, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID read during a core reset gives %08h", value));
+    off_edge_clk();
+    rst_n = 1'b1;
+    if (cut_packets != 1)
+      fail("the core reset did not cut a packet on tx");
+    while (host_queue.size() > 0 && host_queue[0].user[2] == 1'b0)
+      @(negedge clk);
+    if (count_discarded_beats == 0)
+      fail("no beat of the cut vector was offered after the reset");
+    ready_mode = 0;
+    wait_drained();
+    check_counters("after the first core reset");
+
+    // resets at random points of busy traffic
+    ready_mode = 1;
+    ready_percent = 70;
+    for (int r = 0; r < 3; r++) begin
+      for (int v = 0; v < 4; v++) begin
+        gen_random(1 + $urandom_range(255));
+        push_vector(1'($urandom));
+      end
+      wait_cycles(200 + $urandom_range(900));
+      core_reset(4 + $urandom_range(6));
+    end
+    ready_mode = 0;
+    wait_drained();
+
+    // a first beat waiting from the first cycle after the reset
+    core_reset(5);
+    gen_paged(32, 4, 16);
+    push_vector(1'b1);
+    wait_drained();
+
+    // the host idle and a reset during the wait for a slot
+    core_reset(4);
+    wait_cycles(100);
+    for (int v = 0; v < 4; v++) begin
+      gen_paged(256, 8, 128);
+      push_vector(1'($urandom));
+    end
+    wait_cycles(300);
+    core_reset(7);
+    wait_drained();
+    check_counters("after the last core reset");
+  endtask
+
+  task automatic test_ring_reset();
+    int id;
+    logic [31:0] value;
+    new_pairs();
+    ring_noise = 1'b1;
+
+    // non-default configuration, then vectors open while the ring resets
+    write_config(8'd2, 32'h0000_00C3);
+    write_config(8'd1, 32'h0000_0A01);
+    for (int v = 0; v < 3; v++) begin
+      gen_paged(256, 8, 128);
+      push_vector(1'($urandom));
+    end
+    host_hold = 1'b0;
+    while (!(vectors_opened >= 3 && sb_open && host_queue.size() > 10))
+      @(negedge clk);
+    host_hold = 1'b1;
+    cfg_unsettled = 1'b1;
+
+    // reset after the second flit of a frame for this node
+    ring_noise = 1'b0;
+    while (ring_queue.size() > 0)
+      @(negedge ring_clk);
+    @(posedge ring_clk);
+    push_frame({2'd2, 1'b0, 5'b0, 8'd0}, 16'd0, 32'h0, 1'b0, id);
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    #0.7;
+    ring_rst_n = 1'b0;
+    repeat (5) @(negedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b1;
+
+    // rest of the cut frame and a frame for the next node, both without a start
+    ring_queue.push_back('{valid: 1'b1, sof: 1'b0, data: 16'h1234, frame: 16'(id)});
+    ring_queue.push_back('{valid: 1'b1, sof: 1'b0, data: {2'd1, 1'b0, 5'b0, 8'd1}, frame: 16'(id)});
+    ring_queue.push_back('{valid: 1'b1, sof: 1'b0, data: 16'h0002, frame: 16'(id)});
+    repeat (8) @(negedge ring_clk);
+    if (ring_out_valid !== 1'b0)
+      fail("ring_out_valid is high after a ring reset before any frame start");
+    expect_register(8'd1, CTRL_DEFAULT, "CTRL after a ring reset");
+    expect_register(8'd2, 32'h0, "TAG after a ring reset");
+    repeat (SETTLE_WAIT) @(negedge ring_clk);
+    @(negedge clk);
+    core_max_entries = 6'd45;
+    core_tag = 8'h00;
+    cfg_unsettled = 1'b0;
+    host_hold = 1'b0;
+    ring_noise = 1'b1;
+    for (int v = 0; v < 2; v++) begin
+      gen_paged(256, 8, 128);
+      push_vector(1'($urandom));
+    end
+
+    // a frame in the first ring cycle after the reset ends
+    while (ring_queue.size() > 0)
+      @(negedge ring_clk);
+    ring_noise = 1'b0;
+    host_hold = 1'b1;
+    cfg_unsettled = 1'b1;
+    while (ring_queue.size() > 0)
+      @(negedge ring_clk);
+    repeat (3) @(negedge ring_clk);
+    #1.9;
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    #0.9;
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    push_frame({2'd2, 1'b0, 5'b0, 8'd0}, 16'd0, 32'h0, 1'b0, id);
+    wait_frame(id, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after a ring reset gives %08h", value));
+    push_frame({2'd1, 1'b0, 5'b0, 8'd0}, 16'd2, 32'h0000_005A, 1'b0, id);
+    wait_frame(id, value);
+    expect_register(8'd2, 32'h5A, "TAG written right after a ring reset");
+    repeat (SETTLE_WAIT) @(negedge ring_clk);
+    @(negedge clk);
+    core_tag = 8'h5A;
+    cfg_unsettled = 1'b0;
+    host_hold = 1'b0;
+    wait_drained();
+    ring_noise = 1'b1;
+    write_config(8'd2, 32'h0000_0011);
+    gen_paged(256, 8, 128);
+    push_vector(1'b1);
+    wait_drained();
+    ring_noise = 1'b0;
+    while (ring_queue.size() > 0)
+      @(negedge ring_clk);
+    check_counters("after the ring resets");
+    expect_register(8'd3, 32'h0, "STATUS after the ring resets");
+  endtask
+
+  task automatic test_config();
+    int limits[8] = '{7, 1, 3, 44, 45, 46, 0, 63};
+    logic [31:0] value;
+    new_pairs();
+    ring_noise = 1'b1;
+    foreach (limits[i]) begin
+      write_config(8'd2, 32'($urandom));
+      write_config(8'd1, 32'h0000_0001 | (32'(limits[i]) << 8) | ($urandom & 32'hFFFF_C0FE));
+      expect_register(8'd1, 32'h0000_0001 | (32'(limits[i]) << 8), "CTRL after a write");
+      gen_paged(256, 1 + $urandom_range(7), 64);
+      push_vector(1'($urandom));
+      gen_random(1 + $urandom_range(255));
+      push_vector(1'($urandom));
+      wait_drained();
+    end
+
+    // a write while a vector is open takes effect from the next vector
+    gen_paged(256, 8, 64);
+    push_vector(1'b0);
+    host_hold = 1'b0;
+    while (!(sb_open && host_queue.size() > 60))
+      @(negedge clk);
+    host_hold = 1'b1;
+    write_config(8'd1, 32'h0000_0201);
+    write_config(8'd2, 32'h0000_003C);
+    host_hold = 1'b0;
+    gen_paged(256, 8, 64);
+    push_vector(1'b1);
+    wait_drained();
+
+    // configuration kept across a core reset alone
+    write_config(8'd1, 32'h0000_0501);
+    write_config(8'd2, 32'h0000_00A5);
+    gen_paged(256, 8, 64);
+    push_vector(1'b1);
+    wait_cycles(150);
+    core_reset(6);
+    gen_paged(256, 8, 64);
+    push_vector(1'b0);
+    wait_drained();
+    if (vectors_opened == 0 || count_vectors != 1)
+      fail("no vector after the core reset");
+
+    // a ring write during a core reset is what the core takes after it
+    ring_noise = 1'b0;
+    off_edge_clk();
+    rst_n = 1'b0;
+    cfg_unsettled = 1'b1;
+    ring_write(8'd2, 32'h0000_0066);
+    ring_write(8'd1, 32'h0000_0B01);
+    off_edge_clk();
+    rst_n = 1'b1;
+    cfg_unsettled = 1'b0;
+    gen_paged(256, 8, 64);
+    push_vector(1'b1);
+    wait_drained();
+    ring_read(8'd1, value);
+    if (value !== 32'h0000_0B01)
+      fail($sformatf("CTRL reads %08h after a write during a core reset", value));
+    write_config(8'd1, CTRL_DEFAULT);
+    write_config(8'd2, 32'h0);
+    check_counters("after the configuration changes");
+  endtask
+
+  task automatic test_errors();
+    expect_register(8'd0, ID_VALUE, "ID");
+    expect_register(8'd3, 32'h0, "STATUS after reset");
+    expect_register(8'd7, 32'h0, "unused register 7");
+    expect_register(8'd255, 32'h0, "unused register 255");
+    ring_write(8'd0, 32'h0);
+    ring_write(8'd9, 32'hFFFF_FFFF);
+    expect_register(8'd0, ID_VALUE, "ID after a write");
+    new_pairs();
+
+    // beats without a first marker while no vector is open
+    gen_paged(12, 2, 16);
+    push_vector(1'b0, 1'b0, 1'b1);
+    gen_paged(40, 3, 16);
+    push_vector(1'b1);
+    wait_drained();
+    if (count_discarded_beats != 6)
+      fail("the stray beats were not offered");
+
+    // overlong vectors
+    gen_paged(300, 8, 64);
+    push_vector(1'b0);
+    gen_paged(20, 2, 16);
+    push_vector(1'b1);
+    wait_drained();
+    if (count_overlong != 1)
+      fail("the overlong vector was not formed");
+    check_counters("after an overlong vector");
+    expect_register(8'd3, 32'h1, "STATUS after an overlong vector");
+    ring_write(8'd4, 32'h0);
+    expect_register(8'd4, 32'(count_vectors), "VECTORS after a write");
+
+    // missing tlast: closed by the next first beat
+    gen_paged(20, 2, 16);
+    push_vector(1'b1, 1'b1, 1'b0);
+    gen_paged(1, 1, 16);
+    push_vector(1'b0);
+    wait_drained();
+    check_counters("after a truncated vector");
+    expect_register(8'd3, 32'h3, "STATUS after a truncated vector");
+    ring_write(8'd3, 32'h1);
+    expect_register(8'd3, 32'h2, "STATUS after clearing overlong");
+    ring_write(8'd3, 32'h2);
+    expect_register(8'd3, 32'h0, "STATUS after clearing truncated");
+    repeat (SNAPSHOT_WAIT) @(negedge ring_clk);
+    expect_register(8'd3, 32'h0, "STATUS a while after clearing");
+
+    // overlong at each edge: 257 with the upper element invalid, 258, 256 without tlast, 511
+    gen_paged(257, 8, 64);
+    push_vector(1'b1);
+    gen_paged(258, 8, 64);
+    push_vector(1'b0);
+    gen_paged(256, 8, 64);
+    push_vector(1'b1, 1'b1, 1'b0);
+    gen_paged(2, 1, 16);
+    push_vector(1'b0, 1'b0, 1'b1);
+    gen_paged(511, 8, 64);
+    push_vector(1'b0);
+    gen_paged(256, 8, 64);
+    push_vector(1'b1, 1'b1, 1'b0);
+    gen_paged(256, 8, 64);
+    push_vector(1'b1, 1'b1, 1'b0);
+    gen_paged(5, 1, 16);
+    push_vector(1'b0);
+    wait_drained();
+    if (count_overlong != 5 || count_truncated != 3)
+      fail($sformatf("bench: %0d overlong and %0d truncated vectors formed", count_overlong, count_truncated));
+    check_counters("after the error vectors");
+    expect_register(8'd3, 32'h3, "STATUS after the error vectors");
+    ring_write(8'd3, 32'hFFFF_FFFF);
+    expect_register(8'd3, 32'h0, "STATUS after clearing both");
+
+    // a core reset zeroes the counts without setting a bit
+    core_reset(5);
+    gen_paged(64, 4, 16);
+    push_vector(1'b1);
+    wait_drained();
+    check_counters("after a core reset");
+    expect_register(8'd3, 32'h0, "STATUS after a core reset");
+  endtask
+
+  task automatic test_wake();
+    logic [31:0] value;
+    new_pairs();
+    for (int i = 0; i < 4; i++)
+      check_wake($sformatf("wake %0d", i));
+    wait_drained();
+
+    // disabled: the first beat waits
+    write_config(8'd1, 32'h0000_2D00);
+    wait_cycles(50);
+    gen_paged(64, 4, 16);
+    push_vector(1'b0);
+    repeat (300) begin
+      @(negedge clk);
+      if (host_tready !== 1'b0) begin
+        fail("host_tready is high while CTRL.enable is 0");
+        break;
+      end
+    end
+
+    // The waiting beat may be taken as soon as the write reaches the core, and only enable changes.
+    core_enable = 1'b1;
+    ring_write(8'd1, 32'h0000_2D01);
+    wait_drained();
+    check_wake("wake after enable");
+    wait_drained();
+    ring_read(8'd1, value);
+    check_counters("after the wake tests");
+  endtask
+
+  task automatic test_directed();
+    int beats;
+    beat_t beat;
+    $readmemh("tests/cases/directed_beats.hex", file_beats);
+    $readmemh("tests/cases/directed_words.hex", file_words);
+    $readmemh("tests/cases/directed_counts.hex", file_counts);
+    beats = int'(file_beats[0]);
+    if (beats <= 0 || beats > 2047 || $isunknown(file_words[0])) begin
+      fail("the model's cases could not be read");
+      return;
+    end
+    file_compare = 1'b1;
+    host_gap_percent = 10;
+    for (int i = 1; i <= beats; i++) begin
+      beat = file_beats[i];
+      host_queue.push_back(beat);
+    end
+    wait_drained();
+    if (file_word_next != int'(file_words[0]))
+      fail($sformatf("%0d words seen, the model's cases hold %0d", file_word_next, file_words[0]));
+    repeat (SNAPSHOT_WAIT) @(negedge ring_clk);
+    expect_register(8'd4, file_counts[1], "VECTORS against the model");
+    expect_register(8'd5, file_counts[2], "PACKETS against the model");
+    expect_register(8'd6, file_counts[3], "ELEMENTS against the model");
+    expect_register(8'd3, {30'h0, file_counts[5] != 0, file_counts[4] != 0}, "STATUS against the model");
+    file_compare = 1'b0;
+  endtask
+
+  task automatic test_random();
+    logic [31:0] value;
+    new_pairs();
+    ring_noise = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      if ($urandom_range(1) == 0) begin
+        wait_drained();
+        write_config(8'd1, 32'h0000_0001 | (32'($urandom_range(63)) << 8));
+        write_config(8'd2, 32'($urandom));
+      end
+      ready_mode = $urandom_range(2);
+      ready_percent = 30 + $urandom_range(70);
+      host_gap_percent = $urandom_range(2) == 0 ? 0 : $urandom_range(60);
+      for (int v = 0; v < 4; v++) begin
+        case ($urandom_range(4))
+          0: gen_scattered(1 + $urandom_range(255));
+          1: gen_same(1 + $urandom_range(255));
+          2: gen_boundaries(1 + $urandom_range(255), 1'($urandom), 8 << $urandom_range(3));
+          default: gen_random(1 + $urandom_range(255));
+        endcase
+        push_vector(1'($urandom));
+      end
+    end
+    ready_mode = 0;
+    wait_drained();
+    ring_noise = 1'b0;
+    while (ring_queue.size() > 0)
+      @(negedge ring_clk);
+    check_counters("after the random vectors");
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "scattered": test_scattered();
+      "sizes": test_sizes();
+      "duplicates": test_duplicates();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "config": test_config();
+      "errors": test_errors();
+      "wake": test_wake();
+      "directed": test_directed();
+      "random": test_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    ring_noise = 1'b0;
+    wait_drained();
+    wait_cycles(50);
+    if (expect_queue.size() != 0)
+      fail($sformatf("%0d words never came", expect_queue.size()));
+    $display("%s: %0d vectors, %0d packets, %0d words, %0d ring flits out", test_name, count_vectors, count_packets,
+             words_taken, ring_flits_out);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
