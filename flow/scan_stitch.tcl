@@ -1,0 +1,256 @@
+# CLOCK DOMAIN OF EACH SCAN FLOP
+# A clock net is traced back through buffers, inverters and clock gates to its
+# port, so every gated branch counts with the clock that feeds its gate.
+proc clock_source {net} {
+  if {[info exists ::scan_clock_of_net($net)]} {
+    return $::scan_clock_of_net($net)
+  }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set source [$bterm getName]
+    }
+  }
+  if {$source eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inputs {}
+      set clock_inputs {}
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend inputs $input
+          if {[[$input getMTerm] getSigType] eq "CLOCK"} {
+            lappend clock_inputs $input
+          }
+        }
+      }
+      if {[llength $clock_inputs] == 1} {
+        set source [clock_source [[lindex $clock_inputs 0] getNet]]
+      } elseif {[llength $inputs] == 1} {
+        set source [clock_source [[lindex $inputs 0] getNet]]
+      } else {
+        error "scan_stitch: clock net [$net getName] is driven by [[$iterm getInst] getName], which is no buffer or clock gate"
+      }
+    }
+  }
+  if {$source eq ""} {
+    error "scan_stitch: clock net [$net getName] has no driver"
+  }
+  set ::scan_clock_of_net($net) $source
+  return $source
+}
+
+# ORDER BY LOCATION
+# Each chain covers an upright strip and runs up and down an even number of
+# columns inside it, so that it starts and ends at the bottom, near the scan
+# pins on the south edge.
+proc strip_order {flops} {
+  set count [llength $flops]
+  set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+  set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
+  set width [expr {max(1, [lindex $xs end] - [lindex $xs 0])}]
+  set height [expr {max(1, [lindex $ys end] - [lindex $ys 0])}]
+  set column_width [expr {sqrt(3.0 * $width * $height / $count)}]
+  set columns [expr {2 * max(1, round($width / $column_width / 2.0))}]
+  set columns [expr {min($columns, 2 * max(1, $count / 2))}]
+
+  set by_x [lsort -integer -index 1 $flops]
+  set order {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * $count / $columns}]
+    set last [expr {($column + 1) * $count / $columns - 1}]
+    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+    foreach flop [lsort -integer -index 2 $direction [lrange $by_x $first $last]] {
+      lappend order [lindex $flop 0]
+    }
+  }
+  return $order
+}
+
+proc port_x {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch: no port $name"
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+    return ""
+  }
+  set box [[lindex $pins 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# PORT NETS
+# An input port may already feed a port buffer, and scan_out is tied low in the
+# RTL. The tie, and any buffers that fed only the port, are removed, and a buffer
+# right at an output port stays as its driver.
+proc scan_in_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  set inversions 0
+  while {[llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
+      break
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      break
+    }
+    set net [$output getNet]
+    incr inversions [expr {$kind eq "INV"}]
+  }
+  return [list $net $inversions]
+}
+
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(TIE|BUF|INV)} $master]} {
+      return
+    }
+    set next "NULL"
+    set input [$driver getFirstInput]
+    if {$input ne "NULL"} {
+      set next [$input getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc connect_scan_out {name last_net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    $bterm connect $last_net
+    return 0
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]
+      && [llength [$net getITerms]] == 1} {
+    set input [[$driver getInst] getFirstInput]
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $last_net
+    remove_dead_driver $old_net
+    return [expr {$kind eq "INV"}]
+  }
+  if {$driver ne "" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    error "scan_stitch: $name is driven by [[$driver getInst] getName], not by a tie"
+  }
+  $bterm disconnect
+  remove_dead_driver $net
+  $bterm connect $last_net
+  return 0
+}
+
+# The placement step sources this file, so its variables stay inside a proc.
+proc stitch_scan_chains {} {
+  set block [ord::get_db_block]
+  set core_chains 7
+  set ring_chain 7
+  set report_dir [file dirname $::env(OUT_DB)]
+
+  # Scan flops by clock domain
+  array unset ::scan_clock_of_net
+  set domain_flops [dict create clk {} ring_clk {}]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![$inst isPlaced]} {
+      error "scan_stitch: [$inst getName] is not placed"
+    }
+    set clock [clock_source [[$inst findITerm CLK] getNet]]
+    if {![dict exists $domain_flops $clock]} {
+      error "scan_stitch: [$inst getName] is clocked from $clock"
+    }
+    set box [$inst getBBox]
+    dict lappend domain_flops $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # Strips of equal count go left to right to the scan pins in their order
+  # along the south edge, or in port order while the pins are unplaced.
+  set core_flops [lsort -integer -index 1 [dict get $domain_flops clk]]
+  set core_count [llength $core_flops]
+  if {$core_count < $core_chains} {
+    error "scan_stitch: only $core_count scan flops on clk"
+  }
+  set chain_by_pin {}
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    lappend chain_by_pin [list $chain [port_x "scan_in\[$chain\]"]]
+  }
+  if {[lsearch -index 1 -exact $chain_by_pin ""] < 0} {
+    set chain_by_pin [lsort -integer -index 1 $chain_by_pin]
+  }
+  set chains [dict create]
+  for {set strip 0} {$strip < $core_chains} {incr strip} {
+    set first [expr {$strip * $core_count / $core_chains}]
+    set last [expr {($strip + 1) * $core_count / $core_chains - 1}]
+    set chain [lindex $chain_by_pin $strip 0]
+    dict set chains $chain [strip_order [lrange $core_flops $first $last]]
+  }
+  if {[llength [dict get $domain_flops ring_clk]] == 0} {
+    error "scan_stitch: no scan flop on ring_clk"
+  }
+  dict set chains $ring_chain [strip_order [dict get $domain_flops ring_clk]]
+
+  # STITCH
+  set chain_lines {}
+  set flop_lines {}
+  for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+    set order [dict get $chains $chain]
+    lassign [scan_in_net "scan_in\[$chain\]"] previous_net inversions
+    set position 0
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous_net
+      set previous_net [[$inst findITerm QN] getNet]
+      incr inversions
+      lappend flop_lines "$chain $position [$inst getName] $inversions"
+      incr position
+    }
+    incr inversions [connect_scan_out "scan_out\[$chain\]" $previous_net]
+    set clock [expr {$chain == $ring_chain ? "ring_clk" : "clk"}]
+    lappend chain_lines "chain $chain clock $clock length [llength $order] inversions $inversions scan_in scan_in\[$chain\] scan_out scan_out\[$chain\]"
+    puts "scan_stitch: chain $chain on $clock, [llength $order] flops, $inversions inversions"
+  }
+
+  # REPORT AND NETLIST
+  file mkdir $report_dir
+  set handle [open [file join $report_dir scan_chains.txt] w]
+  puts $handle [join $chain_lines \n]
+  puts $handle [join $flop_lines \n]
+  close $handle
+  write_verilog [file join $report_dir scan_stitched.v]
+}
+
+stitch_scan_chains
