@@ -1,0 +1,34 @@
+# FAST AND TYPICAL VIEWS
+# The macros have one timing view, read at every corner.
+export FAST_LIB_FILES ?= $(foreach vt,RVT LVT SLVT,\
+  $(foreach group,AO_$(vt)_FF_nldm_211120.lib.gz INVBUF_$(vt)_FF_nldm_220122.lib.gz OA_$(vt)_FF_nldm_211120.lib.gz \
+    SIMPLE_$(vt)_FF_nldm_211120.lib.gz SEQ_$(vt)_FF_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export TYPICAL_LIB_FILES ?= $(foreach vt,RVT LVT SLVT,\
+  $(foreach group,AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+    SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# CLOCK TREE
+export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW ?= 25
+# trunks only; nets into register and macro pins take the signal layers
+export MIN_CLOCK_LAYER ?= M4
+# largest distance of a unit clock gate from the clock pin, in um
+export GATE_RADIUS ?= 40
+# SRAM clock ahead of the mean of its launching registers, in ps at the fast corner
+export SRAM_CLOCK_LEAD ?= 40
+export SRAM_TRUNK_BUFFER ?= BUFx12f_ASAP7_75t_L
+export SRAM_LEAF_BUFFER ?= BUFx4_ASAP7_75t_L
+export SETUP_SLACK_MARGIN ?= 0
+export HOLD_SLACK_MARGIN ?= 5
+
+# ROUTING
+export GRT_LAYER_ADJUSTMENT ?= 0.25
+# detailed routing starts only within these slacks at global route, in ps
+export GRT_SETUP_LIMIT ?= -45
+export GRT_HOLD_LIMIT ?= -10
+export DRT_SEED ?= 0
+
+# FINISH
+export FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
