@@ -1,0 +1,272 @@
+include tools/tools.mk
+include $(wildcard flow/*.mk)
+
+DESIGN_NAME ?= sortpack
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+BUILD = build
+RTL = $(sort $(wildcard rtl/*.sv))
+SDC = constraints/flow.sdc
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.PHONY: help lint synth equiv floorplan place cts route final FORCE
+
+help:
+	@echo "make lint       lint the RTL"
+	@echo "make synth      synthesize to $(SYNTH_DIR)/$(DESIGN_NAME).v with reports beside it"
+	@echo "make equiv      prove the synthesized netlist equal to the RTL"
+	@echo "make floorplan  floorplan, scan flops and power grid"
+	@echo "make place      placement and scan stitching"
+	@echo "make cts        clock tree"
+	@echo "make route      global and detailed routing"
+	@echo "make final      final database and reports"
+	@echo "make eco        the ECO step on the final database"
+	@echo "make picture    a picture of the placed design"
+	@echo "make gds        the GDS of the final database"
+	@echo "make views      the hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC)"
+	@echo "A stage reruns only when the content of its inputs changes (see the .sha256 file beside each output)."
+
+# CONTENT CHECKPOINTS
+# A stage's output depends on a file of sha256 sums of its inputs, with the tool's version and settings. That
+# file is written anew on every call but replaced only when it differs, so make sees a new date only then.
+# Thread counts are left out, since they do not change the results.
+define checkpoint
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo "words: $(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SLOW CORNER VIEWS
+# Flops and clock gates come from RVT and LVT alone, so SLVT brings no sequential library. The first file
+# sets the units (ps, fF), and the macros come last.
+NLDM = $(PLATFORM_DIR)/lib/NLDM
+SS_LIBS = $(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(NLDM)/fakeram7_128x64.lib $(NLDM)/fakeram7_64x256.lib
+
+# LINT
+# Kit cells and macro stubs are read as library modules, and a waiver written at run time keeps their own
+# warnings out, so only the project's RTL is judged.
+LINT_LIBS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(PLATFORM_DIR)/verilog/fakeram7_128x64.sv $(PLATFORM_DIR)/verilog/fakeram7_64x256.sv
+
+lint:
+	@mkdir -p $(BUILD)/lint
+	@printf '`verilator_config\nlint_off -file "$(PLATFORM_DIR)/verilog/*"\n' > $(BUILD)/lint/kit.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale-override 1ps/1ps --top-module $(DESIGN_NAME) $(BUILD)/lint/kit.vlt $(RTL) $(addprefix -v ,$(LINT_LIBS))
+
+# SYNTHESIS
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_WORDS = $(DESIGN_NAME) $(SYNTH_DIR) $(SDC) $(THREADS)
+
+synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call checkpoint,$(RTL) $(SDC) $(SYNTH_SCRIPT) $(SS_LIBS),$(SYNTH_VERSION) $(DESIGN_NAME))
+
+$(SYNTH_DIR)/$(DESIGN_NAME).v: $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_RUN) $(SYNTH_WORDS) "$(SS_LIBS)" $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/units.rpt
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build
+# folder with copies of its inputs one level below.
+EQUIV_DIR = $(BUILD)/equiv
+
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha256: $(SYNTH_DIR)/$(DESIGN_NAME).v FORCE
+	$(call checkpoint,$(RTL) $(SYNTH_DIR)/$(DESIGN_NAME).v $(EQUIV_JOB) $(SS_LIBS),$(EQUIV_VERSION) $(SYNTH_VERSION))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
+	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/out $@
+	mkdir -p $(EQUIV_DIR)/in/lib $(EQUIV_DIR)/out
+	cp $(SS_LIBS) $(EQUIV_DIR)/in/lib/
+	cp $(SYNTH_DIR)/$(DESIGN_NAME).v $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call REFERENCE_RUN,$(DESIGN_NAME),$(SS_LIBS),$(EQUIV_DIR)/in/reference.v,$(RTL)) > $(EQUIV_DIR)/reference.log 2>&1
+	cd $(realpath $(BUILD))/equiv && $(EQUIV_RUN) $(CURDIR)/$(EQUIV_JOB) > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }
+	@$(EQUIV_VERDICT) $(EQUIV_DIR)/equiv.log
+	touch $@
+
+# LAYOUT STAGES
+# Each step is one script, flow/NAME.tcl, run by the layout tool from the repository root. A step is named
+# N_NAME or N_M_NAME and writes build/pnr/STEP.odb, with STEP.def beside it for the open tools, its log
+# build/pnr/STEP.log and its reports under the same stem. Make passes these in the environment:
+#   DESIGN_NAME, PLATFORM_DIR, THREADS  design, kit platform and thread count
+#   NETLIST, SDC                        the synthesized netlist and the flow's constraints
+#   IN_DB                               the previous step's database, empty for the first step
+#   OUT_DB, OUT_DEF                     the database and DEF that the step writes
+# and every setting that flow/*.mk exports. A step reruns when the content of its script, IN_DB,
+# flow/*.mk, flow/lib/*.tcl, the SDC or the files in STEP_INPUTS_<step> changes, or a setting does.
+PNR_DIR = $(BUILD)/pnr
+NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+FLOW_SETTINGS = $(wildcard flow/*.mk)
+FLOW_COMMON = $(FLOW_SETTINGS) $(wildcard flow/lib/*.tcl) $(SDC)
+STEP_INPUTS_2_1_floorplan = $(NETLIST) $(wildcard flow/scan_swap.tcl)
+STEP_INPUTS_3_place = $(wildcard flow/scan_stitch.tcl)
+export DESIGN_NAME NETLIST SDC PLATFORM_DIR THREADS
+
+floorplan: $(PNR_DIR)/2_2_pdn.odb
+place: $(PNR_DIR)/3_place.odb
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_2_route.odb
+final: $(PNR_DIR)/6_final.odb
+
+CONFIG_VARS = $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(FLOW_SETTINGS))
+CONFIG_WORDS = $(foreach name,$(CONFIG_VARS),$(name)=$($(name)))
+
+define layout_step
+$(PNR_DIR)/$(1).sha256: $(2) $(STEP_INPUTS_$(1)) FORCE
+	$$(call checkpoint,flow/$(lastword $(subst _, ,$(1))).tcl $(2) $$(FLOW_COMMON) $$(STEP_INPUTS_$(1)),$$(LAYOUT_VERSION) $$(CONFIG_WORDS))
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
+	IN_DB=$(2) OUT_DB=$$@ OUT_DEF=$(PNR_DIR)/$(1).def \
+	  $$(call LAYOUT_STEP,$(PNR_DIR)/$(1).log,flow/$(lastword $(subst _, ,$(1))).tcl)
+endef
+
+$(eval $(call layout_step,2_1_floorplan,))
+$(eval $(call layout_step,2_2_pdn,$(PNR_DIR)/2_1_floorplan.odb))
+$(eval $(call layout_step,3_place,$(PNR_DIR)/2_2_pdn.odb))
+$(eval $(call layout_step,4_cts,$(PNR_DIR)/3_place.odb))
+$(eval $(call layout_step,5_1_groute,$(PNR_DIR)/4_cts.odb))
+$(eval $(call layout_step,5_2_route,$(PNR_DIR)/5_1_groute.odb))
+$(eval $(call layout_step,6_final,$(PNR_DIR)/5_2_route.odb))
+$(eval $(call layout_step,7_eco,$(PNR_DIR)/6_final.odb))
+
+# PICTURE, GDS AND VIEWS
+# The picture and the GDS come from the open tools, on the DEF beside each database.
+PYTHON_EXE ?= python3
+GDS_INPUTS = $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+VIEW_CORNERS = slow typical fast
+.PHONY: eco picture gds views
+
+eco: $(PNR_DIR)/7_eco.odb
+picture: $(PNR_DIR)/place.png
+gds: $(PNR_DIR)/6_final.gds
+views: $(BUILD)/views/views.done
+
+$(PNR_DIR)/place.sha256: $(PNR_DIR)/3_place.odb FORCE
+	$(call checkpoint,$(PNR_DIR)/3_place.def flow/picture.tcl $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),picture)
+
+$(PNR_DIR)/place.png: $(PNR_DIR)/place.sha256
+	IN_DEF=$(PNR_DIR)/3_place.def OUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+$(PNR_DIR)/6_final_gds.sha256: $(PNR_DIR)/6_final.odb FORCE
+	$(call checkpoint,$(PNR_DIR)/6_final.def flow/gds.py $(GDS_INPUTS),gds)
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.sha256
+	$(PYTHON_EXE) flow/gds.py --def $(PNR_DIR)/6_final.def --top $(DESIGN_NAME) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --out $@
+
+# One session for each corner, slow first, since that one also writes the LEF, netlist, SPEF and SDC.
+$(BUILD)/views/views.sha256: $(PNR_DIR)/6_final.odb FORCE
+	$(call checkpoint,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef flow/views.tcl constraints/func.sdc $(SDC) \
+	  $(FLOW_SETTINGS),$(LAYOUT_VERSION) $(CONFIG_WORDS))
+
+$(BUILD)/views/views.done: $(BUILD)/views/views.sha256
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(BUILD)/views IN_DB=$(PNR_DIR)/6_final.odb \
+	    $(call LAYOUT_STEP,$(BUILD)/views/$$corner.log,flow/views.tcl) || exit 1; \
+	done
+	touch $@
+
+# DFT AND CHECKS
+# The project's own checks beside sign-off. Each reads the build's files, writes under CHECK_DIR and fails
+# on a missing input. check-faults runs each of them once on a bad input from tests/faults and passes
+# only if every one of them fails there with its own message.
+CHECK_DIR ?= $(BUILD)/checks
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+SCAN_NETLIST ?= $(PNR_DIR)/scan_stitched.v
+FLOORPLAN_DEF ?= $(PNR_DIR)/2_1_floorplan.def
+PLACED_DEF ?= $(PNR_DIR)/3_place.def
+SLVT_DESIGNS ?= $(NETLIST) $(PLACED_DEF)
+RESET_X_ARGS ?=
+RTL_DIR ?= rtl
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS = $(wildcard tb/models/fakeram7_*.sv)
+CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+.PHONY: check-dft scan-sim check-floorplan check-slvt check-reset-x check-faults
+
+check-dft: scan-sim check-floorplan check-slvt check-reset-x
+
+# The simulator's command lines stand in tools/tools.mk.
+SIM_GATES_SET = $(if $(value SIM_GATES),,$(error SIM_GATES is not defined in tools/tools.mk))
+SIM_RTL4_SET = $(if $(value SIM_RTL4),,$(error SIM_RTL4 is not defined in tools/tools.mk))
+
+scan-sim:
+	$(SIM_GATES_SET)
+	@mkdir -p $(CHECK_DIR)/scan
+	python3 scripts/sim_models.py --cells $(CELL_MODELS) --out $(CHECK_DIR)/scan/cells.v $(SCAN_NETLIST)
+	python3 tests/scan/scan_bench.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --top $(DESIGN_NAME) \
+	  --cells $(CHECK_DIR)/scan/cells.v $(addprefix --model ,$(MACRO_MODELS)) --out $(CHECK_DIR)/scan
+	$(call SIM_GATES,$(CHECK_DIR)/scan/scan_files.f,scan_tb) > $(CHECK_DIR)/scan/sim.log 2>&1 || { tail -20 $(CHECK_DIR)/scan/sim.log; exit 1; }
+	@grep "^chain" $(CHECK_DIR)/scan/sim.log
+	@grep -qx "SCAN SHIFT PASS" $(CHECK_DIR)/scan/sim.log && echo "SCAN SHIFT PASS"
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --floorplan-def $(FLOORPLAN_DEF) --placed-def $(PLACED_DEF) \
+	  --config flow/config.mk --chains $(SCAN_CHAINS) --rtl $(RTL_DIR) --top $(DESIGN_NAME) --lef $(CHECK_LEFS)
+
+check-slvt:
+	@for design in $(SLVT_DESIGNS); do python3 scripts/check_slvt.py $$design || exit 1; done
+
+check-reset-x:
+	$(SIM_RTL4_SET)
+	@mkdir -p $(CHECK_DIR)/reset_x
+	python3 scripts/sim_models.py --cells $(CELL_MODELS) --out $(CHECK_DIR)/reset_x/cells.v $(RTL)
+	printf '%s\n' $(CHECK_DIR)/reset_x/cells.v $(MACRO_MODELS) $(RTL) scripts/reset_x_tb.sv $(addprefix -f ,$(RESET_X_ARGS)) \
+	  > $(CHECK_DIR)/reset_x/files.f
+	$(call SIM_RTL4,$(CHECK_DIR)/reset_x/files.f,reset_x_tb) > $(CHECK_DIR)/reset_x/sim.log 2>&1 || { tail -20 $(CHECK_DIR)/reset_x/sim.log; exit 1; }
+	@tail -2 $(CHECK_DIR)/reset_x/sim.log
+	@grep -qx "RESET X PASS" $(CHECK_DIR)/reset_x/sim.log
+
+# A fault passes when its check fails and prints the expected words.
+define expect_failure
+	@mkdir -p $(CHECK_DIR)/faults
+	@if $(MAKE) --no-print-directory $(1) > $(CHECK_DIR)/faults/$(2).log 2>&1; then \
+	  echo "FAULT $(2) NOT CAUGHT"; exit 1; fi
+	@grep -q "$(3)" $(CHECK_DIR)/faults/$(2).log || { echo "FAULT $(2) failed without \"$(3)\""; tail -5 $(CHECK_DIR)/faults/$(2).log; exit 1; }
+	@echo "FAULT $(2) caught: $(3)"
+endef
+
+check-faults:
+	@mkdir -p $(CHECK_DIR)/faults
+	python3 tests/faults/scan_dropped_flop.py $(SCAN_CHAINS) $(CHECK_DIR)/faults/scan_chains.txt
+	python3 tests/faults/floorplan_turned_macro.py $(PLACED_DEF) $(CHECK_DIR)/faults/3_place.def
+	$(call expect_failure,scan-sim SCAN_CHAINS=$(CHECK_DIR)/faults/scan_chains.txt CHECK_DIR=$(CHECK_DIR)/faults,scan_dropped_flop,SCAN SHIFT FAIL)
+	$(call expect_failure,check-floorplan SCAN_CHAINS=$(CHECK_DIR)/faults/scan_chains.txt,floorplan_dropped_flop,FAIL chain membership)
+	$(call expect_failure,check-floorplan PLACED_DEF=$(CHECK_DIR)/faults/3_place.def,floorplan_turned_macro,FAIL macro orientation)
+	$(call expect_failure,check-slvt SLVT_DESIGNS=tests/faults/slvt_heavy.v,slvt_heavy,FAIL slvt)
+	$(call expect_failure,check-reset-x RESET_X_ARGS=tests/faults/reset_never_asserted.f CHECK_DIR=$(CHECK_DIR)/faults,reset_never_asserted,RESET X FAIL)
+
+# UNIT TESTBENCH
+# The crossbar and prefetch testbench, in the simulator with four states and in Verilator. Both runs must end
+# with BENCH PASS. The simulator's options stand in SIM_UNIT of tools/tools.mk.
+REFILL_DIR ?= $(BUILD)/refill
+REFILL_FILES = tb/models/fakeram7_128x64.sv rtl/sram_128x64.sv rtl/bank_xbar.sv rtl/prefetch.sv tb/bank_xbar_tb.sv
+
+.PHONY: check-refill
+
+check-refill:
+	@$(if $(value SIM_UNIT),true,echo "BENCH FAIL: SIM_UNIT is not defined in tools/tools.mk"; exit 1)
+	@rm -rf $(REFILL_DIR)
+	@mkdir -p $(REFILL_DIR)
+	printf '%s\n' $(REFILL_FILES) > $(REFILL_DIR)/files.f
+	$(call SIM_UNIT,$(REFILL_DIR)/files.f,bank_xbar_tb) > $(REFILL_DIR)/sim.log 2>&1 || { tail -20 $(REFILL_DIR)/sim.log; exit 1; }
+	verilator --binary --timing --no-sched-zero-delay -j 2 --timescale 1ns/1ps --top-module bank_xbar_tb \
+	  -Mdir $(REFILL_DIR)/verilator $(REFILL_FILES) > $(REFILL_DIR)/verilator_build.log 2>&1 || { tail -20 $(REFILL_DIR)/verilator_build.log; exit 1; }
+	$(REFILL_DIR)/verilator/Vbank_xbar_tb > $(REFILL_DIR)/verilator.log 2>&1 || { tail -20 $(REFILL_DIR)/verilator.log; exit 1; }
+	@for log in sim verilator; do \
+	  grep -v "^- " $(REFILL_DIR)/$$log.log | tail -1 | grep -qx "BENCH PASS" || { echo "BENCH FAIL: no BENCH PASS in $(REFILL_DIR)/$$log.log"; exit 1; }; \
+	done
+	@grep -E "^FIGURE|^contention:" $(REFILL_DIR)/sim.log
+	@echo "BENCH PASS"

@@ -1,0 +1,92 @@
+# TEST CONTROLS
+# Scan shift: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode: the reset ports drive the resets directly, past their synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+
+# CLOCKS
+# The tester clock drives both clock ports.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have only a typical timing view, so their own delays get 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Scan chains
+# The tester gets 30% of its period on each side for its drive and strobe timing and the board wiring. That
+# leaves 4 ns for the pin-to-chain paths, which layout keeps short.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$outside -max 3000 $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max 3000 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+set_input_delay {*}$ring_outside -max 3000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 3000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
+
+# Host port
+set host_inputs [get_ports host_t* -filter "direction == input"]
+set_input_delay {*}$outside -max 365 $host_inputs
+set_input_delay {*}$outside -min 0 $host_inputs
+set_output_delay {*}$outside -max 365 [get_ports host_tready]
+set_output_delay {*}$outside -min 0 [get_ports host_tready]
+
+# Transmit port
+set tx_outputs [get_ports tx_t* -filter "direction == output"]
+set_output_delay {*}$outside -max 455 $tx_outputs
+set_output_delay {*}$outside -min 0 $tx_outputs
+set_input_delay {*}$outside -max 455 [get_ports tx_tready]
+set_input_delay {*}$outside -min 0 [get_ports tx_tready]
+
+# Ring
+set_input_delay {*}$ring_outside -max 2500 [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_outside -max 2500 [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+
+# RESETS
+# The zero input delay only gives rst_n its clock. The bound below sets the limit.
+set_input_delay -clock clk 0 [get_ports rst_n]
+# rst_n is asserted asynchronously. Through the bypass it reaches every core flop, and it must do so
+# within one clock period from the clock source.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10000
+# Asynchronous input, so no hold relation exists. The bound above still holds the path.
+set_false_path -hold -from [get_ports rst_n]
+
+# The zero input delay only gives ring_rst_n its clock. The bound below sets the limit.
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+# ring_rst_n likewise reaches every ring flop within one clock period.
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000
+# Asynchronous input, so no hold relation exists. The bound above still holds the path.
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# CLOCK CROSSINGS
+# Both clock ports carry the tester clock, and no scan chain crosses between the two domains. Every flop takes
+# its scan input in shift, so the functional crossings capture nothing. They keep a bound of one period.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 10000
+# Functional crossing, unused in shift, so its hold check is dropped. The bound above still holds the path.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same bound from the ring side.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 10000
+# Functional crossing, unused in shift, so its hold check is dropped. The bound above still holds the path.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
