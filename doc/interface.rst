@@ -184,9 +184,14 @@ The element index is the element's position in the vector, 0 to 255. The
 48-bit address splits into node (bits 47:32), page (bits 31:21, 2 MiB pages)
 and page offset (bits 20:0).
 
-The first beat of a vector is accepted only when the engine is enabled
-(``CTRL.enable``) and one of its two vector slots is free. Later beats of an
-open vector are accepted at up to one a cycle.
+A vector starts only when the engine is enabled (``CTRL.enable``) and one of
+its two vector slots is free. A first beat is accepted only then, with one
+exception: ``host_tready`` is decided a cycle ahead, so the beat that directly
+follows a vector's last beat can be accepted while the engine is disabled or
+both slots are busy. That beat is then held inside ingress, with the
+configuration of the cycle in which it was accepted, until its vector can
+start, and ``host_tready`` stays low meanwhile. Later beats of an open vector
+are accepted at up to one a cycle.
 
 Errors on the host port
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -467,7 +472,8 @@ Where requests meet
      - the core takes the latest registers after its reset
    * - two frames addressed to this node
      - performed in arrival order
-   * - first beat of a vector while both slots are busy
+   * - first beat of a vector while both slots are busy or the engine is
+       disabled
      - taken only when it directly follows the previous vector's last beat,
-       and then held inside ingress until a slot is free; any later beat
-       waits with ``host_tready`` low
+       and then held inside ingress until its vector can start; any later
+       beat waits with ``host_tready`` low
