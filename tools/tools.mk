@@ -35,3 +35,9 @@ EQUIV_VERDICT = grep Verdict
 SIM_GATES = $(SIM_RUN) -nospecify --threads 4 -f $(1) --top $(2)
 SIM_RTL4 = $(SIM_RUN) --threads 4 -f $(1) --top $(2)
 SIM_UNIT = $(SIM_RUN) --threads 2 --timescale 1ns/1ps -f $(1) --top $(2)
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# The reference drops the outputs that the netlist copy drops: $(call REFERENCE_DROP_RUN,TOP,LIBRARIES,OUTPUT,
+# SOURCES,PORTS). The job holds scan_en and scan_mode at 0.
+EQUIV_PLACE_JOB = tools/equiv_place.yaml
+REFERENCE_DROP_RUN = $(call REFERENCE_RUN,$(1),$(2),$(3),$(addprefix --remove-port ,$(5)) $(4))
