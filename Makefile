@@ -270,3 +270,158 @@ check-refill:
 	done
 	@grep -E "^FIGURE|^contention:" $(REFILL_DIR)/sim.log
 	@echo "BENCH PASS"
+
+# CONTINUOUS INTEGRATION
+# Five steps in order: the function checks of sign-off, the flow through placement, equivalence of the placed
+# netlist with the RTL, the early sign-off run on the placed DEF, and the project's own checks. Each step is a
+# target of its own with its log in CI_DIR. The first failure stops the run, and the last line counts the steps.
+CI_DIR = $(BUILD)/ci
+CI_STEPS = ci-function ci-place ci-equiv ci-early ci-checks
+CI_TOOLS = $(SYNTH) $(LAYOUT) $(SIM) $(EQUIV) $(SIGNOFF) verilator openroad
+SIGNOFF = signoff
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+comma = ,
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@for tool in $(CI_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; echo "ci: 0 passed, 1 failed"; exit 1; }; \
+	done
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=failed; fi; \
+	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
+	  [ $$result = passed ] || break; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# A sign-off run passes on exit 0 with one of the given verdicts on its last line:
+# $(call signoff_step,ARGUMENTS,NAME,VERDICTS).
+define signoff_step
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(1) --out $(CI_DIR)/$(2) > $(CI_DIR)/$(2).log 2>&1 || { cat $(CI_DIR)/$(2).log; exit 1; }
+	@cat $(CI_DIR)/$(2).log
+	@tail -1 $(CI_DIR)/$(2).log | grep -Eq "^SIGNOFF ($(3)) " || { echo "ci: the last line of $(CI_DIR)/$(2).log is no SIGNOFF $(3)"; exit 1; }
+endef
+
+ci-function:
+	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function,PARTIAL|PASS)
+
+ci-early: $(PNR_DIR)/3_place.odb
+	$(call signoff_step,--early $(PNR_DIR)/3_place.def,early,PARTIAL)
+
+# The flow scripts stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an
+# unconnected supply.
+ci-place:
+	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory place > $(CI_DIR)/place.log 2>&1 || { tail -40 $(CI_DIR)/place.log; exit 1; }
+	@head -4 $(PNR_DIR)/3_place_summary.rpt
+
+# PLACED NETLIST
+# Written from the placed database, with the scan chains stitched and the repair buffers in.
+$(PNR_DIR)/3_place_netlist.sha256: $(PNR_DIR)/3_place.odb FORCE
+	$(call checkpoint,$(PNR_DIR)/3_place.odb flow/write_netlist.tcl,$(LAYOUT_VERSION) $(TAP_CELL_NAME) $(FILL_CELLS))
+
+$(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place_netlist.sha256
+	IN_DB=$(PNR_DIR)/3_place.odb OUT_NETLIST=$@ $(call LAYOUT_STEP,$(PNR_DIR)/3_place_netlist.log,flow/write_netlist.tcl) > /dev/null
+
+# PLACED EQUIVALENCE
+# The RTL ties the scan outputs low, while in the netlist the chains drive them, so both sides drop them. The
+# netlist copy keeps them as wires. Like the synthesis check, this one runs in the real folder behind the build
+# link with its inputs one level below.
+CI_EQUIV_DIR = $(CI_DIR)/equiv
+CI_DROPPED_PORTS = scan_out
+
+ci-equiv: $(PNR_DIR)/3_place.v $(NETLIST)
+	@rm -rf $(CI_EQUIV_DIR)
+	@mkdir -p $(CI_EQUIV_DIR)/in/lib $(CI_EQUIV_DIR)/out
+	@cp $(SLOW_LIB_FILES) $(CI_EQUIV_DIR)/in/lib/
+	@cp -r $(SYNTH_DIR)/stages $(CI_EQUIV_DIR)/in/stages
+	sed -e '1,/);/{$(foreach port,$(CI_DROPPED_PORTS),/^ *$(port),$$/d;)}' \
+	  $(foreach port,$(CI_DROPPED_PORTS),-e 's/^ output \(\[[0-9:]*\] \)\{0,1\}$(port);$$/ wire \1$(port);/') \
+	  $(PNR_DIR)/3_place.v > $(CI_EQUIV_DIR)/in/netlist.v
+	@for port in $(CI_DROPPED_PORTS); do \
+	  if sed -n '1,/);/p' $(CI_EQUIV_DIR)/in/netlist.v | grep -qw $$port || grep -Eq "^ output (\[.*\] )?$$port;" $(CI_EQUIV_DIR)/in/netlist.v; then \
+	    echo "ci: port $$port is still in the netlist copy"; exit 1; fi; \
+	done
+	$(call REFERENCE_DROP_RUN,$(DESIGN_NAME),$(SS_LIBS),$(CI_EQUIV_DIR)/in/reference.v,$(RTL),$(CI_DROPPED_PORTS)) \
+	  > $(CI_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(CI_EQUIV_DIR)/reference.log; exit 1; }
+	cd $$(realpath $(CI_EQUIV_DIR)) && $(EQUIV_RUN) $(CURDIR)/$(EQUIV_PLACE_JOB) > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }
+	@$(EQUIV_VERDICT) $(CI_EQUIV_DIR)/equiv.log
+
+# The checks that need no routed layout, then each of them on its fault input.
+ci-checks:
+	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory check-floorplan check-slvt check-reset-x scan-sim check-refill > $(CI_DIR)/checks.log 2>&1 \
+	  || { cat $(CI_DIR)/checks.log; exit 1; }
+	$(MAKE) --no-print-directory check-faults > $(CI_DIR)/faults.log 2>&1 || { cat $(CI_DIR)/faults.log; exit 1; }
+	@grep -hE "PASS|^FAULT" $(CI_DIR)/checks.log $(CI_DIR)/faults.log
+
+# POWER
+# Idle against full-load standard-cell power at TT. The routed netlist and its SPEF are measured once the final
+# step has written them, else the placed netlist and DEF with wires estimated from the placement. Two gate-level
+# runs of that netlist give the activity, a window of the testbench's workload and one of the idle testbench in
+# tests/power. The simulator's options stand in SIM_ACTIVITY of tools/tools.mk, and its activity window starts at
+# a time in ticks of 1 ps, the precision of the testbenches.
+POWER_DIR ?= $(BUILD)/power
+POWER_REPORT_DIR ?= $(POWER_DIR)
+POWER_FINAL = $(PNR_DIR)/6_final
+POWER_ROUTED = $(and $(wildcard $(POWER_FINAL).v),$(wildcard $(POWER_FINAL).spef))
+POWER_NETLIST = $(if $(POWER_ROUTED),$(POWER_FINAL).v,$(PNR_DIR)/3_place.v)
+POWER_FULL_ACTIVITY ?= $(POWER_DIR)/full.saif
+POWER_IDLE_ACTIVITY ?= $(POWER_DIR)/idle.saif
+POWER_RUN = openroad -exit -no_init -no_splash -threads 4
+
+.PHONY: check-power power-activity power-measure check-power-fault
+
+check-power: power-activity
+	@$(MAKE) --no-print-directory power-measure
+
+# Windows of steady state in ns: the workload from its fifth vector on while beats still wait, and idle once the
+# configuration has crossed and every gate has closed.
+POWER_FULL_WINDOW = 3000 8000
+POWER_IDLE_WINDOW = 2000 7000
+power_window_args = +from_ns=$(word 1,$(1)) +to_ns=$(word 2,$(1))
+power_window_start_ps = $(shell expr $(word 1,$(1)) \* 1000)
+
+power-activity: $(POWER_NETLIST)
+	@$(if $(value SIM_ACTIVITY),true,echo "POWER FAIL: SIM_ACTIVITY is not defined in tools/tools.mk"; exit 1)
+	@rm -rf $(POWER_DIR)
+	@mkdir -p $(POWER_DIR)
+	cp $(POWER_NETLIST) $(POWER_DIR)/netlist.v
+	python3 scripts/sim_models.py --cells $(CELL_MODELS) --out $(POWER_DIR)/cells.v $(POWER_DIR)/netlist.v
+	printf '%s\n' $(POWER_DIR)/cells.v $(MACRO_MODELS) $(POWER_DIR)/netlist.v tb/sortpack_tb.sv tests/power/workload_top.sv \
+	  > $(POWER_DIR)/full.f
+	printf '%s\n' $(POWER_DIR)/cells.v $(MACRO_MODELS) $(POWER_DIR)/netlist.v tests/power/idle_tb.sv > $(POWER_DIR)/idle.f
+	$(call SIM_ACTIVITY,$(POWER_DIR)/full.f,workload_top,$(POWER_FULL_ACTIVITY),workload_top.bench.dut,$(call power_window_start_ps,$(POWER_FULL_WINDOW))) \
+	  +test=workload $(call power_window_args,$(POWER_FULL_WINDOW)) > $(POWER_DIR)/full.log 2>&1 || { tail -20 $(POWER_DIR)/full.log; exit 1; }
+	@grep -qx "WORKLOAD WINDOW PASS" $(POWER_DIR)/full.log || { tail -5 $(POWER_DIR)/full.log; echo "POWER FAIL: workload window"; exit 1; }
+	$(call SIM_ACTIVITY,$(POWER_DIR)/idle.f,idle_tb,$(POWER_IDLE_ACTIVITY),idle_tb.dut,$(call power_window_start_ps,$(POWER_IDLE_WINDOW))) \
+	  $(call power_window_args,$(POWER_IDLE_WINDOW)) > $(POWER_DIR)/idle.log 2>&1 || { tail -20 $(POWER_DIR)/idle.log; exit 1; }
+	@grep -qx "IDLE BENCH PASS" $(POWER_DIR)/idle.log || { tail -5 $(POWER_DIR)/idle.log; echo "POWER FAIL: idle window"; exit 1; }
+	@grep -h "WINDOW" $(POWER_DIR)/full.log $(POWER_DIR)/idle.log
+
+# Passes when idle is at most 18% of full load and at most 5% of the pins in either window lack activity.
+power-measure:
+	@mkdir -p $(POWER_REPORT_DIR)
+	@POWER_NETLIST=$(POWER_DIR)/netlist.v POWER_SPEF=$(if $(POWER_ROUTED),$(POWER_FINAL).spef) POWER_DEF=$(PLACED_DEF) \
+	  POWER_SDC=constraints/func.sdc POWER_RESULT=$(POWER_REPORT_DIR)/result.txt \
+	  POWER_FULL_ACTIVITY=$(POWER_FULL_ACTIVITY) POWER_FULL_SCOPE=workload_top/bench/dut \
+	  POWER_IDLE_ACTIVITY=$(POWER_IDLE_ACTIVITY) POWER_IDLE_SCOPE=idle_tb/dut \
+	  POWER_LIMIT_PCT=18 POWER_UNANNOTATED_LIMIT_PCT=5 \
+	  $(POWER_RUN) scripts/power_ratio.tcl > $(POWER_REPORT_DIR)/power.log 2>&1; status=$$?; \
+	  grep -E "^(power:|measured|idle_mw|full_mw|ratio_pct|limit_pct|POWER)" $(POWER_REPORT_DIR)/power.log; \
+	  if [ $$status -ne 0 ] && ! grep -q "^POWER FAIL" $(POWER_REPORT_DIR)/power.log; then \
+	    tail -5 $(POWER_REPORT_DIR)/power.log; echo "POWER FAIL: the power run stopped"; fi; \
+	  exit $$status
+
+# Needs the idle activity of a check-power run. Every net of it toggles once a cycle in the bad copy.
+check-power-fault:
+	@mkdir -p $(CHECK_DIR)/faults
+	python3 tests/faults/power_idle_all_toggle.py $(POWER_IDLE_ACTIVITY) $(CHECK_DIR)/faults/idle.saif
+	$(call expect_failure,power-measure POWER_IDLE_ACTIVITY=$(CHECK_DIR)/faults/idle.saif POWER_REPORT_DIR=$(CHECK_DIR)/faults/power,power_idle_all_toggle,POWER FAIL)
