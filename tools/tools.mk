@@ -41,3 +41,7 @@ SIM_UNIT = $(SIM_RUN) --threads 2 --timescale 1ns/1ps -f $(1) --top $(2)
 # SOURCES,PORTS). The job holds scan_en and scan_mode at 0.
 EQUIV_PLACE_JOB = tools/equiv_place.yaml
 REFERENCE_DROP_RUN = $(call REFERENCE_RUN,$(1),$(2),$(3),$(addprefix --remove-port ,$(5)) $(4))
+
+# ACTIVITY FOR POWER
+# $(call SIM_ACTIVITY,FILE_LIST,TOP,ACTIVITY_FILE,SCOPE,FROM_NS)
+SIM_ACTIVITY = $(SIM_RUN) -nospecify --threads 4 -f $(1) --top $(2) --activity $(3) --activity-scope $(4) --activity-from $(5)
