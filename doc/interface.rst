@@ -144,8 +144,9 @@ Both stream ports follow AXI4-Stream handshake rules. ``tx_tvalid`` never
 falls before the word is taken, except at a core reset. While ``tx_tvalid``
 is low, ``tx_tdata``, ``tx_tlast`` and ``tx_tuser`` are zero. While
 ``ring_out_valid`` is low, ``ring_out_data`` and ``ring_out_sof`` are zero.
-``scan_out`` is low in functional operation until the chains are stitched in
-the layout.
+``scan_out`` carries the last flop of each scan chain once the chains are
+stitched in the layout, so its value in functional operation has no meaning.
+The RTL drives it low.
 
 Every input and output of the ``clk`` and ``ring_clk`` interfaces is
 registered next to its pin.
