@@ -19,12 +19,17 @@ export GATE_RADIUS ?= 40
 # SRAM clock ahead of the mean of its launching registers, in ps at the fast corner
 export SRAM_CLOCK_LEAD ?= 40
 export SRAM_TRUNK_BUFFER ?= BUFx12f_ASAP7_75t_L
-export SRAM_LEAF_BUFFER ?= BUFx4_ASAP7_75t_L
+# a BUFx4 takes 35 to 56 ps into a macro's clock pin
+export SRAM_LEAF_BUFFER ?= BUFx12f_ASAP7_75t_L
 export SETUP_SLACK_MARGIN ?= 0
 export HOLD_SLACK_MARGIN ?= 5
 
 # ROUTING
-export GRT_LAYER_ADJUSTMENT ?= 0.25
+# Capacity kept back for detailed routing, by layer. M6 is the only
+# horizontal layer over the macros and overflowed at their pin edges alone,
+# while the router closed routes that overflowed far more, so M6 and M7
+# keep back less.
+export GRT_LAYER_ADJUSTMENT ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1
 # detailed routing starts only within these slacks at global route, in ps
 export GRT_SETUP_LIMIT ?= -45
 export GRT_HOLD_LIMIT ?= -10

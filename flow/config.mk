@@ -24,11 +24,19 @@ export PLACE_SITE ?= asap7sc7p5t
 # least width of the bank channel, and the density that widens it
 export BANK_CHANNEL_WIDTH ?= 40
 export BANK_CHANNEL_DENSITY ?= 0.62
-export STAGE_CHANNEL_WIDTH ?= 20
-export TX_BAND_WIDTH ?= 14.5
-# narrower rows beside a macro get no taps
-export MIN_BAND_WIDTH ?= 14
+# The staging channel takes 4.5 um of the transmit band, whose registers
+# fill 40% of 8 um. At 20 um a fifth of the write buffers spilled into the
+# band and their wires crossed back over the east staging column.
+export STAGE_CHANNEL_WIDTH ?= 24.5
+export TX_BAND_WIDTH ?= 8
+# Endcaps give every row of a band this narrow its taps. The pack band has
+# room beside the staging block, and the west band needs all it can get,
+# since a quarter of the network spilled east of the bank channel.
+export MIN_BAND_WIDTH ?= 10
 export MACRO_STACK_GAP ?= 1.08
+# Payload column from the east run column; at 0.02 um the two columns' M4
+# supply pins broke the spacing rule 452 times.
+export PAYLOAD_COLUMN_GAP ?= 0.2
 export IO_PLACER_H ?= M4
 export IO_PLACER_V ?= M5
 # share of the core height taken by a stream port
@@ -36,7 +44,10 @@ export STREAM_PIN_SPAN ?= 0.7
 export NORTH_PIN_PITCH ?= 0.96
 export TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_R
 export TAPCELL_DISTANCE ?= 25
-export MACRO_ROWS_HALO_X ?= 0.54
+# Rows stop 1.08 um short of a macro's side, which leaves the pin escapes on
+# M4 and their vias a strip without cells; at 0.54 um the last overflow of
+# global routing sat at the pin edges.
+export MACRO_ROWS_HALO_X ?= 1.08
 export MACRO_ROWS_HALO_Y ?= 0.54
 
 # POWER GRID
@@ -50,6 +61,8 @@ export PDN_STRAP_PITCH ?= 16.0
 export PDN_DENSE_PITCH ?= 8.0
 export PDN_M6_M7_CUT_PITCH ?= 0.078
 export PDN_M8_M9_CUT_PITCH ?= 0.114
+# cuts across a via stack from a rail to a strap
+export PDN_STACK_CUTS ?= 2
 export PDN_M8_RESISTANCE ?= 8.4e-3
 export PDN_M9_RESISTANCE ?= 8.9e-3
 export MACRO_POWER_MW ?= 2.5

@@ -209,7 +209,8 @@ set bank_channel [expr {max($::env(BANK_CHANNEL_WIDTH), \
   [dict get $channel_area bank_channel] / ($core_height * $::env(BANK_CHANNEL_DENSITY)))}]
 set stage_channel $::env(STAGE_CHANNEL_WIDTH)
 set tx_band $::env(TX_BAND_WIDTH)
-set fixed_width [expr {3 * $small_width + $bank_channel + 2 * $large_width + $stage_channel + $tx_band}]
+set column_gap $::env(PAYLOAD_COLUMN_GAP)
+set fixed_width [expr {3 * $small_width + $column_gap + $bank_channel + 2 * $large_width + $stage_channel + $tx_band}]
 set free_width [expr {$core_width - $fixed_width}]
 set west_cells 0.0
 set pack_cells 0.0
@@ -235,7 +236,6 @@ set pack_band [expr {$free_width - $west_band}]
 set x_run_west [snap [expr {$core_x0 + $west_band}] $core_x0 $site_width]
 set x_run_east [snap [expr {$x_run_west + $small_width + $bank_channel}] $core_x0 $site_width]
 set x_stage_east [snap [expr {$core_x1 - $tx_band - $large_width}] $core_x0 $site_width]
-set x_stage_west [snap [expr {$x_stage_east - $stage_channel - $large_width}] $core_x0 $site_width]
 
 set core_mid_y [expr {($core_y0 + $core_y1) / 2.0}]
 set small_stack [expr {4 * $small_height + 3 * $stack_gap}]
@@ -262,7 +262,7 @@ proc pin_on_tracks {iterm} {
   return [expr {$track ne "" && $track >= [$box xMin]}]
 }
 
-proc place_on_tracks {inst x y orient} {
+proc place_on_tracks {inst x y orient {direction 1}} {
   global site_width row_height
   set probe {}
   foreach iterm [$inst getITerms] {
@@ -273,7 +273,7 @@ proc place_on_tracks {inst x y orient} {
   }
   for {set j 0} {$j < 8} {incr j} {
     for {set i 0} {$i < 8} {incr i} {
-      set location [list [expr {$x + $i * $site_width}] [expr {$y + $j * $row_height}]]
+      set location [list [expr {$x + $direction * $i * $site_width}] [expr {$y + $j * $row_height}]]
       $inst setPlacementStatus PLACED
       place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
       if {[pin_on_tracks $probe]} {
@@ -287,7 +287,7 @@ proc place_on_tracks {inst x y orient} {
 
 # Pins sit on the left edge in R0, so MY turns them east. Columns are
 # stacked from the bottom, each macro at least the stack gap above the last.
-proc place_column {labels banks x y orient} {
+proc place_column {labels banks x y orient {direction 1}} {
   global macro_rows dbu stack_gap core_y0 core_y1 row_height
   set core_mid [expr {($core_y0 + $core_y1) / 2.0}]
   # Snapping lifts the stack, so it is placed twice, the second time lowered
@@ -298,7 +298,7 @@ proc place_column {labels banks x y orient} {
     foreach label $labels {
       set inst [dict get $banks [string range $label 2 end]]
       set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-      lassign [place_on_tracks $inst $x $y $orient] x_placed y_placed
+      lassign [place_on_tracks $inst $x $y $orient $direction] x_placed y_placed
       if {$bottom eq ""} {
         set bottom $y_placed
       }
@@ -313,13 +313,34 @@ proc place_column {labels banks x y orient} {
   return [[$inst getBBox] xMax]
 }
 
+proc site_at_or_after {x} {
+  global core_x0 site_width
+  return [expr {$core_x0 + ceil(($x - $core_x0) / $site_width - 1e-6) * $site_width}]
+}
+
+proc site_at_or_before {x} {
+  global core_x0 site_width
+  return [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
+}
+
 set macro_rows {}
 set run_west_edge [place_column {RB3 RB2 RB1 RB0} $run_banks $x_run_west $y_small MY]
 set run_east_edge [place_column {RB7 RB6 RB5 RB4} $run_banks $x_run_east $y_small R0]
-place_column {PB3 PB2 PB1 PB0} $payload_banks [expr {$run_east_edge / double($dbu)}] $y_small MY
-set stage_west_edge [place_column {SB1 SB0} $stage_banks $x_stage_west $y_large MY]
-set stage_east_edge [place_column {SB3 SB2} $stage_banks $x_stage_east $y_large R0]
+place_column {PB3 PB2 PB1 PB0} $payload_banks [site_at_or_after [expr {$run_east_edge / double($dbu) + $column_gap}]] \
+  $y_small MY
 set run_east_start [[[dict get $run_banks 4] getBBox] xMin]
+
+# The east staging column is mirrored top to bottom. Each staging macro has
+# its read data and its write data on every M4 track of a 12 um block, and
+# unmirrored columns would put these blocks opposite each other, with both
+# sets of pins escaping on the same tracks of the channel. Mirrored, each
+# dense block faces the sparse address and control pins across the channel.
+# The west column is placed from the east one and searched westwards, so the
+# channel keeps at least its width after the track search.
+set stage_east_edge [place_column {SB3 SB2} $stage_banks $x_stage_east $y_large MX]
+set stage_east_start [[[dict get $stage_banks 2] getBBox] xMin]
+set x_stage_west [site_at_or_before [expr {$stage_east_start / double($dbu) - $stage_channel - $large_width}]]
+set stage_west_edge [place_column {SB1 SB0} $stage_banks $x_stage_west $y_large MY -1]
 
 # Every macro inside the core and clear of the others.
 set core_box [$block getCoreArea]
@@ -339,7 +360,6 @@ foreach row $macro_rows {
   }
   lappend placed_boxes [list $label [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set stage_east_start [[[dict get $stage_banks 2] getBBox] xMin]
 
 # PINS
 # Stream ports run in bit order from south to north with their handshake
@@ -467,6 +487,7 @@ tapcell -distance $::env(TAPCELL_DISTANCE) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
 
 write_checkpoint
 

@@ -48,7 +48,9 @@ proc incremental_overflow {text} {
 # GLOBAL ROUTE
 # M1 carries the cells' own pins and rails, and wires there short to them (55,129 router violations in a trial).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set congestion [stage_report congestion]
 set routed [expr {![catch {tee -variable route_log [list global_route -congestion_report_file $congestion -verbose]} message]}]
 if {!$routed} {
@@ -56,7 +58,7 @@ if {!$routed} {
   tee -variable route_log [list global_route -congestion_report_file $congestion -allow_congestion -verbose]
 }
 set overflow [route_overflow $route_log]
-puts $report "global route overflow: $overflow tracks, layer adjustment $::env(GRT_LAYER_ADJUSTMENT)"
+puts $report "global route overflow: $overflow tracks, layer adjustments $::env(GRT_LAYER_ADJUSTMENT)"
 estimate_parasitics -global_routing
 puts $report "\nbefore repair"
 puts $report [slack_line slow]

@@ -77,17 +77,20 @@ foreach span $spans {
 }
 
 # One cut pitch serves a whole stack, so the stacks take the wider of the
-# two that V6 and V8 need.
+# two that V6 and V8 need. A stack as wide as its strap bars M3, M5 and M7
+# under the whole strap at every rail, which took 45% of the vertical tracks
+# in the channels. A rail or a macro's supply pin carries a few tens of
+# microamperes at most, so a stack of two cuts a level serves.
 set stack_cut_pitch [expr {max($::env(PDN_M6_M7_CUT_PITCH), $::env(PDN_M8_M9_CUT_PITCH))}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $::env(PDN_STACK_CUTS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)
 
 # MACRO GRID
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram7_128x64 fakeram7_64x256} -orient {R0 MY MX R180} \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $::env(PDN_STACK_CUTS)
 
 pdngen -failed_via_report [stage_report failed_vias]
 

@@ -170,14 +170,21 @@ close $report
 # CONGESTION
 # The global route follows the checkpoint and serves only for its overflow.
 set congestion_file [stage_report congestion]
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
+file delete -force $congestion_file
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 tee -variable route_log [list global_route -allow_congestion -congestion_report_file $congestion_file]
 set overflow_edges 0
 set overflow_tracks 0
 set region_edges [dict create]
-set handle [open $congestion_file]
-set congestion [read $handle]
-close $handle
+# The router writes the report only when edges overflow.
+set congestion ""
+if {[file exists $congestion_file]} {
+  set handle [open $congestion_file]
+  set congestion [read $handle]
+  close $handle
+}
 foreach {whole excess x0 y0} [regexp -all -inline {congestion:(\d+)\s+bbox = \(([0-9.]+), ([0-9.]+)\)} $congestion] {
   incr overflow_edges
   incr overflow_tracks $excess

@@ -2,8 +2,18 @@ source [file join [file dirname [info script]] lib common.tcl]
 set_thread_count $::env(THREADS)
 set start [clock seconds]
 
+# The router needs the timing views and constraints. Without them it put 77%
+# of the wire on M2 and M3 and left 537,452 violations after its first
+# start; with them the same global route closed in five iterations.
+define_corners slow fast
+foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
+foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
+# The kit's fast XOR and XNOR views lack an arc group of the slow ones, which the timer passes by.
+suppress_message STA 1122
 read_db $::env(IN_DB)
-source $::env(SET_RC_TCL)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
