@@ -36,4 +36,4 @@ export GRT_HOLD_LIMIT ?= -10
 export DRT_SEED ?= 0
 
 # FINISH
-export FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
