@@ -47,6 +47,10 @@ module pack (
     logic [20:0] offset;
     logic [63:0] data;
     logic        last;                    // the vector's last entry
+    logic        op;
+    logic [5:0]  limit;
+    logic [7:0]  tag;
+    logic [7:0]  seq;
   } entry_t;
 
   // Context queue
@@ -57,9 +61,6 @@ module pack (
   logic [1:0][7:0]  ctx_seq;
   logic             ctx_write;
   logic             ctx_front;            // vector whose records are arriving
-  logic             ctx_build;            // vector whose packets are being built
-  logic [1:0]       ctx_count;
-  logic [1:0]       ctx_count_next;
   logic [1:0]       ctx_front_count;
   logic [1:0]       ctx_front_count_next;
   logic [5:0]       push_limit;
@@ -74,16 +75,25 @@ module pack (
   logic [7:0]       s1_index;
   logic             s1_slot;
   logic             s1_op;
+  logic [5:0]       s1_limit;
+  logic [7:0]       s1_tag;
+  logic [7:0]       s1_seq;
   logic             s2_valid;
   logic             s2_end;
   logic             s2_dup;
   logic [47:0]      s2_address;
   logic             s2_op;
+  logic [5:0]       s2_limit;
+  logic [7:0]       s2_tag;
+  logic [7:0]       s2_seq;
   logic             s3_valid;
   logic             s3_end;
   logic             s3_dup;
   logic [47:0]      s3_address;
   logic             s3_op;
+  logic [5:0]       s3_limit;
+  logic [7:0]       s3_tag;
+  logic [7:0]       s3_seq;
   logic [63:0]      s3_data;
   logic [47:0]      previous_address;
   logic             previous_valid;
@@ -110,6 +120,10 @@ module pack (
   logic             packet_open;
   logic [26:0]      packet_run;
   logic [5:0]       packet_count;
+  logic [5:0]       packet_limit;
+  logic             packet_op;
+  logic [7:0]       packet_tag;
+  logic [7:0]       packet_seq;
   logic [7:0]       header_position;
   logic [8:0]       body_position;        // word being filled, or the next header when closed
   logic [1:0]       fill;
@@ -119,9 +133,7 @@ module pack (
   logic             space_ok;
   logic             builder_ready;
   logic             builder_take;
-  logic             final_close;
   logic             pending_close;
-  logic             pop_context;
   logic             same_run;
   logic             close_old;
   logic             fresh;
@@ -143,24 +155,25 @@ module pack (
   logic [26:0]      load_head_run;
   logic [5:0]       load_head_count;
   logic             load_head_last;
+  logic             load_head_op;
+  logic [7:0]       load_head_tag;
+  logic [7:0]       load_head_seq;
 
   // CONTEXT QUEUE
-  // Two vectors at most are between their last pass and their last packet.
+  // An entry is freed when the front takes its end token, and each record
+  // carries its context on to the builder. The builder can lag several short
+  // vectors behind the front under transmit back-pressure.
   assign push_limit = ((pk_ctx_max_entries == 6'd0) | (pk_ctx_max_entries > 6'd45)) ? 6'd45 : pk_ctx_max_entries;
   assign take       = mrg_valid & mrg_ready;
 
-  assign ctx_count_next       = ctx_count + {1'b0, pk_ctx_push} - {1'b0, pop_context};
   assign ctx_front_count_next = ctx_front_count + {1'b0, pk_ctx_push} - {1'b0, take & mrg_end};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       ctx_write       <= 1'b0;
       ctx_front       <= 1'b0;
-      ctx_build       <= 1'b0;
-      ctx_count       <= 2'd0;
       ctx_front_count <= 2'd0;
     end else begin
-      ctx_count       <= ctx_count_next;
       ctx_front_count <= ctx_front_count_next;
       if (pk_ctx_push) begin
         ctx_write <= ~ctx_write;
@@ -168,11 +181,10 @@ module pack (
       if (take & mrg_end) begin
         ctx_front <= ~ctx_front;
       end
-      if (pop_context) begin
-        ctx_build <= ~ctx_build;
-      end
     end
   end
+
+  assert property (@(posedge clk) disable iff (core_reset) pk_ctx_push |-> (ctx_front_count != 2'd2));
 
   always_ff @(posedge clk) begin
     if (pk_ctx_push) begin
@@ -215,6 +227,9 @@ module pack (
       s1_index   <= mrg_record[15:8];
       s1_slot    <= ctx_slot[ctx_front];
       s1_op      <= ctx_op[ctx_front];
+      s1_limit   <= ctx_limit[ctx_front];
+      s1_tag     <= ctx_tag[ctx_front];
+      s1_seq     <= ctx_seq[ctx_front];
     end
   end
 
@@ -269,6 +284,9 @@ module pack (
       s2_dup     <= ~s1_end & previous_valid & (s1_address == previous_address);
       s2_address <= s1_address;
       s2_op      <= s1_op;
+      s2_limit   <= s1_limit;
+      s2_tag     <= s1_tag;
+      s2_seq     <= s1_seq;
     end
   end
 
@@ -287,6 +305,9 @@ module pack (
       s3_dup     <= s2_dup;
       s3_address <= s2_address;
       s3_op      <= s2_op;
+      s3_limit   <= s2_limit;
+      s3_tag     <= s2_tag;
+      s3_seq     <= s2_seq;
       s3_data    <= pl_rd_data;
     end
   end
@@ -322,6 +343,10 @@ module pack (
   assign emitted.offset = acc_address[20:0];
   assign emitted.data   = acc_data;
   assign emitted.last   = s3_end;
+  assign emitted.op     = s3_op;
+  assign emitted.limit  = s3_limit;
+  assign emitted.tag    = s3_tag;
+  assign emitted.seq    = s3_seq;
 
   // ENTRY BUFFER
   // The builder takes an emitted entry directly when the buffer is empty.
@@ -361,7 +386,7 @@ module pack (
   assign builder_take  = entry_valid & builder_ready & ~close_pending;
   assign pending_close = close_pending & builder_ready;
 
-  assign same_run  = packet_open & (entry.run == packet_run) & (packet_count != ctx_limit[ctx_build]);
+  assign same_run  = packet_open & (entry.run == packet_run) & (packet_count != packet_limit);
   assign close_old = packet_open & ~same_run;
   assign fresh     = ~packet_open | close_old;
   assign old_end   = body_position + {8'd0, fill != 2'd0};
@@ -373,8 +398,6 @@ module pack (
   assign entry_body_position   = close_old ? old_end + 9'd1 : (packet_open ? body_position : body_position + 9'd1);
   assign word_full             = add_slot == 2'd2;
   assign entry_closes          = entry.last & ~close_old;
-  assign final_close           = builder_take & entry_closes;
-  assign pop_context           = final_close | pending_close;
 
   always_comb begin
     word_next = word_base;
@@ -395,6 +418,9 @@ module pack (
     load_head_run      = packet_run;
     load_head_count    = packet_count;
     load_head_last     = 1'b0;
+    load_head_op       = packet_op;
+    load_head_tag      = packet_tag;
+    load_head_seq      = packet_seq;
     if (pending_close) begin
       load_body      = 1'b1;
       load_head      = 1'b1;
@@ -411,6 +437,9 @@ module pack (
       load_head_run      = entry.run;
       load_head_count    = count_next;
       load_head_last     = 1'b1;
+      load_head_op       = entry.op;
+      load_head_tag      = entry.tag;
+      load_head_seq      = entry.seq;
     end
   end
 
@@ -434,8 +463,8 @@ module pack (
   always_ff @(posedge clk) begin
     if (load_head) begin
       stage_head_position <= load_head_position;
-      stage_head_data     <= {ctx_seq[ctx_build], 8'd0, ctx_tag[ctx_build], 8'd0, 2'd0, load_head_count,
-                              3'd0, load_head_last, ctx_op[ctx_build], load_head_run[10:0], load_head_run[26:11]};
+      stage_head_data     <= {load_head_seq, 8'd0, load_head_tag, 8'd0, 2'd0, load_head_count,
+                              3'd0, load_head_last, load_head_op, load_head_run[10:0], load_head_run[26:11]};
     end
   end
 
@@ -466,6 +495,10 @@ module pack (
     if (builder_take) begin
       packet_run      <= entry.run;
       packet_count    <= count_next;
+      packet_limit    <= entry.limit;
+      packet_op       <= entry.op;
+      packet_tag      <= entry.tag;
+      packet_seq      <= entry.seq;
       header_position <= entry_header_position;
     end
   end
@@ -477,8 +510,8 @@ module pack (
     if (core_reset) begin
       pack_busy <= 1'b0;
     end else begin
-      pack_busy <= (ctx_count_next != 2'd0) | (reserved_next != 3'd0) | stage_body_valid | stage_head_valid |
-                   load_body | load_head | stage_busy;
+      pack_busy <= (ctx_front_count_next != 2'd0) | (reserved_next != 3'd0) | close_pending | stage_body_valid |
+                   stage_head_valid | load_body | load_head | stage_busy;
     end
   end
 
