@@ -91,3 +91,39 @@ input_ns = [0.0, 2.5]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.5]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["host_tdata[112]", "host_tdata[113]", "host_tdata[114]", "host_tdata[115]", "host_tdata[116]", "host_tdata[117]", "host_tdata[118]", "host_tdata[119]", "host_tdata[120]", "host_tdata[121]", "host_tdata[122]", "host_tdata[123]", "host_tdata[124]", "host_tdata[125]", "host_tdata[126]", "host_tdata[127]", "host_tdata[240]", "host_tdata[241]", "host_tdata[242]", "host_tdata[243]", "host_tdata[244]", "host_tdata[245]", "host_tdata[246]", "host_tdata[247]", "host_tdata[248]", "host_tdata[249]", "host_tdata[250]", "host_tdata[251]", "host_tdata[252]", "host_tdata[253]", "host_tdata[254]", "host_tdata[255]"]
+reason = "reserved bits of each host element, which the interface specification says are ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage"]
+modes = ["func"]
+reason = "the core reset is synchronized on assertion and release by its own two-flop chain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage"]
+modes = ["func"]
+reason = "the ring reset is synchronized on assertion and release by its own two-flop chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.cfg_request", "u_cfg.offer_seen", "u_cfg.offer_toggle", "u_cfg.snap_seen", "u_cfg.snap_toggle"]
+reason = "request level and handshake toggles of the configuration and snapshot transfers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.offer_enable", "u_cfg.offer_max_entries", "u_cfg.offer_tag", "u_cfg.offer_answer"]
+reason = "the configuration offer is held while its toggle crosses and is captured when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.hold_vectors", "u_cfg.hold_packets", "u_cfg.hold_elements", "u_cfg.hold_overlong", "u_cfg.hold_truncated"]
+reason = "the status snapshot is held while its toggle crosses and is captured when the synchronized toggle changes"
