@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Reference model of sortpack: host beats in, packet words out."""
-
 import argparse
 import random
 import sys

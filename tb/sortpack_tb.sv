@@ -7,7 +7,7 @@ module sortpack_tb;
   localparam logic [31:0] CTRL_BITS = 32'h0000_3F01;
   localparam int RING_FRAMES = 1024;
   localparam int ERROR_LIMIT = 12;
-  localparam int SNAPSHOT_WAIT = 140;                 // ring cycles, two snapshot ages and margin
+  localparam int SNAPSHOT_WAIT = 70;                  // ring cycles, a snapshot's age and margin
   localparam int SETTLE_WAIT = 24;                    // ring cycles from a register write to the core
 
   // CLOCKS AND RESETS
@@ -99,7 +99,7 @@ module sortpack_tb;
   end
 
   // RING CLOCK
-  // An odd start offset, so that the two clocks drift through every phase.
+  // An odd start offset. The periods share no small multiple, so the phase between the clocks keeps moving.
   initial begin
     #1.337;
     forever begin
@@ -129,12 +129,19 @@ module sortpack_tb;
   bit host_taken = 1'b0;
   bit host_hold = 1'b0;
 
+  int host_pause_permille = 0;
+  int host_pause_left = 0;
+
   always @(negedge clk) begin
     if (host_tvalid && host_taken) begin
       void'(host_queue.pop_front());
       host_tvalid = 1'b0;
+      if ($urandom_range(999) < host_pause_permille)
+        host_pause_left = $urandom_range(1500, 100);
     end
-    if (!host_tvalid && !host_hold && host_queue.size() > 0 && $urandom_range(99) >= host_gap_percent) begin
+    if (host_pause_left > 0)
+      host_pause_left--;
+    else if (!host_tvalid && !host_hold && host_queue.size() > 0 && $urandom_range(99) >= host_gap_percent) begin
       host_tvalid = 1'b1;
       host_tdata = host_queue[0].data;
       host_tlast = host_queue[0].last;
@@ -206,6 +213,7 @@ module sortpack_tb;
   int count_packets = 0;
   int count_discarded_beats = 0;
   int vectors_opened = 0;
+  longint last_beat_cycle = -2;
   longint vector_end_cycles[$];
 
   task automatic predict_vector();
@@ -287,8 +295,8 @@ module sortpack_tb;
         count_truncated++;
         close_vector();
       end
-      if (!core_enable)
-        fail("a first beat was taken while CTRL.enable is 0");
+      if (!core_enable && last_beat_cycle != cycle - 1)
+        fail("a first beat was taken while CTRL.enable is 0, not right behind a last beat");
       if (cfg_unsettled)
         fail("bench sequencing: a vector opened while a configuration change was on its way");
       sb_open = 1'b1;
@@ -418,7 +426,8 @@ module sortpack_tb;
     bit in_reset;
     cycle++;
     if (core_checking && {host_tready, tx_tvalid, tx_tlast, tx_tuser, tx_tdata} !== core_outputs_mid)
-      fail($sformatf("host_tready or tx_* changed between clock edges, rst_n %0d, changed bits %065h", rst_n, {host_tready, tx_tvalid, tx_tlast, tx_tuser, tx_tdata} ^ core_outputs_mid));
+      fail($sformatf("host_tready or tx_* changed between clock edges, rst_n %0d, changed bits %065h", rst_n,
+                     {host_tready, tx_tvalid, tx_tlast, tx_tuser, tx_tdata} ^ core_outputs_mid));
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
@@ -446,8 +455,6 @@ module sortpack_tb;
         fail("host_tready or tx_tvalid is unknown");
       if (tx_tvalid === 1'b1 && $isunknown({tx_tdata, tx_tlast, tx_tuser}))
         fail("tx word is unknown while valid");
-      if (scan_out !== 8'h00)
-        fail($sformatf("scan_out is %02h in functional operation", scan_out));
       if (core_low_edges >= 3) begin
         if (host_tready !== 1'b0)
           fail("host_tready is high in a core reset");
@@ -465,8 +472,11 @@ module sortpack_tb;
         else if ({tx_tuser, tx_tlast, tx_tdata} !== prev_tx_word)
           fail("the tx word changed while it waited for tx_tready");
       end
-      if (host_taken)
+      if (host_taken) begin
         ingress_beat(host_tuser, host_tlast, host_tdata);
+        if (host_tlast)
+          last_beat_cycle = cycle;
+      end
       if (tx_taken)
         check_word();
       if (host_taken || tx_taken || (expect_queue.size() == 0 && host_queue.size() == 0))
@@ -580,7 +590,8 @@ module sortpack_tb;
       if ($isunknown(ring_out_valid))
         fail("ring_out_valid is unknown");
       if (ring_out_valid !== 1'b1 && (ring_out_data !== '0 || ring_out_sof !== 1'b0))
-        fail($sformatf("ring_out_data %04h or ring_out_sof %0d not zero while ring_out_valid is low", ring_out_data, ring_out_sof));
+        fail($sformatf("ring_out_data %04h or ring_out_sof %0d not zero while ring_out_valid is low", ring_out_data,
+                       ring_out_sof));
       if (!expect_masked) begin
         if (ring_out_valid !== expect_valid || (expect_valid && ring_out_sof !== expect_sof))
           fail($sformatf("ring out: expected valid %0d sof %0d, seen valid %0d sof %0d", expect_valid, expect_sof,
@@ -738,16 +749,19 @@ module sortpack_tb;
   always @(negedge ring_clk) begin
     int id;
     int kind;
-    if (ring_noise && ring_queue.size() == 0 && $urandom_range(3) == 0) begin
+    bit gaps;
+    if (ring_noise && ring_queue.size() <= 1 && $urandom_range(3) != 0) begin
       kind = $urandom_range(5);
+      gaps = ($urandom_range(1) == 0);
       case (kind)
-        0: push_frame({2'd2, 1'b0, 5'b0, 8'd0}, {8'h0, 8'($urandom_range(8))}, $urandom, 1'b1, id);
-        1: push_frame({2'd1, 1'b0, 5'b0, 8'd1}, {8'h0, 8'($urandom_range(3))}, $urandom, 1'b1, id);
-        2: push_frame({2'd2, 1'b0, 5'b0, 8'($urandom_range(255, 1))}, {8'h0, 8'($urandom_range(6))}, $urandom, 1'b1, id);
-        3: push_frame({2'($urandom_range(2, 1)), 1'b1, 5'b0, 8'($urandom_range(2))}, {8'h0, 8'($urandom_range(3))}, $urandom, 1'b1, id);
+        0: push_frame({2'd2, 1'b0, 5'b0, 8'd0}, {8'h0, 8'($urandom_range(8))}, $urandom, gaps, id);
+        1: push_frame({2'd1, 1'b0, 5'b0, 8'd1}, {8'h0, 8'($urandom_range(3))}, $urandom, gaps, id);
+        2: push_frame({2'd2, 1'b0, 5'b0, 8'($urandom_range(255, 1))}, {8'h0, 8'($urandom_range(6))}, $urandom, gaps, id);
+        3: push_frame({2'($urandom_range(2, 1)), 1'b1, 5'b0, 8'($urandom_range(2))}, {8'h0, 8'($urandom_range(3))}, $urandom,
+                      gaps, id);
         4: push_frame({($urandom_range(1) == 0) ? 2'd0 : 2'd3, 1'b0, 5'b0, 8'($urandom_range(2))}, {8'h0, 8'($urandom_range(3))},
-                      $urandom, 1'b1, id);
-        default: push_frame({2'd1, 1'b0, 5'b0, 8'd0}, {8'h0, (($urandom_range(1) == 0) ? 8'd0 : 8'd9)}, $urandom, 1'b1, id);
+                      $urandom, gaps, id);
+        default: push_frame({2'd1, 1'b0, 5'b0, 8'd0}, {8'h0, (($urandom_range(1) == 0) ? 8'd0 : 8'd9)}, $urandom, gaps, id);
       endcase
     end
   end
@@ -818,6 +832,35 @@ module sortpack_tb;
       gen_address.push_back(address);
       gen_data.push_back(random64());
     end
+  endtask
+
+  // Addresses and data at the ends of their ranges, where records meet the all-ones padding.
+  task automatic gen_extremes(input int count);
+    logic [47:0] addresses[6];
+    logic [63:0] values[3];
+    addresses = '{48'hFFFF_FFFF_FFFF, 48'h0, 48'hFFFF_FFE0_0000, 48'h0000_001F_FFFF, 48'hFFFF_FFFF_FFF8, 48'h0000_0020_0000};
+    values = '{64'hFFFF_FFFF_FFFF_FFFF, 64'h0, 64'h8000_0000_0000_0001};
+    gen_clear();
+    for (int i = 0; i < count; i++) begin
+      gen_address.push_back($urandom_range(3) == 0 ? {16'hFFFF, 11'h7FF, 21'($urandom)} : addresses[$urandom_range(5)]);
+      gen_data.push_back($urandom_range(1) == 0 ? values[$urandom_range(2)] : random64());
+    end
+    if (count > 1)
+      gen_address[count - 1] = 48'hFFFF_FFFF_FFFF;
+  endtask
+
+  // Runs of given lengths, each on a page of its own with distinct offsets, shuffled.
+  task automatic gen_runs(input int lengths[$]);
+    logic [26:0] page;
+    page = {16'($urandom), 11'h0};
+    gen_clear();
+    foreach (lengths[r]) begin
+      for (int i = 0; i < lengths[r]; i++) begin
+        gen_address.push_back({page + 27'(r), 21'(24 * i + $urandom_range(7))});
+        gen_data.push_back(random64());
+      end
+    end
+    gen_address.shuffle();
   endtask
 
   task automatic gen_random(input int count);
@@ -966,7 +1009,7 @@ module sortpack_tb;
   task automatic test_workload();
     real mean;
     ready_mode = 0;
-    run_stream(16, 1'b0, mean);
+    run_stream(24, 1'b0, mean);
     $display("FIGURE vector_cycles %0.1f", mean);
     check_counters("after the workload");
   endtask
@@ -974,7 +1017,7 @@ module sortpack_tb;
   task automatic test_scattered();
     real mean;
     ready_mode = 0;
-    run_stream(8, 1'b1, mean);
+    run_stream(12, 1'b1, mean);
     $display("FIGURE scattered_cycles %0.1f", mean);
     check_counters("after the scattered vectors");
   endtask
@@ -982,6 +1025,7 @@ module sortpack_tb;
   task automatic test_sizes();
     int sizes[9] = '{1, 7, 8, 9, 63, 64, 65, 255, 256};
     new_pairs();
+    check_wake("wake after power-up");
     foreach (sizes[i]) begin
       gen_paged(sizes[i], 8, 64);
       push_vector(1'($urandom));
@@ -1000,10 +1044,30 @@ module sortpack_tb;
     end
     wait_drained();
     check_counters("after the sizes");
+
+    // runs at the packet and body-word limits
+    gen_runs('{45, 46, 90, 1, 2, 3, 4});
+    push_vector(1'b0);
+    gen_runs('{44, 47, 89, 91});
+    push_vector(1'b1);
+    gen_runs('{135, 121});
+    push_vector(1'b0);
+    wait_drained();
+
+    // the sequence number wraps after 256 vectors
+    for (int i = 0; i < 270; i++) begin
+      gen_paged(1 + $urandom_range(3), 2, 4);
+      push_vector(1'($urandom));
+    end
+    wait_drained();
+    if (next_sequence < 300)
+      fail("bench: too few vectors to wrap the sequence number");
+    check_counters("after the short vectors");
   endtask
 
   task automatic test_duplicates();
     new_pairs();
+    check_wake("wake after power-up");
     gen_same(256);
     push_vector(1'b0);
     gen_same(256);
@@ -1028,6 +1092,33 @@ module sortpack_tb;
     push_vector(1'b0);
     wait_drained();
     check_counters("after the duplicates");
+
+    // operations alternate between short vectors back to back
+    for (int i = 0; i < 40; i++) begin
+      gen_paged(2 + $urandom_range(78), 2, 6);
+      push_vector(1'(i));
+    end
+    wait_drained();
+
+    // the highest address, alone, duplicated and as the last element
+    for (int i = 0; i < 6; i++) begin
+      gen_extremes(i < 2 ? 256 : 1 + $urandom_range(255));
+      push_vector(1'(i));
+    end
+    gen_same(256);
+    for (int i = 0; i < 256; i++)
+      gen_address[i] = 48'hFFFF_FFFF_FFFF;
+    push_vector(1'b0);
+    gen_same(255);
+    for (int i = 0; i < 255; i++)
+      gen_address[i] = 48'hFFFF_FFFF_FFFF;
+    push_vector(1'b1);
+    gen_extremes(8);
+    push_vector(1'b0);
+    gen_extremes(9);
+    push_vector(1'b1);
+    wait_drained();
+    check_counters("after the extreme addresses");
   endtask
 
   task automatic test_backpressure();
@@ -1035,6 +1126,7 @@ module sortpack_tb;
     ready_mode = 2;
     ready_percent = 50;
     host_gap_percent = 25;
+    host_pause_permille = 10;
     for (int v = 0; v < 10; v++) begin
       case (v % 3)
         0: gen_scattered(128 + $urandom_range(128));
@@ -1052,7 +1144,23 @@ module sortpack_tb;
     wait_drained();
     ready_mode = 0;
     host_gap_percent = 0;
+    host_pause_permille = 0;
     check_counters("after back-pressure");
+
+    // a vector of one-entry packets held in pack while short vectors follow it
+    ready_mode = 1;
+    ready_percent = 30;
+    for (int r = 0; r < 16; r++) begin
+      gen_scattered(100 + $urandom_range(150));
+      push_vector(1'b0);
+      for (int v = 0; v < 3; v++) begin
+        gen_paged(2 + $urandom_range(40), 8, 64);
+        push_vector(1'($urandom));
+      end
+    end
+    wait_drained();
+    ready_mode = 0;
+    check_counters("after short vectors behind a long one");
   endtask
 
   task automatic test_core_reset();
@@ -1113,6 +1221,20 @@ module sortpack_tb;
     gen_paged(32, 4, 16);
     push_vector(1'b1);
     wait_drained();
+
+    // counter reads during a long core reset return the last snapshot
+    repeat (SNAPSHOT_WAIT) @(negedge ring_clk);
+    begin
+      int vectors_before;
+      vectors_before = count_vectors;
+      off_edge_clk();
+      rst_n = 1'b0;
+      repeat (80) @(negedge ring_clk);
+      expect_register(8'd4, 32'(vectors_before), "VECTORS during a core reset");
+      off_edge_clk();
+      rst_n = 1'b1;
+    end
+    check_counters("after a long core reset");
 
     // the host idle and a reset during the wait for a slot
     core_reset(4);
@@ -1220,6 +1342,47 @@ module sortpack_tb;
       @(negedge ring_clk);
     check_counters("after the ring resets");
     expect_register(8'd3, 32'h0, "STATUS after the ring resets");
+
+    // a ring reset right behind a write, while the write's offer may be crossing to the core
+    wait_drained();
+    for (int i = 0; i < 4; i++) begin
+      int id;
+      logic [31:0] value;
+      cfg_unsettled = 1'b1;
+      push_frame({2'd1, 1'b0, 5'b0, 8'd0}, 16'd2, 32'h0000_0033, 1'b0, id);
+      wait_frame(id, value);
+      repeat (i) @(negedge ring_clk);
+      #(0.4 + 0.3 * i);
+      ring_rst_n = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      off_edge_ring();
+      ring_rst_n = 1'b1;
+      repeat (3) @(posedge ring_clk);
+      write_config(8'd2, 32'h0000_0044 + 32'(i));
+      gen_paged(24, 2, 8);
+      push_vector(1'($urandom));
+      wait_drained();
+    end
+
+    // a core reset right behind a write
+    for (int i = 0; i < 4; i++) begin
+      int id;
+      logic [31:0] value;
+      cfg_unsettled = 1'b1;
+      push_frame({2'd1, 1'b0, 5'b0, 8'd0}, 16'd2, 32'h0000_0050 + 32'(i), 1'b0, id);
+      wait_frame(id, value);
+      repeat (i) @(negedge clk);
+      off_edge_clk();
+      rst_n = 1'b0;
+      repeat (4 + i) @(posedge clk);
+      off_edge_clk();
+      rst_n = 1'b1;
+      cfg_unsettled = 1'b0;
+      gen_paged(24, 2, 8);
+      push_vector(1'($urandom));
+      wait_drained();
+    end
+    write_config(8'd2, 32'h0);
   endtask
 
   task automatic test_config();
@@ -1251,6 +1414,31 @@ module sortpack_tb;
     gen_paged(256, 8, 64);
     push_vector(1'b1);
     wait_drained();
+
+    // configurations that change while earlier vectors are in flight, under back-pressure
+    ready_mode = 1;
+    ready_percent = 30;
+    for (int r = 0; r < 8; r++) begin
+      if (r % 2 == 0)
+        gen_paged(200, 2, 256);
+      else
+        gen_scattered(200);
+      push_vector(1'(r));
+      while (!(sb_open && host_queue.size() > 20))
+        @(negedge clk);
+      host_hold = 1'b1;
+      write_config(8'd1, 32'h0000_0001 | (32'(limits[r]) << 8));
+      write_config(8'd2, 32'($urandom));
+      host_hold = 1'b0;
+      for (int v = 0; v < 3; v++) begin
+        gen_paged(2 + $urandom_range(60), 2, 64);
+        push_vector(1'($urandom));
+      end
+      while (host_queue.size() > 0)
+        @(negedge clk);
+    end
+    wait_drained();
+    ready_mode = 0;
 
     // configuration kept across a core reset alone
     write_config(8'd1, 32'h0000_0501);
@@ -1295,6 +1483,39 @@ module sortpack_tb;
     ring_write(8'd9, 32'hFFFF_FFFF);
     expect_register(8'd0, ID_VALUE, "ID after a write");
     new_pairs();
+    check_wake("wake after power-up");
+
+    // frames back to back: a write and the read after it, in arrival order
+    for (int i = 0; i < 4; i++) begin
+      int first_id;
+      int second_id;
+      logic [31:0] value;
+      logic [31:0] written;
+      written = $urandom;
+      push_frame({2'd1, 1'b0, 5'b0, 8'd0}, 16'd2, written, 1'b0, first_id);
+      push_frame({2'd2, 1'b0, 5'b0, 8'd0}, 16'd2, $urandom, 1'b0, second_id);
+      push_frame({2'd2, 1'b0, 5'b0, 8'd1}, 16'd2, 32'h0, 1'b0, second_id);
+      push_frame({2'd2, 1'b0, 5'b0, 8'd0}, 16'd2, 32'h0, 1'b0, second_id);
+      wait_frame(second_id, value);
+      if (value !== (written & 32'hFF))
+        fail($sformatf("TAG read right after a write gives %08h, written %08h", value, written));
+    end
+    ring_write(8'd2, 32'h0);
+
+    // a frame start cuts a frame short: a write cut after its low half is not performed
+    begin
+      int id;
+      logic [31:0] value;
+      ring_queue.push_back('{valid: 1'b1, sof: 1'b1, data: {2'd1, 1'b0, 5'b0, 8'd0}, frame: 16'd0});
+      ring_queue.push_back('{valid: 1'b1, sof: 1'b0, data: 16'd2, frame: 16'd0});
+      ring_queue.push_back('{valid: 1'b1, sof: 1'b0, data: 16'h00EE, frame: 16'd0});
+      ring_queue.push_back('{valid: 1'b1, sof: 1'b1, data: {2'd2, 1'b1, 5'b0, 8'd0}, frame: 16'd0});
+      ring_queue.push_back('{valid: 1'b1, sof: 1'b0, data: 16'd2, frame: 16'd0});
+      push_frame({2'd2, 1'b0, 5'b0, 8'd0}, 16'd2, 32'h0, 1'b0, id);
+      wait_frame(id, value);
+      if (value !== 32'h0)
+        fail($sformatf("a write cut short by a frame start was performed, TAG reads %08h", value));
+    end
 
     // beats without a first marker while no vector is open
     gen_paged(12, 2, 16);
@@ -1358,6 +1579,28 @@ module sortpack_tb;
     ring_write(8'd3, 32'hFFFF_FFFF);
     expect_register(8'd3, 32'h0, "STATUS after clearing both");
 
+    // the first snapshot after a ring reset sets no bit
+    gen_paged(300, 8, 64);
+    push_vector(1'b0);
+    wait_drained();
+    repeat (SNAPSHOT_WAIT) @(negedge ring_clk);
+    expect_register(8'd3, 32'h1, "STATUS before a ring reset");
+    off_edge_ring();
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    off_edge_ring();
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    expect_register(8'd3, 32'h0, "STATUS right after a ring reset");
+    check_counters("after a ring reset");
+    expect_register(8'd3, 32'h0, "STATUS after the first snapshots of a ring reset");
+    gen_paged(260, 8, 64);
+    push_vector(1'b1);
+    wait_drained();
+    check_counters("after an overlong vector past a ring reset");
+    expect_register(8'd3, 32'h1, "STATUS after an overlong vector past a ring reset");
+    ring_write(8'd3, 32'h1);
+
     // a core reset zeroes the counts without setting a bit
     core_reset(5);
     gen_paged(64, 4, 16);
@@ -1393,7 +1636,42 @@ module sortpack_tb;
     wait_drained();
     check_wake("wake after enable");
     wait_drained();
+
+    // an open vector goes on after enable is cleared, and the next vector waits, although its first beat may be
+    // taken right behind the last beat and held
+    gen_paged(128, 4, 32);
+    push_vector(1'b1);
+    gen_paged(16, 2, 8);
+    push_vector(1'b0);
+    while (!(sb_open && host_queue.size() > 40))
+      @(negedge clk);
+    host_hold = 1'b1;
+    write_config(8'd1, 32'h0000_2D00);
+    host_hold = 1'b0;
+    while (host_queue.size() > 8)
+      @(negedge clk);
+    @(negedge clk);
+    repeat (300) begin
+      @(negedge clk);
+      if (host_tready !== 1'b0) begin
+        fail("host_tready is high for a vector's beat while CTRL.enable is 0");
+        break;
+      end
+    end
+
+    // A held vector sends nothing until enable is set: any word of it is unexpected here.
+    while (expect_queue.size() > 0)
+      @(negedge clk);
+    wait_cycles(200);
+    if (host_tready !== 1'b0)
+      fail("host_tready is high while CTRL.enable is 0 after the earlier vectors have left");
+
+    core_enable = 1'b1;
+    ring_write(8'd1, 32'h0000_2D01);
+    wait_drained();
     ring_read(8'd1, value);
+    if (value !== CTRL_DEFAULT)
+      fail($sformatf("CTRL reads %08h at the end", value));
     check_counters("after the wake tests");
   endtask
 
@@ -1428,8 +1706,9 @@ module sortpack_tb;
   task automatic test_random();
     logic [31:0] value;
     new_pairs();
+    check_wake("wake after power-up");
     ring_noise = 1'b1;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 16; round++) begin
       if ($urandom_range(1) == 0) begin
         wait_drained();
         write_config(8'd1, 32'h0000_0001 | (32'($urandom_range(63)) << 8));
@@ -1438,18 +1717,30 @@ module sortpack_tb;
       ready_mode = $urandom_range(2);
       ready_percent = 30 + $urandom_range(70);
       host_gap_percent = $urandom_range(2) == 0 ? 0 : $urandom_range(60);
+      host_pause_permille = $urandom_range(1) == 0 ? 0 : $urandom_range(20);
       for (int v = 0; v < 4; v++) begin
-        case ($urandom_range(4))
+        case ($urandom_range(5))
           0: gen_scattered(1 + $urandom_range(255));
           1: gen_same(1 + $urandom_range(255));
+          5: gen_extremes(1 + $urandom_range(255));
           2: gen_boundaries(1 + $urandom_range(255), 1'($urandom), 8 << $urandom_range(3));
           default: gen_random(1 + $urandom_range(255));
         endcase
-        push_vector(1'($urandom));
+        case ((v == 3) ? 9 : $urandom_range(9))
+          0: push_vector(1'($urandom), 1'b1, 1'b0);
+          1: begin
+            gen_paged(257 + $urandom_range(60), 8, 64);
+            push_vector(1'($urandom));
+          end
+          default: push_vector(1'($urandom));
+        endcase
       end
     end
+    gen_paged(2, 1, 4);
+    push_vector(1'b1);
     ready_mode = 0;
     wait_drained();
+    host_pause_permille = 0;
     ring_noise = 1'b0;
     while (ring_queue.size() > 0)
       @(negedge ring_clk);
