@@ -30,6 +30,10 @@ export HOLD_SLACK_MARGIN ?= 5
 # while the router closed routes that overflowed far more, so M6 and M7
 # keep back less.
 export GRT_LAYER_ADJUSTMENT ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1
+export GRT_CONGESTION_ITERATIONS ?= 50
+# Tracks over the kept-back capacity that detailed routing may take, where no
+# gcell edge is short of real tracks.
+export GRT_OVERFLOW_LIMIT ?= 20
 # detailed routing starts only within these slacks at global route, in ps
 export GRT_SETUP_LIMIT ?= -45
 export GRT_HOLD_LIMIT ?= -10

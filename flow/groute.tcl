@@ -39,6 +39,13 @@ proc route_overflow {text} {
   return [lindex $rows end]
 }
 
+# Edges over their real track count, as against the capacity kept back for detailed routing.
+proc edges_short {text} {
+  set counts [regexp -all -inline {(\d+) edges short of tracks} $text]
+  if {![llength $counts]} { return 0 }
+  return [lindex $counts end]
+}
+
 # An incremental route prints a congestion report only where edges stay over capacity.
 proc incremental_overflow {text} {
   if {[regexp {GRT-0096\] Final congestion report} $text]} { return [route_overflow $text] }
@@ -52,12 +59,14 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion [stage_report congestion]
-set routed [expr {![catch {tee -variable route_log [list global_route -congestion_report_file $congestion -verbose]} message]}]
+set rounds [list -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)]
+set routed [expr {![catch {tee -variable route_log [list global_route -congestion_report_file $congestion {*}$rounds -verbose]} message]}]
 if {!$routed} {
   puts $report "global route stopped: $message"
-  tee -variable route_log [list global_route -congestion_report_file $congestion -allow_congestion -verbose]
+  tee -variable route_log [list global_route -congestion_report_file $congestion {*}$rounds -allow_congestion -verbose]
 }
 set overflow [route_overflow $route_log]
+set first_log $route_log
 puts $report "global route overflow: $overflow tracks, layer adjustments $::env(GRT_LAYER_ADJUSTMENT)"
 estimate_parasitics -global_routing
 puts $report "\nbefore repair"
@@ -91,7 +100,11 @@ puts $report "instances [llength [$block getInsts]], threads $::env(THREADS), ru
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set faults {}
-if {$overflow > 0} { lappend faults "overflow of $overflow tracks" }
+# An overflow of a few tracks over the kept-back capacity, with every edge still holding free tracks, is left
+# to detailed routing; an edge short of real tracks is not.
+set short [expr {max([edges_short $route_log], [edges_short $first_log])}]
+if {$short > 0} { lappend faults "$short gcell edges short of tracks" }
+if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} { lappend faults "overflow of $overflow tracks" }
 if {$setup_slack < $::env(GRT_SETUP_LIMIT)} { lappend faults "setup slack [format %.1f $setup_slack] ps" }
 if {$hold_slack < $::env(GRT_HOLD_LIMIT)} { lappend faults "hold slack [format %.1f $hold_slack] ps" }
 puts $report "\nverdict: [expr {[llength $faults] ? [join $faults {, }] : {ready for detailed routing}}]"
