@@ -25,6 +25,8 @@ help:
 	@echo "make picture    a picture of the placed design"
 	@echo "make gds        the GDS of the final database"
 	@echo "make views      the hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC)"
+	@echo "make ci         the test command: function checks, flow through placement, equivalence, early sign-off, own checks"
+	@echo "make signoff    everything to GDS and views, the whole sign-off run and the own checks"
 	@echo "A stage reruns only when the content of its inputs changes (see the .sha256 file beside each output)."
 
 # CONTENT CHECKPOINTS
@@ -425,3 +427,18 @@ check-power-fault:
 	@mkdir -p $(CHECK_DIR)/faults
 	python3 tests/faults/power_idle_all_toggle.py $(POWER_IDLE_ACTIVITY) $(CHECK_DIR)/faults/idle.saif
 	$(call expect_failure,power-measure POWER_IDLE_ACTIVITY=$(CHECK_DIR)/faults/idle.saif POWER_REPORT_DIR=$(CHECK_DIR)/faults/power,power_idle_all_toggle,POWER FAIL)
+
+# SIGN-OFF
+# Every result from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's
+# own checks. Each part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN_NAME)
+.PHONY: signoff
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory gds views || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
+	for check in check-dft check-refill check-power; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
