@@ -43,6 +43,10 @@ foreach macro {fakeram7_128x64 fakeram7_64x256} {
 # DESIGN AND PARASITICS
 # A routed layout brings its extracted SPEF and its own netlist. A placed one is read from its DEF,
 # which holds the same netlist as the simulated one, and the wires are estimated from the placement.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   set netlist [require_file POWER_NETLIST]
   set spef [require_file POWER_SPEF]
@@ -53,10 +57,6 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   set measured "netlist $netlist, extracted $spef"
 } else {
   set def [require_file POWER_DEF]
-  read_lef $::env(TECH_LEF)
-  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-    read_lef $lef
-  }
   read_def $def
   read_sdc [require_file POWER_SDC]
   source $::env(SET_RC_TCL)
