@@ -3,8 +3,11 @@ sortpack design review
 
 The plan was reviewed once before design work, by reviewers who had only the
 requirements and the plan, and a second list of cases was found later by
-reading the plan. Every finding below was checked against the plan and the
-kit's views, and the plan carries its fix. No requirement was eased.
+reading the plan. Every finding of these two lists was checked against the
+plan and the kit's views, and the plan carries its fix. A third list holds
+what the unit and top-level benches found during implementation, fixed in
+the RTL or settled in the interface specification. No requirement was
+eased. Bench runs are named as sign-off runs them.
 
 Findings of the first review
 ----------------------------
@@ -26,8 +29,9 @@ Findings of the first review
      - Staging is a 256-word ring of variable-length packets, header written
        last, so a scattered vector drains during the next vector's first
        pass. The port bound is stated in the interface specification.
-     - bench runs ``test=workload`` (``FIGURE vector_cycles``) and
-       ``test=scattered`` (``FIGURE scattered_cycles``)
+     - bench runs ``test=workload`` (``FIGURE vector_cycles``, 538.8) and
+       ``test=scattered,seed=2`` (``FIGURE scattered_cycles``, 538), first
+       whole sign-off
    * - R2
      - In a striped second pass a leaf's far-bank return (6 cycles) can be
        overtaken by its next near-bank return (4 cycles), and element 16 of
@@ -35,16 +39,17 @@ Findings of the first review
      - serious
      - Every bank-to-leaf return path has the farthest bank's latency, and a
        leaf issues its requests in order and holds the next while one waits.
-     - bench run with duplicates split across banks in the second pass; the
-       crossbar unit testbench (latency of every leaf and bank pair, order
-       under contention)
+     - bench run ``test=duplicates,seed=4`` (pairs split across banks in
+       the second pass); ``make check-refill`` (4 cycles on every leaf and
+       bank pair, order under contention)
    * - R3
      - The first-pass write-back collides with a refill once a run, and all
        second-pass leaves start on bank 0, about 20 cycles a vector.
      - minor
      - The write-back has fixed priority over refills, and second-pass run j
        starts its stripe at bank 2j.
-     - ``FIGURE vector_cycles`` against the 567-cycle goal
+     - ``FIGURE vector_cycles`` of ``test=workload`` against the 567-cycle
+       goal in sign-off's goals check, 538.8 in the first whole sign-off
    * - R4
      - At power-up the sequencer closes every gate before the gated flops
        see their synchronous reset, so ``tx_tvalid`` and the unit counters
@@ -53,8 +58,8 @@ Findings of the first review
      - Every gate is held open while the core reset is asserted, ``rst_n``
        is held at least four cycles, and the payload banks have their own
        gate.
-     - four-state simulation with no control output unknown after reset;
-       bench core-reset run
+     - ``make check-reset-x`` (four-state simulation, no control output
+       unknown after either reset); bench run ``test=core_reset,seed=6``
    * - R5
      - A core reset after beat 50 of 128 turns beat 51 into element 0 of a
        new 154-element vector, and a packet cut after 6 of 16 words runs into
@@ -63,8 +68,8 @@ Findings of the first review
      - ``host_tuser[2]`` marks a vector's first beat and ingress discards
        beats until one arrives. ``tx_tuser[0]`` marks each header.
        ``host_tready`` and ``tx_tvalid`` fall with the reset.
-     - bench core-reset run on both ports, with a beat in the first cycle
-       after the reset
+     - bench run ``test=core_reset,seed=6`` on both ports, with a beat in
+       the first cycle after the reset
    * - R6
      - A ring reset in the middle of a frame makes the downstream node take
        the next frame's flits as data and decode later data flits as
@@ -72,8 +77,8 @@ Findings of the first review
      - serious
      - ``ring_in_sof`` and ``ring_out_sof`` mark a frame's first flit, and a
        node leaving reset neither decodes nor forwards until it sees one.
-     - bench ring-reset run with traffic for two engines, and a frame in the
-       first ring cycle after the reset
+     - bench run ``test=ring_reset,seed=7``, with traffic for two engines
+       and a frame in the first ring cycle after the reset
    * - R7
      - After a core reset the configuration handshake takes 19 to 25 core
        cycles, while the host's held beats would be taken from cycle 3 with
@@ -81,15 +86,16 @@ Findings of the first review
      - serious
      - The core asks for the configuration after its reset and keeps
        ``host_tready`` low until it has arrived.
-     - bench configuration run: non-default configuration, core reset alone,
-       first vector checked
+     - bench run ``test=config,seed=8``: non-default configuration, core
+       reset alone, first vector checked
    * - R8
      - Elements 256 and 257 of an overlong vector wrap to index 0 and 1 and
        overwrite their data and run 0.
      - minor
      - Close at 256, discard up to ``host_tlast``, count the error; a
        first-beat marker inside an open vector closes it as truncated.
-     - bench error run (overlong vector, missing last beat)
+     - bench run ``test=errors,seed=9`` (overlong vectors, missing last
+       beat)
    * - R9
      - An SRAM clock 40 ps after its launching flops needs 98 ps of data
        delay against about 55 ps at FF on 1,932 inputs, about 5,800 delay
@@ -97,8 +103,10 @@ Findings of the first review
      - serious
      - The SRAM clock arrives about 40 ps before its launching registers,
        and setup at the SRAM inputs takes the cost.
-     - hold at FF in sign-off, hold-buffer count in the clock tree's run
-       record
+     - hold at FF in sign-off, +7.9 ps in the first whole sign-off; the
+       hold-buffer count in the run records "Clock tree: SRAM clock
+       branches" and "Clock tree: what the hold buffers repair", 639 after
+       the leaf buffer fix (951 in ``make cts`` at commit 4ab951d)
    * - R10
      - 5,500 flops and their logic fill the 40 x 86 um space between the
        bank columns to about 78%, and a soft blockage would empty it.
@@ -106,15 +114,20 @@ Findings of the first review
      - The channel is a placement region for exactly the crossbar, prefetch
        and merge tree and runs the full core height. The staging channel is
        a region too. No blockage covers either.
-     - floorplan check; placed utilization and congestion per region in the
-       first placement's run record
+     - ``make check-floorplan``; region fill in the floorplan report at
+       commit 4ab951d (bank channel 62.3%, staging region 35.4%, and 65.4%
+       and 37.2% after placement); congestion per region in the run records
+       "First placements: channel width, top-level gates and setup repair"
+       and "Global route: via stacks, pin blocks and the bands"
    * - R11
      - The budget left out the scan flop's 103 to 125 ps clock-to-output and
        33 ps setup at SS, and two compare-exchange levels take about 880 ps.
      - serious
      - Budget about 690 ps between registers, and a register after every
        network level.
-     - placed timing at SS within 5% of the period
+     - placed WNS at SS within 5% of the period, checked by ``make place``;
+       +27.7 ps in run 4 of the run record "First placements: channel
+       width, top-level gates and setup repair", +49.2 ps at commit 4ab951d
 
 Cases found later
 -----------------
@@ -135,5 +148,50 @@ Cases found later
      - serious
      - The core reset is synchronized on both edges, so the port registers
        clear on the ``clk`` edge that starts the core's synchronous reset.
-     - bench core-reset run checks that both signals change only on clock
-       edges, within two edges of ``rst_n`` falling
+     - every bench run checks that both signals change only on clock edges
+       and fall by the second edge after ``rst_n`` falls;
+       ``test=core_reset,seed=6`` resets at random points
+
+Findings during implementation
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - At the start of a pass a burst of refill reads keeps a network write
+       from its bank for longer than eight cycles. The sort core's unit
+       harness saw a wait of 13 cycles.
+     - minor
+     - The specification bounds only refill reads, at eight cycles, and
+       lets a network write wait until neither the write-back nor a refill
+       wants the bank. That holds off only the host, since ingress has four
+       times the bandwidth that the merge needs.
+     - ``make check-refill``: priority and refill wait under write-back and
+       network write traffic, longest refill wait 6 cycles
+   * - I2
+     - ``host_tready`` is decided a cycle ahead, so the first beat that
+       directly follows a vector's last beat can be accepted while the
+       engine is disabled or both slots are busy.
+     - minor
+     - Settled in the specification: such a beat is held inside ingress,
+       with the configuration of its cycle, until its vector can start, and
+       ``host_tready`` stays low meanwhile.
+     - bench run ``test=wake,seed=10``
+   * - I3
+     - Under transmit back-pressure pack's builder read the header fields of
+       a vector from its two-entry context queue after two later vectors had
+       pushed theirs, so the vector's last packets carried the fields of the
+       vector two later.
+     - serious
+     - The context travels with each entry through pack, and the builder
+       keeps that of its open packet (commit 871694e).
+     - bench run ``test=backpressure,seed=5``, which failed in the first
+       whole sign-off; an assertion that a push never meets a full context
+       queue

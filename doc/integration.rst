@@ -1,41 +1,100 @@
 sortpack integration notes
 ==========================
 
-``sortpack`` is a flat hard block on ASAP7, a 3:2 rectangle wide east-west,
-with its host port on the west edge, its transmit port on the east edge,
-clocks, resets and the configuration ring on the north edge and the scan
-pins on the south edge. The NIC carries two of them, one for each host port.
-Port behaviour, formats, registers and reset rules are given in the
-interface specification (sortpack interface). These notes cover what the
-chip integrator needs beyond it.
+``sortpack`` is a flat hard block on ASAP7, a 3:2 rectangle of 253.125 x
+168.750 um wide east-west, with its host port on the west edge, its transmit
+port on the east edge, clocks, resets and the configuration ring on the
+north edge and the scan pins on the south edge. The NIC carries two of them,
+one for each host port. Port behaviour, formats, registers and reset rules
+are given in the interface specification (sortpack interface). These notes
+cover what the chip integrator needs beyond it.
+
+Block figures
+-------------
+
+Figures below come from the layout of commit 4ab951d (``make floorplan``
+through ``make final``) unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - die
+     - 253.125 x 168.750 um
+     - floorplan report
+   * - core
+     - 240.138 x 155.790 um, lower left corner at (6.48, 6.48) um
+     - floorplan report
+   * - setup at SS, hold at FF
+     - +21.2 ps, +8.1 ps
+     - final report, the layout's own extraction
+   * - ``clk`` insertion delay at SS
+     - 211.9 to 341.6 ps
+     - final report
+   * - ``clk`` insertion delay at FF
+     - 118.4 to 207.6 ps
+     - final report
+   * - ``ring_clk`` insertion delay at SS, at FF
+     - 81.9 to 100.2 ps, 45.3 to 55.8 ps
+     - final report
+   * - static IR drop from the M9 straps
+     - 2.21% VDD, 2.19% VSS (limit 3%)
+     - first whole sign-off, commit 3652d29
+   * - power at TT, ``test=workload``
+     - 112.2 mW, 81.7 mW of it in the macros
+     - first whole sign-off, commit 3652d29
+   * - supply current at full load and in idle
+     - open
+     - the routed power run, in progress
+
+An insertion delay is the range of clock arrival over the sinks at the
+rising edge, with the late derate on the latest and the early derate on the
+earliest. The earliest ``clk`` sinks are SRAM clock pins, which are clocked
+about 40 ps ahead of the registers that launch into them. Sign-off takes
+the macros' power only from their Liberty views and its configuration, and
+the activity from a simulation without cell delays, so the power and the
+IR drop are estimates.
 
 Views
 -----
 
-The Makefile builds the hand-off views from the final routed database.
+``make views`` builds the hand-off views from the final routed database, one
+session for each corner, and ``make gds`` merges the layout. ``make
+signoff`` runs both. No views run of the current layout is recorded yet, so
+their contents have not been checked.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - contents
+     - target
    * - GDS
-     - the merged layout of the block, cells and macros included
+     - the merged layout of the block with the kit's cells; the SRAM macros
+       stay black boxes, since the kit has no layout for them
+     - ``make gds``
    * - LEF
      - abstract with the pins, the routing obstructions and the supply
        straps
+     - ``make views``
    * - Liberty
-     - timing model of the block at SS (0.63 V, 100 C), TT and FF
+     - timing model of the block at SS (0.63 V, 100 C), TT and FF, one file
+       for each
+     - ``make views``
    * - netlist
-     - the final netlist with scan flops and stitched chains
+     - the final netlist with scan flops and stitched chains, without
+       fillers, taps and decaps
+     - ``make views``
    * - SPEF
      - parasitics of the routed block
+     - ``make views``
    * - SDC
-     - ``func`` and ``shift``, one file each
-
-Numbers that the integrator needs from the final run (die size, the clock
-insertion delay, supply current) are open until that run exists and are
-marked below.
+     - ``func`` with the flow constraints inlined and their driving cells
+       left out, since a driving cell on the clock port would enter every
+       arc of the timing model; the ``shift`` constraints are not a view
+     - ``make views``
 
 Pins
 ----
@@ -64,29 +123,39 @@ Pins
 
 Both stream ports run in bit order from south to north, data first, then
 ``tuser``, ``tlast``, ``tvalid`` and ``tready``, centred on the core height.
-The exact order and coordinates come from the floorplan stage's pin report
-(edge, port, layer, x, y), from which the table below is to be filled. A
-neighbour that keeps the same bit order along its facing edge avoids
-crossings in the channel between the blocks.
+A neighbour that keeps the same bit order along its facing edge avoids
+crossings in the channel between the blocks. The table is taken from the
+pin report that the floorplan script writes (edge, port, layer, x, y), for
+commit 4ab951d. Coordinates are pin centres in um from the die's lower left
+corner.
 
-.. list-table:: Stream port pins (to be filled from the floorplan pin report)
+.. list-table:: Pin rows
    :header-rows: 1
 
-   * - port
-     - edge
-     - first pin, y
-     - last pin, y
+   * - pins
+     - edge, layer
+     - first pin
+     - last pin
      - pitch
-   * - ``host_tdata[0]`` to ``host_tready``
-     - west
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-   * - ``tx_tdata[0]`` to ``tx_tready``
-     - east
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
+   * - ``host_tdata[0]`` to ``host_tready``, 262 pins
+     - west, M4, x = 0.042
+     - ``host_tdata[0]``, y = 34.284
+     - ``host_tready``, y = 134.508
+     - 0.384 um
+   * - ``tx_tdata[0]`` to ``tx_tready``, 260 pins
+     - east, M4, x = 253.083
+     - ``tx_tdata[0]``, y = 34.668
+     - ``tx_tready``, y = 134.124
+     - 0.384 um
+   * - ``rst_n`` to ``ring_out_data[15]``, 40 pins
+     - north, M5, y = 168.708
+     - ``rst_n``, x = 125.628
+     - ``ring_out_data[15]``, x = 163.068
+     - 0.96 um
+
+On the south edge, at y = 0.042 on M5, ``scan_in[i]`` stands near
+x = 21.5 + 30 i um with ``scan_out[i]`` 0.96 um east of it, and
+``scan_en`` and ``scan_mode`` stand at x = 125.628 and 127.548 um.
 
 Clocks and resets
 -----------------
@@ -116,11 +185,10 @@ Clocks and resets
      - asserted for at least four ``ring_clk`` cycles
 
 Both resets may be asserted and released asynchronously, since each passes a
-two-flop synchronizer of its own domain inside the block, so the chip's reset
-nets need no timing to the block's clocks. Both clocks must run while a reset
-is asserted, because every flop is reset synchronously.
-The block's clock insertion delay from ``clk`` to its registers is *to be
-measured* after the final clock tree.
+two-flop synchronizer of its own domain inside the block, so the chip's
+reset nets need no timing to the block's clocks. Both clocks must run while
+a reset is asserted, because every flop is reset synchronously. The clock
+insertion delays are given under Block figures.
 
 Port timing
 -----------
@@ -152,9 +220,9 @@ next to its pin.
      - ``ring_clk``
      - 2.5 ns each way
 
-Hold is checked at FF with a minimum external delay of zero. The transmit budget is the larger
-one because the queues are across the NIC, while the host port's neighbour
-is adjacent.
+Hold is checked at FF with a minimum external delay of zero. The transmit
+budget is the larger one because the queues are across the NIC, while the
+host port's neighbour is adjacent.
 
 Configuration ring
 ------------------
@@ -180,33 +248,38 @@ Scan
    * - 0 to 6
      - ``clk``
      - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
-     - *to be filled from the chain report*
+     - 2,300 flops, 2,301 on chains 3 and 6
    * - 7
      - ``ring_clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - *to be filled from the chain report*
+     - 214 flops
 
-``scan_en`` high shifts every chain and opens every clock gate. ``scan_mode``
-high bypasses the reset synchronizers, so ``rst_n`` and ``ring_rst_n`` drive
-the resets directly. Both are 0 in functional operation. The chains invert,
-because the kit's scan flop has only a QN output, and the chain report gives
-the number of inversions on each chain, which the tester's patterns must
-follow. In ``shift`` the tester drives ``scan_in`` and strobes ``scan_out``
-within 3 ns of its 10 ns period. After stitching, ``scan_out`` follows the
-last flop of its chain in functional operation too, so no functional logic
-may use it.
+``scan_en`` high shifts every chain and opens every clock gate.
+``scan_mode`` high bypasses the reset synchronizers, so ``rst_n`` and
+``ring_rst_n`` drive the resets directly. Both are 0 in functional
+operation. The chains invert, because the kit's scan flop has only a QN
+output, and the chain report gives the number of inversions on each chain,
+which the tester's patterns must follow. Every flop inverts, so chains 3 and
+6, of odd length, invert from ``scan_in`` to ``scan_out`` and the other six
+do not. Lengths are from the chain report of ``make place`` at commit
+4ab951d, 16,316 scan flops in all. In ``shift`` the tester drives
+``scan_in`` and strobes ``scan_out`` within 3 ns of its 10 ns period. After
+stitching, ``scan_out`` follows the last flop of its chain in functional
+operation too, so no functional logic may use it.
 
 Power
 -----
 
-The block's supply pins are its M9 straps, VDD and VSS, 1.6 um wide, at a
-same-net pitch of 8 um over the macros and channels and 16 um elsewhere. The
-chip grid must connect to every strap. The block uses M1 to M7 for signals
-and M8 and M9 for its own supply ring and straps, so chip-level routes go
-around it. Its static IR drop is held within 3% on each rail, measured from
-its M9 straps with 2.5 mW for each macro, so the chip grid's drop to the
-straps adds to it and has to be budgeted at chip level. The supply current at
-full load and in idle is *to be measured* by the power run.
+The block's supply pins are its M9 straps, 27 for VDD and 27 for VSS, 1.6 um
+wide, at a same-net pitch of 8 um over the macros and channels and 16 um
+elsewhere. The chip grid must connect to every strap. The block routes
+signals on M2 to M7, keeps M1 inside its cells and uses M8 and M9 for its
+own supply ring and straps, so chip-level routes go around it. Its static IR
+drop is held within 3% on each rail, measured from its M9 straps with 2.5 mW
+for each macro, so the chip grid's drop to the straps adds to it and has to
+be budgeted at chip level. The drop and the power measured so far are under
+Block figures, and the supply current at full load and in idle is open until
+the routed power run ends.
 
 What the block expects from its neighbours
 ------------------------------------------

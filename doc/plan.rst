@@ -8,8 +8,9 @@ address with 64-bit data, sorts them by address, merges elements that share
 an address and sends one remote-write packet stream for each node and page.
 What is seen at the ports and in the registers is specified in the
 interface specification (sortpack interface), which this plan does not
-repeat. The block is one flat layout on ASAP7 with 16 SRAM macros, a core
-clock of 1.1 GHz (909 ps) and a 200 MHz configuration ring clock.
+repeat. The block is one flat layout on ASAP7 with about 62,000 standard
+cells and 16 SRAM macros, a core clock of 1.1 GHz (909 ps) and a 200 MHz
+configuration ring clock.
 
 Design
 ------
@@ -167,65 +168,136 @@ Sizes and margins
 Outline
 ~~~~~~~
 
-The core is sized for 54% starting utilization of standard cells and macros,
-and the die is a 3:2 rectangle, wide east-west::
+The floorplan script sums the synthesized netlist's cell and macro areas,
+sizes the core for 54% starting utilization and makes the die a 3:2
+rectangle, wide east-west, with a margin of 6.48 um on every side
+(``CORE_MARGIN`` snapped to whole rows and sites) for the supply ring::
 
     A_core = (A_cells + A_macros) / 0.54
     A_macros = 12 x 16.72 x 21.60 + 4 x 33.25 x 46.80 = 10,558 um2
 
-The macro sizes are those of the kit's LEF views (fakeram7_128x64 16.72 x
-21.6 um, fakeram7_64x256 33.25 x 46.8 um). At the planned 17,700 um2 of
-cells and macros, A_core is about 32,800 um2, about 225 x 150 um at 3:2. The
-floorplan script makes the die the 3:2 rectangle and fits the core inside a
-margin of 6.48 um on every side (``CORE_MARGIN`` snapped to whole rows and
-sites), which holds the M8 and M9 supply ring. That gives a core of about
-225 x 146 um in a die of about 238 x 159 um at the planned area.
+The cells are counted as synthesized, before the flops are swapped to scan
+flops. The macro sizes are those of the kit's LEF views.
 
-The first synthesis sets the real outline, since the script sums the
-synthesized netlist's cell and macro areas and solves for the die.
-
-.. list-table:: Outline from the first synthesis (to be filled in from the synthesis and floorplan reports)
+.. list-table:: Outline from the floorplan report of ``make floorplan`` at commit 4ab951d
    :header-rows: 1
 
    * - figure
      - planned
-     - synthesized
+     - built
    * - standard cells
      - 7,140 um2
-     - *to be filled*
+     - 9,653.2 um2
    * - macros
      - 10,558 um2
-     - 10,558 um2
+     - 10,558.2 um2
    * - core
      - about 225 x 146 um
-     - *to be filled*
+     - 240.138 x 155.790 um
    * - die
      - about 238 x 159 um
-     - *to be filled*
+     - 253.125 x 168.750 um
    * - starting utilization
      - 54%
-     - *to be filled*
+     - 54.0%, 57.2% after the scan swap
+
+The first whole sign-off ran on the layout of commit 3652d29, before pack
+grew by 178 flops with the context fix (commit 871694e). Its die was
+252.72 x 168.48 um and its core 239.76 x 155.52 um.
+
+Cell count
+~~~~~~~~~~
+
+The plan estimated about 50,000 cells. ``make synth`` on the RTL of
+commit 4ab951d gives 62,411 cells and 16,330 flops, 4.1% of the cells SLVT,
+and placement brings the count to 70,668 with taps, buffers and repair
+(``make place`` at the same commit). The planned size is therefore about
+62,000 cells and 16,300 flops after synthesis. No cell was added for size.
+
+.. list-table:: Cells by unit, synthesis unit report at commit 4ab951d
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+   * - ``u_prefetch``
+     - 16,789
+     - 4,628
+     - 2,777.0
+   * - ``u_network``
+     - 14,474
+     - 3,683
+     - 2,183.3
+   * - ``u_tx`` (4 staging macros)
+     - 7,154
+     - 1,974
+     - 7,147.6
+   * - ``u_pack``
+     - 5,824
+     - 1,744
+     - 948.6
+   * - ``u_xbar`` (8 run bank macros)
+     - 5,544
+     - 1,032
+     - 3,574.6
+   * - ``u_ingress``
+     - 4,404
+     - 1,907
+     - 867.2
+   * - ``u_merge``
+     - 3,609
+     - 895
+     - 523.2
+   * - cells outside every unit
+     - 2,948
+     - 0
+     - 210.9
+   * - ``u_cfg``, ``u_ring``, ``u_sequencer``, ``u_payload``, gates and
+       synchronizers
+     - 1,665
+     - 467
+     - 1,617.9
+   * - total
+     - 62,411
+     - 16,330
+     -
+
+``MERGE_WAYS`` stays at 8. The locked throughput goal of 567 cycles a
+vector needs two passes for 256 elements. Four ways would save about 9,000
+of the 20,398 cells of prefetch and merge, but would take three passes,
+about 800 cycles a vector.
 
 Channels
 ~~~~~~~~
 
 The bank channel lies between the two run bank columns and runs the full
-core height. It is a placement region for exactly the crossbar, the prefetch
-buffers and the merge tree, planned at about 5,500 flops (2,000 um2 as scan
-flops) plus their multiplexers and comparators. Between the bank columns
-alone (40 x 86 um) they would fill the space to about 78% before the clock
-tree and repair (finding R10 of the design review), so the channel takes the
-full height (40 um by about 146 um at the planned outline). The floorplan script widens it when the synthesized
-units need more::
+core height. It is an exclusive placement region for the crossbar, the
+prefetch buffers and the merge tree, and its width comes from their own
+cells at the placement density of the flow::
 
     w_bank = max(40 um, A_bank_units / (H_core x 0.62))
 
-where 0.62 is the placement density of the flow. The staging channel between
-the two staging columns is at least 20 um wide. Each staging macro has 520
-signal pins on its facing edge (256 write data, 256 read data, 6 address,
-write and chip enable), and the channel holds the four one-word write
-buffers and the read multiplexer that serve them. Neither channel carries a
-placement blockage, which would push out the very logic that serves the pins.
+The plan expected about 40 um. The synthesized units need 48.6 um
+(``make floorplan`` at commit 4ab951d), and their cells fill 62.3% of the
+region at the floorplan and 65.4% after placement with its buffers
+(``make place``, same commit).
+
+The staging channel between the two staging columns is 24.5 um wide, at
+least 20 um. Each staging macro has 520 signal pins on its facing edge (256
+write data, 256 read data, 6 address, write and chip enable), and the channel
+holds the four one-word write buffers and the read multiplexer that serve
+them. With 20 um, 218 of the 1,024 write-buffer registers were placed east
+of the staging block and crossed back over the macros (run record "Global
+route: via stacks, pin blocks and the bands"). The channel and the transmit
+band form the exclusive region of ``u_tx``, filled to 35.4% at the
+floorplan and 37.2% after placement.
+
+A top-level gate whose cell neighbours all belong to one region's units
+joins that region, and ports count for neither side (run record "First
+placements: channel width, top-level gates and setup repair"). Neither
+channel carries a placement blockage, which would push out the very logic
+that serves the pins.
 
 Register-to-register budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,9 +322,9 @@ cycle later, and a refill takes L cycles from request to head. The round
 trip from a pop to its replacement is therefore L + 2 cycles, and a leaf
 that is popped every cycle needs that many credits. The buffer depth of
 eight covers L up to 6 cycles, the specification's limit. The refill path
-has L = 4 for every leaf and bank pair, measured in the crossbar unit
-testbench, so a pop is replaced in the buffer 6 cycles later and two cycles
-are left for a wait at the bank.
+has L = 4 for every leaf and bank pair (``make check-refill``), so a pop is
+replaced in the buffer 6 cycles later and two cycles are left for a wait at
+the bank.
 
 Staging ring
 ~~~~~~~~~~~~
@@ -273,96 +345,20 @@ one word a cycle. With the default ``max_entries`` of 45 a run of up to 45
 entries is one packet, so such a run costs one header plus ceil(entries/3)
 words. A scattered vector costs two words an element, 512 cycles for 256
 elements, which is close to the merge's 540 cycles, and the staging ring lets
-the two overlap. Vectors of a few pages send far fewer words. The workload
-run sends 1,376 words for 16 vectors, 86 a vector, and the merge sets its
-rate.
+the two overlap. Vectors of a few pages send far fewer words, and the merge
+sets their rate.
 
 Idle-to-full power
 ~~~~~~~~~~~~~~~~~~
 
 In idle every unit gate is closed. Only the free branch toggles, that is the
 sequencer with its ``host_tvalid`` detector, the reset synchronizers, the
-core side of the crossings, the clock trunk up to the five gates, and the
-whole ring domain at 200 MHz. We estimate the ratio from the flop counts of
-the synthesized netlist's register list, with ``u_cfg`` split by clock from
-its RTL, and count a ring flop at 200/1100 of a core flop.
-
-.. list-table::
-   :header-rows: 1
-
-   * - flops that toggle in idle
-     - count
-     - core-clock equivalent
-   * - sequencer
-     - 99
-     - 99
-   * - core reset synchronizer
-     - 2
-     - 2
-   * - core side of ``u_cfg``
-     - about 142
-     - 142
-   * - ring node, ring reset synchronizer, ring side of ``u_cfg``
-     - about 222
-     - 40
-   * - all flops at full load
-     - 16,152
-     - about 15,970
-
-The clocked flops give about 283 / 15,970, under 2% of full load. This is
-an estimate only, since it leaves out leakage, which idle pays on every
-cell, and the data activity of full load. The idle and full-load figures are
-to be measured on the routed netlist with parasitics at TT.
-
-Timing budgets of the risky loops
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Figures are at SS with 27 ps uncertainty and 5% derate on cells and wires,
-worked out as for the register-to-register budget with a scan flop
-clock-to-output of 112 ps (the middle of its range) and 33 ps setup.
-The SRAM macros have only a typical timing view, so their own delays are
-derated by 10% each way (218 ps clock-to-output becomes 240 ps late).
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - from, to
-     - budget for logic and wire
-   * - merge node
-     - two child head registers, 56-bit compare, winner select, pop into
-       the child's buffer and the node's own buffer
-     - about 690 ps, one tree level a cycle
-   * - SRAM read
-     - macro clock (40 ps early), 240 ps read, bank-side return register
-     - about 620 ps of wire, no logic
-   * - SRAM inputs
-     - request or write register, arbitration and address select, macro
-       pins (55 ps setup, clock 40 ps early)
-     - about 640 ps
-   * - crossbar return
-     - bank-side return register, across the channel, leaf-side return
-       register
-     - about 690 ps
-   * - pack accumulator
-     - stage 3 register, 64-bit add, accumulator
-     - about 690 ps
-   * - host inputs
-     - pin (365 ps after the clock), pin register
-     - about 460 ps
-   * - ``host_tready``
-     - output register, reset gating, pin (365 ps before the clock)
-     - about 380 ps
-   * - ``tx_*`` outputs
-     - output register, reset gating, pin (455 ps before the clock)
-     - about 300 ps
-   * - ``tx_tready``
-     - pin (455 ps after the clock), load enable of the output register and
-       skid buffer
-     - about 375 ps
-   * - ring ports
-     - pin and register on ``ring_clk``, 2.5 ns each way
-     - about 2.2 ns
+core side of the crossings, the clock trunk up to the gates, and the whole
+ring domain at 200 MHz. Counted by flops this is under 2% of full load, but
+idle also pays leakage on every cell. ``make check-power`` measured 7.6%
+(idle 0.51 mW against 6.70 mW at full load, standard cells at TT) on a
+placed netlist without a clock tree, with parasitics estimated from the
+placement. The measurement on the routed netlist is open.
 
 Clocking and resets
 -------------------
@@ -392,9 +388,10 @@ Root clock gates
 ~~~~~~~~~~~~~~~~
 
 Each unit sits behind its own gate at the root of the clock tree, and the
-clock tree script keeps the gates within 20 um of the clock pin, so every
-branch starts from the same point. A gate is a ``clock_gate`` on the kit's
-ICG with ``scan_en`` on its test enable, and its enable is the sequencer's
+clock tree script moves the five gates next to the clock pin (6.7 to
+10.7 um from it in ``make cts`` at commit 4ab951d), so every branch starts
+from the same point. A gate is a ``clock_gate`` on the kit's ICG with
+``scan_en`` on its test enable, and its enable is the sequencer's
 ``gate_en_*`` ORed with ``core_reset``. Every enable is an OR of registers.
 
 .. list-table::
@@ -434,17 +431,51 @@ SRAM clock branch
 ~~~~~~~~~~~~~~~~~
 
 The macros need 50 ps of hold on 1,932 input pins (12 x 73 and 4 x 264),
-against about 45 ps of clock-to-output of the launching flops at FF. With the SRAM clock balanced
-to its launching registers, every input would need delay cells (with the
-SRAM clock 40 ps late, 40 + 50 + 8 = 98 ps of data delay against about
-55 ps available, about 5,800 buffers). We therefore take the SRAM clock pins
-off the tree during clock tree synthesis and hang each gate's macros on a
-trunk buffer tapped where the arrival is about 40 ps before the mean arrival
-of the registers that launch into them, with one buffer beside each macro's
-clock pin. Hold is then met by the skew, and the cost falls on setup at the
-SRAM inputs, which have the margin, while the read path gains the same
-40 ps. This is the fix of finding R9 in the design review (sortpack design
-review), and the hold-buffer count goes into the clock tree's run record.
+against about 45 ps of clock-to-output of the launching flops at FF. With
+the SRAM clock balanced to its launching registers, every input would need
+delay cells, about 5,800 of them (finding R9 in the sortpack design
+review). The SRAM clock therefore arrives about 40 ps before the registers
+that launch into the macros, and the cost falls on setup at the SRAM
+inputs, which have the margin, while the read path gains the same time.
+
+* The macros' clock pins are taken off before the tree is built, and a gate
+  left with no load is taken off too.
+* Each group of macros gets a copy of its unit's clock gate, with the same
+  enable and test enable, or the unit gate itself where it clocks nothing
+  else. The copy is clocked from the net of the root tree, above all unit
+  gates, whose arrival brings the macros closest to 40 ps ahead.
+* A BUFx12f stands beside each macro's clock pin, since a BUFx4 took 35 to
+  56 ps into the 25 fF pin.
+
+Clocking the macros from branches of their unit's own tree did not reach
+the lead, because the crossbar's tree is shallower below its gate than the
+branch itself (run record "Clock tree: SRAM clock branches").
+
+.. list-table:: SRAM clock leads and hold repair
+   :header-rows: 1
+
+   * - figure
+     - ``make cts``, commit 7f9eec2
+     - ``make cts``, commit 4ab951d
+   * - lead at FF after repair, run banks (ps)
+     - 32.4 to 40.5
+     - 37.2 to 45.2
+   * - lead at FF after repair, payload banks (ps)
+     - 43.3 to 45.3
+     - 43.2 to 45.0
+   * - lead at FF after repair, staging banks (ps)
+     - 33.8 to 42.7
+     - 31.0 to 39.7
+   * - hold buffers from the repair after the tree
+     - 639
+     - 951
+
+The first column is the run record "Clock tree: what the hold buffers
+repair", and the second is the clock tree report of the build on which the
+final route figures below were measured. In the recorded run 371 of the
+hold-buffer chains sat at scan inputs, where consecutive flops of a chain
+lie on different gated branches. Stitching each chain within one branch
+would remove most of them, and that is left open.
 
 Resets
 ~~~~~~
@@ -513,79 +544,106 @@ DFT
 
 Every flop but the synchronizers is a scan flop, in eight chains. Chains 0
 to 6 hold the core domain, cut into seven chains of equal length within one
-flop, and chain 7 holds the ring domain, so no chain crosses clocks. Flops are swapped to
-scan flops right after the floorplan exists, so that the bands and channels
-are sized with their area, and the chains are stitched by location after the
-first global placement. Each chain runs up and down the columns of an
-upright strip and starts and ends near its pin pair on the south edge. The
-kit's scan flop has only a QN output, so the chains invert, and the chain
-report gives each chain's length and inversion count. ``scan_en`` selects
-the scan inputs and opens every clock gate, and ``scan_mode`` bypasses the
-reset synchronizers.
+flop, and chain 7 holds the ring domain, so no chain crosses clocks. Flops
+are swapped to scan flops right after the floorplan exists, so that the
+bands and channels are sized with their area, and the chains are stitched by
+location after the first global placement. Each chain runs up and down the
+columns of an upright strip and starts and ends near its pin pair on the
+south edge. ``scan_en`` selects the scan inputs and opens every clock gate,
+and ``scan_mode`` bypasses the reset synchronizers.
+
+The chain report of ``make place`` at commit 4ab951d gives chains 0 to 6
+2,300 or 2,301 flops each and chain 7 214 flops, 16,316 in all, with the 14
+synchronizer flops left out. The kit's scan flop has only a QN output, so
+every flop of a chain inverts, and the report lists the inversion count at
+each position.
 
 Floorplan
 ---------
 
 The die is the 3:2 rectangle, wide east-west, and the data flow west to east
-across it.
+across it. Figures are from the floorplan report of ``make floorplan`` at
+commit 4ab951d.
 
-* West band: host pins at mid-height, ingress at the edge, then the network
-  and its run writer. The west band and the pack band share the width that
-  the macros and channels leave, in proportion to their cells, each at least
-  14 um.
+* West band, 32.2 um: host pins at mid-height, ingress at the edge, then the
+  network and its run writer. The west band and the pack band share the
+  width that the macros, the channels and the transmit band leave, in
+  proportion to their cells, each at least 10 um.
 * Bank ring: RB0 to RB3 in a west column, RB4 to RB7 in an east column, both
-  centred vertically with RB0 and RB4 at the top. The bank channel between
-  them runs the full core height and is an exclusive placement region for
-  ``u_xbar``, ``u_prefetch`` and ``u_merge``, so every read and write path
-  of the run banks stays in it.
+  centred vertically with RB0 and RB4 at the top. The 48.6 um bank channel
+  between them runs the full core height and is an exclusive placement
+  region for ``u_xbar``, ``u_prefetch`` and ``u_merge``, so every read and
+  write path of the run banks stays in it.
 * Payload column: PB0 to PB3 against the east run column, top to bottom,
-  with pins facing pack. Ingress writes reach it over a registered bus on M5
-  to M7 that crosses the bank ring.
-* Pack between the payload column and the staging block.
+  with pins facing pack. It stands 0.236 um from the run column, at least
+  ``PAYLOAD_COLUMN_GAP``, because at 0.02 um the two columns' M4 supply pins
+  broke the spacing rule at each other's edge. Ingress writes reach it over a
+  registered bus on M5 to M7 that crosses the bank ring.
+* Pack band, 10 um, between the payload column and the staging block.
 * Staging block: SB0 and SB1 in a west column, SB2 and SB3 in an east column,
-  facing each other across the staging channel. The staging channel and the
-  transmit band (14.5 um) at the east edge form one exclusive region for
-  ``u_tx``, and the transmit registers sit at the edge beside the ``tx_*``
-  pins.
+  facing each other across the 24.5 um staging channel. The east column is
+  mirrored top to bottom, so that each dense block of 256 read or write data
+  pins faces the other column's sparse address and control pins. Unmirrored,
+  both columns' dense blocks escaped on the same channel tracks. The
+  staging channel and the 8 um transmit band at the east edge form one
+  exclusive region for ``u_tx``, and the transmit registers sit at the edge
+  beside the ``tx_*`` pins.
 * North band: clock, reset and ring pins at mid-width, the root clock gates
   beside the clock pin, the sequencer, and the ring node beside the ring
   pins. The band has no region of its own, and placement brings the
   sequencer and ring node there through their connections.
 
-.. list-table::
+.. list-table:: Macros, lower left corners in um
    :header-rows: 1
 
    * - column, west to east
      - macros, bottom to top
+     - x
+     - y, bottom to top
      - orientation
      - pins face
    * - west run column
      - RB3, RB2, RB1, RB0
+     - 38.880
+     - 36.720, 60.480, 84.240, 108.000
      - MY
      - east, into the bank channel
    * - east run column
      - RB7, RB6, RB5, RB4
+     - 104.004
+     - 36.720, 60.480, 84.240, 108.000
      - R0
      - west, into the bank channel
    * - payload column
      - PB3, PB2, PB1, PB0
+     - 120.960
+     - 36.720, 60.480, 84.240, 108.000
      - MY
      - east, toward pack
    * - west staging column
      - SB1, SB0
+     - 147.636
+     - 34.560, 84.240
      - MY
      - east, into the staging channel
    * - east staging column
      - SB3, SB2
-     - R0
+     - 205.416
+     - 35.640, 85.320
+     - MX
      - west, into the staging channel
 
 Macros keep R0, MY, MX or R180, because their pins are on M4 at one edge and
 must leave horizontally. Macros in a column are stacked at least 1.08 um
 apart. Each macro is moved by whole sites and rows until its signal pins lie
 on M4 tracks and under M5 tracks (run record "Floorplan: macro pins on the
-routing tracks"). The pins are reached from M5, and M5 to M7 route over the
-macros.
+routing tracks"), and the report counts no signal pin off them. The pins
+are reached from M5, and M5 to M7 route over the macros. The rows stop
+1.08 um short of a macro's sides and 0.54 um short of its top and bottom.
+The side strip leaves the pin escapes on M4 and their vias free of cells,
+and the rows between stacked macros keep the buffers beside the macros'
+clock pins (run record "Global route: via stacks, pin blocks and the
+bands").
 
 Pins
 ~~~~
@@ -622,25 +680,51 @@ Pins
        ``scan_en`` and ``scan_mode`` at mid-width
 
 The floorplan script writes every pin with its coordinates to the floorplan
-stage's pin report.
+stage's pin report. The stream pins stand on consecutive M4 tracks,
+0.384 um apart, and the north pins 0.96 um apart. The integration notes
+(sortpack integration notes) list the first and last pin of each stream
+port.
 
 Power grid
 ~~~~~~~~~~
 
-Signals use M1 to M7 (the router takes M2 to M7, M1 holds the cells' own
-pins and rails, and clock nets use M4 to M7). Power uses M8 and M9.
+The supply uses M1, M2, M8 and M9.
 
 * M1 and M2 rails follow the rows.
-* A core ring on M8 and M9 inside the die margin.
-* M9 straps, 1.6 um wide, cross every rail and every macro's supply pins,
-  with a same-net pitch of 8 um over the macro columns and the two channels
-  and 16 um over the logic bands. They carry the block's supply pins.
-* Via stacks from the M2 rails and from each macro's M4 supply pins to M9.
+* A core ring on M8 and M9 in the die margin. M8 carries nothing else.
+* M9 straps, 1.6 um wide, 27 for each net, cross every rail and every
+  macro's supply pins, with a same-net pitch of 8 um over the macro columns
+  and the two channels and 16 um over the logic bands. They carry the
+  block's supply pins.
+* Via stacks from the M2 rails and from each macro's M4 supply pins to M9,
+  two cuts a level (``PDN_STACK_CUTS``).
 
-M8 is kept to the ring, because an M8 strap over the rows blocks the via
-stacks of every rail beneath it (run record "Power grid: M8 straps over the
-rows"). Static IR drop is computed with 2.5 mW for each macro and must stay
-within 3% on each rail.
+An M8 strap over the rows would block the via stacks of every rail beneath
+it, so M8 is kept to the ring (run record "Power grid: M8 straps over the
+rows"). Stacks as wide as their strap, 14 cuts a level, barred M3, M5 and M7
+under the whole strap at every rail, about 45% of the vertical tracks over
+the channels. Two cuts a level carry a rail's few microamperes and gave the
+global router 32% more M3 capacity (run record "Global route: via stacks,
+pin blocks and the bands"). Static IR drop is computed with 2.5 mW for each
+macro and must stay within 3% on each rail.
+
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M7, and M1 holds only the cells' own pins and
+rails. With M1 open to signals, a trial block ended detailed routing with
+55,129 violations, almost all shorts on M1 (run record "Routing layers: M2
+to M7 for signals"). Clock trunks use M4 to M7, matching the M5 wire values
+that the clock tree is built with. M8 and M9 carry only the supply.
+
+Global routing keeps back 25% of the tracks on M2 to M5 and 10% on M6 and
+M7 for detailed routing. The global route step stops the flow when an edge
+is short of real tracks, when more than 20 tracks are over the kept-back
+capacity (``GRT_OVERFLOW_LIMIT``), or when slack is beyond -45 ps of setup
+or -10 ps of hold (run record "Global route: overflow against the kept-back
+capacity"). The detailed router reads both corners' timing views and the
+flow constraints, without which it put three quarters of the wire on M2 and
+M3 (run record "Detailed route: timing views in the router").
 
 Merge datapath
 --------------
@@ -742,12 +826,22 @@ Pack
 
 Pack is a fixed-latency pipeline from the merge root to an entry buffer of
 four, followed by the packet builder. At E0 a record is taken. Stage 1 reads
-the payload bank and compares the address with the previous record's. Stage
-2 holds the duplicate flag while the data come out of the bank, and at E3
-the accumulator takes the entry, summing a duplicate (add) or replacing its
-data (put, the highest index comes last). ``mrg_ready`` is a register that
-counts the items between the root and the builder and allows four, so the
-entry buffer never overflows at one record a cycle.
+the payload bank, compares the address with the previous record's, and
+takes the whole vector context (slot, operation, ``max_entries``, tag and
+sequence number) from the front of the two-entry context queue. The context
+then travels with the entry through every stage, and the builder keeps that
+of its open packet, so a queue entry is freed as soon as E0 takes the
+vector's end token. Stage 2 holds the duplicate flag while the data come out
+of the bank, and at E3 the accumulator takes the entry, summing a duplicate
+(add) or replacing its data (put, the highest index comes last).
+``mrg_ready`` is a register that counts the items between the root and the
+builder and allows four, so the entry buffer never overflows at one record a
+cycle. It also stays low while the context queue is empty.
+
+The builder can lag several short vectors behind E0 under transmit
+back-pressure, which is why the context travels with the entries (commit
+871694e, finding I3 in the sortpack design review). An assertion checks that
+a push never meets a full queue.
 
 The builder takes one entry a cycle and fills body words three entries at a
 time. It closes a packet on a new node and page or at ``max_entries``,
@@ -1097,13 +1191,15 @@ Verification
 ------------
 
 The interface specification and the Python reference model define the
-expected behaviour. The self-checking top-level testbench is written from the specification by
-another author than the RTL's. Its scoreboard predicts every transmit word
-from the beats taken, and it checks on every run that the outputs change
-only at clock edges (the reset's fall included), that ``host_tready`` and
+expected behaviour. The self-checking top-level testbench is written from
+the specification alone, apart from the RTL. Its scoreboard predicts every
+transmit word from the beats taken, and it checks on every run that the
+outputs change only at clock edges, that ``host_tready`` and ``tx_tvalid``
+fall by the second edge after ``rst_n`` falls, that ``host_tready`` and
 ``tx_tvalid`` are never unknown, that ``tx_tvalid`` never falls before its
 word is taken outside a reset, that idle ``tx_*`` data are zero, and that
-``scan_out`` is zero in functional operation.
+``scan_out`` is zero in functional operation. Sign-off runs the twelve runs
+below by these names.
 
 .. list-table::
    :header-rows: 1
@@ -1113,52 +1209,56 @@ word is taken outside a reset, that idle ``tx_*`` data are zero, and that
    * - ``test=workload``
      - 16 vectors of 256 put and add elements on eight node-and-page pairs,
        ``tx_tready`` high, prints ``FIGURE vector_cycles``, activity for power
-   * - ``test=scattered``
+   * - ``test=scattered,seed=2``
      - 8 vectors of 256 elements on different pages, prints
        ``FIGURE scattered_cycles``
-   * - ``test=sizes``
+   * - ``test=sizes,seed=3``
      - vector sizes 1, 7, 8, 9, 63, 64, 65, 255 and 256 (one and two
-       passes), host gaps, random sizes
-   * - ``test=duplicates``
+       passes), host gaps, random sizes, runs at the packet and body-word
+       limits, the sequence number wrapping after 256 vectors
+   * - ``test=duplicates,seed=4``
      - one address for all elements, duplicate pairs on run and bank
        boundaries in both orders, so that pairs split across banks in the
-       second pass (R2)
-   * - ``test=backpressure``
-     - random and long stalls of ``tx_tready``, host gaps
-   * - ``test=core_reset``
+       second pass (R2), operations alternating between short vectors
+   * - ``test=backpressure,seed=5``
+     - random and long stalls of ``tx_tready``, host gaps, a vector of
+       one-entry packets held in pack while short vectors follow it (I3)
+   * - ``test=core_reset,seed=6``
      - core reset with a packet held half sent on ``tx`` and a vector
        mid-way on the host, ring read during the reset, resets at random
        points, a first beat waiting from the first cycle after the reset
        (R4, R5, C1)
-   * - ``test=ring_reset``
+   * - ``test=ring_reset,seed=7``
      - ring reset after the second flit of a frame, unstarted flits after
        it, a frame in the first ring cycle after the reset, vectors running
        on (R6)
-   * - ``test=config``
+   * - ``test=config,seed=8``
      - ``max_entries`` of 0, 1, 3, 7, 44, 45, 46 and 63, a write while a
-       vector is open, the
-       configuration kept across a core reset alone and a write during a
-       core reset (R7)
-   * - ``test=errors``
+       vector is open, the configuration kept across a core reset alone and
+       a write during a core reset (R7)
+   * - ``test=errors,seed=9``
      - stray beats, overlong vectors at each edge, missing ``host_tlast``,
        ``STATUS`` set and cleared, unused registers (R8)
-   * - ``test=wake``
+   * - ``test=wake,seed=10``
      - ``host_tready`` two cycles after ``host_tvalid`` on an idle engine,
-       ``CTRL.enable`` low holding the first beat
+       ``CTRL.enable`` low holding the first beat, and a first beat taken
+       right behind a last beat held until the engine is enabled (I2)
    * - ``test=directed``
      - the reference model's cases in tests/cases, word by word, and the
        counters against the model
-   * - ``test=random``
+   * - ``test=random,seed=12``
      - random sizes, address patterns, back-pressure and configuration, with
        ring traffic for other nodes
 
-The crossbar unit testbench (``bank_xbar_tb``) puts ``bank_xbar`` and
-``prefetch`` on one clock. It measures the refill latency of every leaf and
-bank pair without contention, fails on a pair above 6 cycles or on unequal
-pairs, and prints ``FIGURE refill_latency_max``. It then refills every leaf
-at once with write-back traffic and checks each leaf's heads in order, one
-access a bank a cycle with the stated priority, and a refill wait of at most
-8 cycles (``FIGURE refill_wait_max``).
+The crossbar unit testbench (``bank_xbar_tb``, run by ``make check-refill``
+in the simulator and in Verilator) puts ``bank_xbar`` and ``prefetch`` on
+one clock. It measures the refill latency of every leaf and bank pair
+without contention, fails on a pair above 6 cycles or on unequal pairs, and
+prints ``FIGURE refill_latency_max``. It then refills every leaf at once
+with write-back and network write traffic and checks each leaf's heads in
+order, one access a bank a cycle with the stated priority, and a refill wait
+of at most 8 cycles (``FIGURE refill_wait_max``). Network writes have no
+bound of their own.
 
 Our own checks cover what sign-off does not measure.
 
@@ -1187,17 +1287,21 @@ Our own checks cover what sign-off does not measure.
    * - bad inputs
      - ``make check-faults``
      - every check above fails on its bad input in tests/faults
-   * - refill latency
-     - crossbar unit testbench
-     - ``FIGURE refill_latency_max`` at most 6
+   * - refill latency and wait
+     - ``make check-refill``
+     - ``FIGURE refill_latency_max`` at most 6 and ``refill_wait_max`` at
+       most 8, in both simulators
    * - idle-to-full power
-     - *to be written*
-     - idle standard-cell power at most 18% of full load, TT, routed
-       netlist with parasitics, activity of ``test=workload``
+     - ``make check-power``
+     - idle standard-cell power at most 18% of full load at TT, with the
+       activity of ``test=workload``, on the routed netlist with its
+       parasitics when it exists and on the placed netlist otherwise
 
-Sign-off runs ``signoff run signoff/sortpack.toml`` from the repository
-root, with the targets in the locked limits file. CI runs the same command
-with ``--only lock,design,bench`` and with ``--early`` on the placed design.
+``make ci`` runs the sign-off function checks, the flow through placement,
+the equivalence of the placed netlist, the early sign-off on the placed
+design and our own checks. ``make signoff`` builds the GDS and the views,
+runs the whole sign-off (``signoff run signoff/sortpack.toml``, with the
+targets in the locked limits file) and then our own checks.
 
 Results
 ~~~~~~~
@@ -1208,40 +1312,61 @@ Results
    * - target
      - limit
      - figure
-     - from
+     - run
    * - cycles a vector, workload
      - 567
      - 538.8
-     - ``test=workload`` on the RTL
+     - ``test=workload`` in the first whole sign-off (commit 3652d29)
    * - cycles a vector, scattered
      -
-     - 538.0
-     - ``test=scattered`` on the RTL
+     - 538
+     - ``test=scattered,seed=2``, same run
    * - refill latency, farthest bank
      - 6 cycles
-     - 4 cycles, all 64 pairs
-     - crossbar unit testbench on the RTL
+     - 4 cycles on every leaf and bank pair
+     - ``make check-refill``
    * - refill wait under contention
      - 8 cycles
      - 6 cycles
-     - crossbar unit testbench on the RTL
-   * - setup and hold, both modes, SS and FF
-     - no violation
-     - *to be measured*
-     - sign-off
+     - ``make check-refill``
+   * - setup at SS, ``func``
+     - 0 ps
+     - +29.1 ps
+     - first whole sign-off (commit 3652d29)
+   * - hold at FF, both modes
+     - 0 ps
+     - +7.9 ps
+     - first whole sign-off (commit 3652d29)
+   * - setup at SS and hold at FF, final route
+     - 0 ps
+     - +21.2 ps and +8.1 ps
+     - ``make final`` at commit 4ab951d, the layout's own extracted timing
    * - static IR drop
      - 3% per rail
-     - *to be measured*
-     - sign-off
+     - 2.21% VDD, 2.19% VSS
+     - first whole sign-off (commit 3652d29)
    * - SLVT share
      - 32%
-     - *to be measured*
-     - ``make check-slvt`` on the routed design
+     - 5.9% of the placed cells, and 7.9% at commit 4ab951d
+     - ``make place``, run 4 of the run record "First placements: channel
+       width, top-level gates and setup repair", and the placement report
+       at commit 4ab951d
    * - idle-to-full power
      - 18%
-     - *to be measured* (estimate under 2% before leakage)
-     - own power script
+     - 7.6%, an estimate on a placed netlist without a clock tree
+     - ``make check-power``
    * - starting utilization
      - 54%
-     - *to be measured*
-     - ``make check-floorplan``
+     - 54.0%
+     - ``make floorplan`` at commit 4ab951d
+
+The following are open.
+
+* Idle-to-full power on the routed netlist with its parasitics. The run is
+  in progress, and its figure replaces the placed estimate.
+* The whole sign-off of the layout after the pack context fix. The
+  workload, sign-off timing and IR drop figures above predate it.
+* SLVT share on the routed design (``make check-slvt`` reads the netlist
+  and the placed DEF only).
+* Hold buffers at scan inputs, which stitching each chain within one gated
+  branch would remove.
