@@ -179,8 +179,9 @@ def bank_columns(design, macros, pattern, west, east):
         raise ViewError(f"banks {pattern} not all placed: found {sorted(boxes)}")
     west_edge = max(boxes[i][2] for i in west)
     east_edge = min(boxes[i][0] for i in east)
-    bottom = min(box[1] for box in boxes.values())
-    top = max(box[3] for box in boxes.values())
+    # The channel lies between facing pin edges, where both columns stand.
+    bottom = max(min(boxes[i][1] for i in west), min(boxes[i][1] for i in east))
+    top = min(max(boxes[i][3] for i in west), max(boxes[i][3] for i in east))
     return west_edge, east_edge, bottom, top
 
 
@@ -195,7 +196,9 @@ def check_channel(label, design, macros, core, bank_pattern, west, east, units_w
     for name, region in design["regions"].items():
         for box in region["boxes"]:
             box = tuple(value / units for value in box)
-            if abs(box[0] - channel[0]) < 0.5 and abs(box[2] - channel[2]) < 0.5 \
+            # The staging region reaches on to the transmit band at the east edge, so a region counts
+            # when it covers the channel from the west column's edge.
+            if abs(box[0] - channel[0]) < 0.5 and box[2] >= channel[2] - 0.5 \
                     and box[1] <= channel[1] + 0.5 and box[3] >= channel[3] - 0.5:
                 region_name = name
     width = east_edge - west_edge
@@ -392,9 +395,9 @@ def check_scan_enable(design, on_chain):
                 master = design["components"].get(component, {}).get("master", "")
                 if pin == "SE" and master.startswith("SDF"):
                     (inverted if inversions % 2 else reached).add(component)
-                elif re.match(r"(BUF|HB|INV)", master) and pin == "A":
+                elif re.match(r"(BUF|HB|INV|CKINV)", master) and pin == "A":
                     buffers += 1
-                    step = 1 if master.startswith("INV") else 0
+                    step = 1 if re.match(r"(INV|CKINV)", master) else 0
                     following += [(net, inversions + step) for output, net in pins_by_component[component] if output == "Y"]
         level = following
     unreached = len(set(on_chain) - reached)
