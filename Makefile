@@ -10,7 +10,7 @@ SDC = constraints/flow.sdc
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
-.PHONY: help lint synth equiv floorplan place cts route final FORCE
+.PHONY: help lint synth equiv floorplan place cts route final doc-picture FORCE
 
 help:
 	@echo "make lint       lint the RTL"
@@ -159,6 +159,11 @@ $(PNR_DIR)/place.sha256: $(PNR_DIR)/3_place.odb FORCE
 
 $(PNR_DIR)/place.png: $(PNR_DIR)/place.sha256
 	IN_DEF=$(PNR_DIR)/3_place.def OUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+# The README's picture of the routed layout, M4 to M7 shown; committed with this rule as its generator.
+doc-picture: $(PNR_DIR)/6_final.odb
+	IN_DEF=$(PNR_DIR)/6_final.def OUT_PNG=doc/images/sortpack_final.png PICTURE_WIDTH=720 \
+	  PICTURE_HIDDEN_LAYERS="M1 M2 M3 M8 M9 V1 V2 V3 V7 V8" QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
 $(PNR_DIR)/6_final_gds.sha256: $(PNR_DIR)/6_final.odb FORCE
 	$(call checkpoint,$(PNR_DIR)/6_final.def flow/gds.py $(GDS_INPUTS),gds)

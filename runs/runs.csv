@@ -19,3 +19,8 @@ groute_causes_m,2026-12-20,7f9eec2,5_1_groute,5.0,0.0,10.8,6,-,22481,78228,west 
 groute_causes_r,2026-12-20,7f9eec2,5_1_groute,16.0,0.0,8.9,0,-,22414,77700,M6 and M7 keep back 10%; rows 1.08 um short of macro sides; first global route without overflow; 586 hold buffers
 flow_route_1,2026-12-20,7f9eec2,5_2_route,16.0,0.0,8.9,0,452,22414,77700,make route; slack from the global route step; router: 0 after iteration 5 then 4 M4 spacing markers between the payload and east run columns (0.02 um apart) and 448 of the macros' M4 supply pins that the router does not count; payload column moved 0.236 um away
 flow_route_2,2026-12-20,7f9eec2,5_2_route,14.8,0.0,8.5,0,0,22348,77060,make route (8 threads): placed WNS +9.1 ps; 639 hold buffers after the tree; global route without overflow; router 0 violations after iteration 5 in 14 s; check_drc 0; slack from the global route step
+final_1,2026-12-20,3652d29,6_final,17.0,0.0,7.9,0,0,22348,77060,make final with fillers of all three flavours; extracted timing at SS and FF; check_drc 0
+signoff_first,2026-12-20,3652d29,signoff,29.1,0.0,7.9,0,0,-,-,first whole sign-off: 22 checks passed; bench and gate simulation (pack context), structure (reserved bits), crossings (unlisted) and record failed
+groute_reserve,2026-12-20,4ab951d,5_1_groute,15.2,0.0,7.8,6,-,22488,78198,after the pack fix: 6 tracks over M6's kept-back capacity at a staging pin edge and no edge short of tracks; left to detailed routing
+final_2,2026-12-20,4ab951d,6_final,21.2,0.0,8.1,6,0,22488,78198,make final; router 0 violations; extracted timing at SS and FF
+signoff_pass,2026-12-20,4ab951d,signoff,28.1,0.0,8.2,6,0,11774,72829,second whole sign-off: SIGNOFF PASS; cell area without macros; IR drop 2.20%; power 112.8 mW at TT with macros
