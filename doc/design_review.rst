@@ -106,7 +106,7 @@ Findings of the first review
      - hold at FF in sign-off, +7.9 ps in the first whole sign-off; the
        hold-buffer count in the run records "Clock tree: SRAM clock
        branches" and "Clock tree: what the hold buffers repair", 639 after
-       the leaf buffer fix (951 in ``make cts`` at commit 4ab951d)
+       the leaf buffer fix (951 in ``make cts`` at commit 3004271)
    * - R10
      - 5,500 flops and their logic fill the 40 x 86 um space between the
        bank columns to about 78%, and a soft blockage would empty it.
@@ -115,7 +115,7 @@ Findings of the first review
        and merge tree and runs the full core height. The staging channel is
        a region too. No blockage covers either.
      - ``make check-floorplan``; region fill in the floorplan report at
-       commit 4ab951d (bank channel 62.3%, staging region 35.4%, and 65.4%
+       commit 3004271 (bank channel 62.3%, staging region 35.4%, and 65.4%
        and 37.2% after placement); congestion per region in the run records
        "First placements: channel width, top-level gates and setup repair"
        and "Global route: via stacks, pin blocks and the bands"
@@ -127,7 +127,7 @@ Findings of the first review
        network level.
      - placed WNS at SS within 5% of the period, checked by ``make place``;
        +27.7 ps in run 4 of the run record "First placements: channel
-       width, top-level gates and setup repair", +49.2 ps at commit 4ab951d
+       width, top-level gates and setup repair", +49.2 ps at commit 3004271
 
 Cases found later
 -----------------
@@ -191,7 +191,7 @@ Findings during implementation
        vector two later.
      - serious
      - The context travels with each entry through pack, and the builder
-       keeps that of its open packet (commit 871694e).
+       keeps that of its open packet (commit 62b6110).
      - bench run ``test=backpressure,seed=5``, which failed in the first
        whole sign-off; an assertion that a push never meets a full context
        queue

@@ -12,7 +12,7 @@ cover what the chip integrator needs beyond it.
 Block figures
 -------------
 
-Figures below come from the layout of commit 4ab951d (``make floorplan``
+Figures below come from the layout of commit 3004271 (``make floorplan``
 through ``make final``) unless another run is named.
 
 .. list-table::
@@ -41,10 +41,10 @@ through ``make final``) unless another run is named.
      - final report
    * - static IR drop from the M9 straps
      - 2.21% VDD, 2.19% VSS (limit 3%)
-     - first whole sign-off, commit 3652d29
+     - first whole sign-off, commit 9b86c43
    * - power at TT, ``test=workload``
      - 112.2 mW, 81.7 mW of it in the macros
-     - first whole sign-off, commit 3652d29
+     - first whole sign-off, commit 9b86c43
    * - supply current at full load and in idle
      - open
      - the routed power run, in progress
@@ -126,7 +126,7 @@ Both stream ports run in bit order from south to north, data first, then
 A neighbour that keeps the same bit order along its facing edge avoids
 crossings in the channel between the blocks. The table is taken from the
 pin report that the floorplan script writes (edge, port, layer, x, y), for
-commit 4ab951d. Coordinates are pin centres in um from the die's lower left
+commit 3004271. Coordinates are pin centres in um from the die's lower left
 corner.
 
 .. list-table:: Pin rows
@@ -262,7 +262,7 @@ output, and the chain report gives the number of inversions on each chain,
 which the tester's patterns must follow. Every flop inverts, so chains 3 and
 6, of odd length, invert from ``scan_in`` to ``scan_out`` and the other six
 do not. Lengths are from the chain report of ``make place`` at commit
-4ab951d, 16,316 scan flops in all. In ``shift`` the tester drives
+3004271, 16,316 scan flops in all. In ``shift`` the tester drives
 ``scan_in`` and strobes ``scan_out`` within 3 ns of its 10 ns period. After
 stitching, ``scan_out`` follows the last flop of its chain in functional
 operation too, so no functional logic may use it.

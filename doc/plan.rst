@@ -179,7 +179,7 @@ rectangle, wide east-west, with a margin of 6.48 um on every side
 The cells are counted as synthesized, before the flops are swapped to scan
 flops. The macro sizes are those of the kit's LEF views.
 
-.. list-table:: Outline from the floorplan report of ``make floorplan`` at commit 4ab951d
+.. list-table:: Outline from the floorplan report of ``make floorplan`` at commit 3004271
    :header-rows: 1
 
    * - figure
@@ -201,20 +201,20 @@ flops. The macro sizes are those of the kit's LEF views.
      - 54%
      - 54.0%, 57.2% after the scan swap
 
-The first whole sign-off ran on the layout of commit 3652d29, before pack
-grew by 178 flops with the context fix (commit 871694e). Its die was
+The first whole sign-off ran on the layout of commit 9b86c43, before pack
+grew by 178 flops with the context fix (commit 62b6110). Its die was
 252.72 x 168.48 um and its core 239.76 x 155.52 um.
 
 Cell count
 ~~~~~~~~~~
 
 The plan estimated about 50,000 cells. ``make synth`` on the RTL of
-commit 4ab951d gives 62,411 cells and 16,330 flops, 4.1% of the cells SLVT,
+commit 3004271 gives 62,411 cells and 16,330 flops, 4.1% of the cells SLVT,
 and placement brings the count to 70,668 with taps, buffers and repair
 (``make place`` at the same commit). The planned size is therefore about
 62,000 cells and 16,300 flops after synthesis. No cell was added for size.
 
-.. list-table:: Cells by unit, synthesis unit report at commit 4ab951d
+.. list-table:: Cells by unit, synthesis unit report at commit 3004271
    :header-rows: 1
 
    * - unit
@@ -279,7 +279,7 @@ cells at the placement density of the flow::
     w_bank = max(40 um, A_bank_units / (H_core x 0.62))
 
 The plan expected about 40 um. The synthesized units need 48.6 um
-(``make floorplan`` at commit 4ab951d), and their cells fill 62.3% of the
+(``make floorplan`` at commit 3004271), and their cells fill 62.3% of the
 region at the floorplan and 65.4% after placement with its buffers
 (``make place``, same commit).
 
@@ -389,7 +389,7 @@ Root clock gates
 
 Each unit sits behind its own gate at the root of the clock tree, and the
 clock tree script moves the five gates next to the clock pin (6.7 to
-10.7 um from it in ``make cts`` at commit 4ab951d), so every branch starts
+10.7 um from it in ``make cts`` at commit 3004271), so every branch starts
 from the same point. A gate is a ``clock_gate`` on the kit's ICG with
 ``scan_en`` on its test enable, and its enable is the sequencer's
 ``gate_en_*`` ORed with ``core_reset``. Every enable is an OR of registers.
@@ -455,8 +455,8 @@ branch itself (run record "Clock tree: SRAM clock branches").
    :header-rows: 1
 
    * - figure
-     - ``make cts``, commit 7f9eec2
-     - ``make cts``, commit 4ab951d
+     - ``make cts``, commit fe166a0
+     - ``make cts``, commit 3004271
    * - lead at FF after repair, run banks (ps)
      - 32.4 to 40.5
      - 37.2 to 45.2
@@ -552,7 +552,7 @@ columns of an upright strip and starts and ends near its pin pair on the
 south edge. ``scan_en`` selects the scan inputs and opens every clock gate,
 and ``scan_mode`` bypasses the reset synchronizers.
 
-The chain report of ``make place`` at commit 4ab951d gives chains 0 to 6
+The chain report of ``make place`` at commit 3004271 gives chains 0 to 6
 2,300 or 2,301 flops each and chain 7 214 flops, 16,316 in all, with the 14
 synchronizer flops left out. The kit's scan flop has only a QN output, so
 every flop of a chain inverts, and the report lists the inversion count at
@@ -563,7 +563,7 @@ Floorplan
 
 The die is the 3:2 rectangle, wide east-west, and the data flow west to east
 across it. Figures are from the floorplan report of ``make floorplan`` at
-commit 4ab951d.
+commit 3004271.
 
 * West band, 32.2 um: host pins at mid-height, ingress at the edge, then the
   network and its run writer. The west band and the pack band share the
@@ -840,7 +840,7 @@ cycle. It also stays low while the context queue is empty.
 
 The builder can lag several short vectors behind E0 under transmit
 back-pressure, which is why the context travels with the entries (commit
-871694e, finding I3 in the sortpack design review). An assertion checks that
+62b6110, finding I3 in the sortpack design review). An assertion checks that
 a push never meets a full queue.
 
 The builder takes one entry a cycle and fills body words three entries at a
@@ -1316,7 +1316,7 @@ Results
    * - cycles a vector, workload
      - 567
      - 538.8
-     - ``test=workload`` in the first whole sign-off (commit 3652d29)
+     - ``test=workload`` in the first whole sign-off (commit 9b86c43)
    * - cycles a vector, scattered
      -
      - 538
@@ -1332,25 +1332,25 @@ Results
    * - setup at SS, ``func``
      - 0 ps
      - +29.1 ps
-     - first whole sign-off (commit 3652d29)
+     - first whole sign-off (commit 9b86c43)
    * - hold at FF, both modes
      - 0 ps
      - +7.9 ps
-     - first whole sign-off (commit 3652d29)
+     - first whole sign-off (commit 9b86c43)
    * - setup at SS and hold at FF, final route
      - 0 ps
      - +21.2 ps and +8.1 ps
-     - ``make final`` at commit 4ab951d, the layout's own extracted timing
+     - ``make final`` at commit 3004271, the layout's own extracted timing
    * - static IR drop
      - 3% per rail
      - 2.21% VDD, 2.19% VSS
-     - first whole sign-off (commit 3652d29)
+     - first whole sign-off (commit 9b86c43)
    * - SLVT share
      - 32%
-     - 5.9% of the placed cells, and 7.9% at commit 4ab951d
+     - 5.9% of the placed cells, and 7.9% at commit 3004271
      - ``make place``, run 4 of the run record "First placements: channel
        width, top-level gates and setup repair", and the placement report
-       at commit 4ab951d
+       at commit 3004271
    * - idle-to-full power
      - 18%
      - 7.6%, an estimate on a placed netlist without a clock tree
@@ -1358,7 +1358,7 @@ Results
    * - starting utilization
      - 54%
      - 54.0%
-     - ``make floorplan`` at commit 4ab951d
+     - ``make floorplan`` at commit 3004271
 
 The following are open.
 

@@ -1,7 +1,7 @@
 Global route: overflow against the kept-back capacity
 =====================================================
 
-The pack fix (commit 871694e) added 178 flops to pack, and the next
+The pack fix (commit 62b6110) added 178 flops to pack, and the next
 ``make route`` stopped at global route with 6 tracks of overflow, all on M6
 over the west pin edge of staging bank SB2, in gcells where M6 holds four
 tracks::

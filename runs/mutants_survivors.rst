@@ -1,8 +1,8 @@
 Mutant survivors
 ================
 
-The mutant check of the second whole sign-off (commit 4ab951d's RTL, frozen
-at 871694e) caught 28 of 30 mutants over all modules and 19 of 20 in control
+The mutant check of the second whole sign-off (commit 3004271's RTL, frozen
+at 62b6110) caught 28 of 30 mutants over all modules and 19 of 20 in control
 logic, above both bars. Three survivors stayed. We worked each through the
 RTL by hand and found no input sequence that changes an output, so no
 better test can catch them. The tool's proof ran out of time on each.

@@ -7,20 +7,20 @@ groute_overflow_1,2026-12-20,2d463de,5_1_groute,8.0,0.0,4.0,986,-,22842,84145,fr
 groute_overflow_2,2026-12-20,2d463de,5_1_groute,4.7,0.0,7.6,967,-,23010,85904,from cts_sram_branches_2; stopped before detailed routing: overflow at the staging channel's east pin edge
 route_trial_1,2026-12-20,2d463de,5_2_route,-,-,-,986,537452,22842,84145,trial detailed route of groute_overflow_1's stopped database; the router rests after its first start
 synth_scan_mode_untimed,2026-12-20,3806eb3,synth,-65,-114932,-,-,-,19754.2,62098,same RTL as 2d463de; scan_mode bound removed from the flow SDC; WNS by the layout estimate; TNS by ideal clocks before repair (WNS -254 there); SLVT 4.2%; proved equal to the RTL
-route_timing_views_A,2026-12-20,7f9eec2,5_2_route,-,-,-,5716,528791,22786,83180,trial on cts_sram_branches_2: global route with 0.6 on M2 and 0.45 on M3; router without timing views; rests after its first start with 30% of the wire on M2 and 46% on M3
-route_timing_views_C,2026-12-20,7f9eec2,5_2_route,-,-,-,5716,0,22786,83180,trial A's global route; router with both corners' views and the flow constraints; 0 violations after iteration 5 in 20 s
-groute_causes_b,2026-12-20,7f9eec2,5_1_groute,10.1,0.0,9.3,1062,0,22479,79395,new netlist (64158 cells); east staging column MX; SRAM leaf buffers BUFx12f (708 hold buffers); route step with views closed its stopped global route to 0 violations
-groute_causes_d,2026-12-20,7f9eec2,5_1_groute,13.9,0.0,9.0,116,-,22480,79347,via stacks from rails of two cuts a level; M3 capacity +32%
-groute_causes_e,2026-12-20,7f9eec2,5_1_groute,19.0,0.0,8.1,140,-,22485,79714,macro via stacks of two cuts as well
-groute_causes_f,2026-12-20,7f9eec2,5_1_groute,15.8,0.0,8.1,46,-,22493,79823,e's clock tree database; M6 and M7 keep back 15%; overflow left on M6 at macro pin edges
-groute_causes_h,2026-12-20,7f9eec2,5_1_groute,28.9,0.0,8.3,47,-,22500,79253,staging channel 24.5 um and transmit band 10 um; overflow moved to the east run column's pin edge
-groute_causes_l,2026-12-20,7f9eec2,5_1_groute,20.1,0.0,10.3,156,-,22713,81031,dropped: placement blockages between stacked macros; 1719 hold buffers as the SRAM clock buffers were pushed away
-groute_causes_m,2026-12-20,7f9eec2,5_1_groute,5.0,0.0,10.8,6,-,22481,78228,west band 32.1 um with pack band 10 um and transmit band 8 um; network no longer spills east of the bank channel; 735 hold buffers
-groute_causes_r,2026-12-20,7f9eec2,5_1_groute,16.0,0.0,8.9,0,-,22414,77700,M6 and M7 keep back 10%; rows 1.08 um short of macro sides; first global route without overflow; 586 hold buffers
-flow_route_1,2026-12-20,7f9eec2,5_2_route,16.0,0.0,8.9,0,452,22414,77700,make route; slack from the global route step; router: 0 after iteration 5 then 4 M4 spacing markers between the payload and east run columns (0.02 um apart) and 448 of the macros' M4 supply pins that the router does not count; payload column moved 0.236 um away
-flow_route_2,2026-12-20,7f9eec2,5_2_route,14.8,0.0,8.5,0,0,22348,77060,make route (8 threads): placed WNS +9.1 ps; 639 hold buffers after the tree; global route without overflow; router 0 violations after iteration 5 in 14 s; check_drc 0; slack from the global route step
-final_1,2026-12-20,3652d29,6_final,17.0,0.0,7.9,0,0,22348,77060,make final with fillers of all three flavours; extracted timing at SS and FF; check_drc 0
-signoff_first,2026-12-20,3652d29,signoff,29.1,0.0,7.9,0,0,-,-,first whole sign-off: 22 checks passed; bench and gate simulation (pack context), structure (reserved bits), crossings (unlisted) and record failed
-groute_reserve,2026-12-20,4ab951d,5_1_groute,15.2,0.0,7.8,6,-,22488,78198,after the pack fix: 6 tracks over M6's kept-back capacity at a staging pin edge and no edge short of tracks; left to detailed routing
-final_2,2026-12-20,4ab951d,6_final,21.2,0.0,8.1,6,0,22488,78198,make final; router 0 violations; extracted timing at SS and FF
-signoff_pass,2026-12-20,4ab951d,signoff,28.1,0.0,8.2,6,0,11774,72829,second whole sign-off: SIGNOFF PASS; cell area without macros; IR drop 2.20%; power 112.8 mW at TT with macros
+route_timing_views_A,2026-12-20,fe166a0,5_2_route,-,-,-,5716,528791,22786,83180,trial on cts_sram_branches_2: global route with 0.6 on M2 and 0.45 on M3; router without timing views; rests after its first start with 30% of the wire on M2 and 46% on M3
+route_timing_views_C,2026-12-20,fe166a0,5_2_route,-,-,-,5716,0,22786,83180,trial A's global route; router with both corners' views and the flow constraints; 0 violations after iteration 5 in 20 s
+groute_causes_b,2026-12-20,fe166a0,5_1_groute,10.1,0.0,9.3,1062,0,22479,79395,new netlist (64158 cells); east staging column MX; SRAM leaf buffers BUFx12f (708 hold buffers); route step with views closed its stopped global route to 0 violations
+groute_causes_d,2026-12-20,fe166a0,5_1_groute,13.9,0.0,9.0,116,-,22480,79347,via stacks from rails of two cuts a level; M3 capacity +32%
+groute_causes_e,2026-12-20,fe166a0,5_1_groute,19.0,0.0,8.1,140,-,22485,79714,macro via stacks of two cuts as well
+groute_causes_f,2026-12-20,fe166a0,5_1_groute,15.8,0.0,8.1,46,-,22493,79823,e's clock tree database; M6 and M7 keep back 15%; overflow left on M6 at macro pin edges
+groute_causes_h,2026-12-20,fe166a0,5_1_groute,28.9,0.0,8.3,47,-,22500,79253,staging channel 24.5 um and transmit band 10 um; overflow moved to the east run column's pin edge
+groute_causes_l,2026-12-20,fe166a0,5_1_groute,20.1,0.0,10.3,156,-,22713,81031,dropped: placement blockages between stacked macros; 1719 hold buffers as the SRAM clock buffers were pushed away
+groute_causes_m,2026-12-20,fe166a0,5_1_groute,5.0,0.0,10.8,6,-,22481,78228,west band 32.1 um with pack band 10 um and transmit band 8 um; network no longer spills east of the bank channel; 735 hold buffers
+groute_causes_r,2026-12-20,fe166a0,5_1_groute,16.0,0.0,8.9,0,-,22414,77700,M6 and M7 keep back 10%; rows 1.08 um short of macro sides; first global route without overflow; 586 hold buffers
+flow_route_1,2026-12-20,fe166a0,5_2_route,16.0,0.0,8.9,0,452,22414,77700,make route; slack from the global route step; router: 0 after iteration 5 then 4 M4 spacing markers between the payload and east run columns (0.02 um apart) and 448 of the macros' M4 supply pins that the router does not count; payload column moved 0.236 um away
+flow_route_2,2026-12-20,fe166a0,5_2_route,14.8,0.0,8.5,0,0,22348,77060,make route (8 threads): placed WNS +9.1 ps; 639 hold buffers after the tree; global route without overflow; router 0 violations after iteration 5 in 14 s; check_drc 0; slack from the global route step
+final_1,2026-12-20,9b86c43,6_final,17.0,0.0,7.9,0,0,22348,77060,make final with fillers of all three flavours; extracted timing at SS and FF; check_drc 0
+signoff_first,2026-12-20,9b86c43,signoff,29.1,0.0,7.9,0,0,-,-,first whole sign-off: 22 checks passed; bench and gate simulation (pack context), structure (reserved bits), crossings (unlisted) and record failed
+groute_reserve,2026-12-20,3004271,5_1_groute,15.2,0.0,7.8,6,-,22488,78198,after the pack fix: 6 tracks over M6's kept-back capacity at a staging pin edge and no edge short of tracks; left to detailed routing
+final_2,2026-12-20,3004271,6_final,21.2,0.0,8.1,6,0,22488,78198,make final; router 0 violations; extracted timing at SS and FF
+signoff_pass,2026-12-20,3004271,signoff,28.1,0.0,8.2,6,0,11774,72829,second whole sign-off: SIGNOFF PASS; cell area without macros; IR drop 2.20%; power 112.8 mW at TT with macros

@@ -2,7 +2,7 @@ First whole sign-off
 ====================
 
 The first whole ``signoff run signoff/sortpack.toml`` ran on the first
-routed layout (commit 3652d29, RTL before the pack context fix), in both
+routed layout (commit 9b86c43, RTL before the pack context fix), in both
 modes, and took 31 minutes on the machine's 15 cores.
 It ended ``SIGNOFF FAIL`` with 22 checks passed. Slack, clocks, electrical,
 routing, DRC, LVS, the grid, IR drop and power all passed on the first try::
@@ -29,7 +29,7 @@ What failed, and what followed:
        that two later vectors had already overwritten under transmit
        back-pressure.
      - The context now travels with each entry through pack (commit
-       871694e).
+       62b6110).
    * - bench, gatesim
      - ``run/test=wake,seed=10: a first beat was taken while CTRL.enable is 0``
      - The bench held the engine to an older reading of the specification.

@@ -2,7 +2,7 @@ Second whole sign-off: SIGNOFF PASS
 ===================================
 
 The second whole ``signoff run signoff/sortpack.toml --record`` ran on the
-layout of commit 4ab951d (RTL frozen at 871694e, with the pack context fix)
+layout of commit 3004271 (RTL frozen at 62b6110, with the pack context fix)
 and took 37.5 minutes on the machine's 15 cores. It ended::
 
     SIGNOFF PASS sortpack: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
