@@ -193,15 +193,17 @@ flops. The macro sizes are those of the kit's LEF views.
      - 10,558.2 um2
    * - core
      - about 225 x 146 um
-     - 240.138 x 155.790 um
+     - 240.138 x 155.790 um, 37,411 um2
    * - die
      - about 238 x 159 um
-     - 253.125 x 168.750 um
+     - 253.125 x 168.750 um, 42,715 um2
    * - starting utilization
      - 54%
      - 54.0%, 57.2% after the scan swap
 
-The first whole sign-off ran on the layout of commit 9b86c43, before pack
+This is the outline of the frozen RTL (commit 62b6110), on which the second
+whole sign-off passed. The first whole sign-off ran on the layout of commit
+9b86c43, before pack
 grew by 178 flops with the context fix (commit 62b6110). Its die was
 252.72 x 168.48 um and its core 239.76 x 155.52 um.
 
