@@ -191,7 +191,8 @@ $(BUILD)/views/views.done: $(BUILD)/views/views.sha256
 # only if every one of them fails there with its own message.
 CHECK_DIR ?= $(BUILD)/checks
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
-SCAN_NETLIST ?= $(PNR_DIR)/scan_stitched.v
+# The routed netlist once the final step has written it, else the netlist as stitched.
+SCAN_NETLIST ?= $(if $(wildcard $(PNR_DIR)/6_final.v),$(PNR_DIR)/6_final.v,$(PNR_DIR)/scan_stitched.v)
 FLOORPLAN_DEF ?= $(PNR_DIR)/2_1_floorplan.def
 PLACED_DEF ?= $(PNR_DIR)/3_place.def
 SLVT_DESIGNS ?= $(NETLIST) $(PLACED_DEF)
