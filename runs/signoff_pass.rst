@@ -36,3 +36,14 @@ load on the routed netlist with extracted parasitics) all passed, after two
 fixes to the floorplan check itself: it now counts CKINVDC inverters in the
 scan_en tree, which repair inserts, and it measures the staging channel
 between the facing pin edges where both columns stand.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit 0e1cee8 with an empty build
+folder rebuilt synthesis, the layout, the GDS and the views, and wrote a
+final DEF identical to the one signed off. Its sign-off run ended
+``SIGNOFF PASS sortpack: 29 passed`` with the same figures, the record check
+now comparing them with ``runs/signoff.csv``, and the own checks that follow
+it (``check-dft``, ``check-refill``, ``check-power``, idle 2.46% of full load)
+all passed. The whole target took 47.6 minutes.
