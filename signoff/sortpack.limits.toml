@@ -61,3 +61,9 @@ macro_mw.fakeram7_64x256 = 2.5
 [[goal]]
 figure = "bench_vector_cycles"
 max = 567
+
+# OUTLINE
+# 253.125 x 168.750 um, the 3:2 outline at 54% starting utilization of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 42715
