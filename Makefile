@@ -259,8 +259,12 @@ check-faults:
 # UNIT TESTBENCH
 # The crossbar and prefetch testbench, in the simulator with four states and in Verilator. Both runs must end
 # with BENCH PASS. The simulator's options stand in SIM_UNIT of tools/tools.mk.
+# The whole design then runs the top-level bench's workload in Verilator under tests/refill/refill_top.sv, which
+# times every refill request that meets no other request at its bank and whose record goes straight into an
+# empty head. That run must end with REFILL PASS, at most 6 cycles from request to head.
 REFILL_DIR ?= $(BUILD)/refill
 REFILL_FILES = tb/models/fakeram7_128x64.sv rtl/sram_128x64.sv rtl/bank_xbar.sv rtl/prefetch.sv tb/bank_xbar_tb.sv
+REFILL_DESIGN_FILES = tests/refill/clock_gate_model.sv $(MACRO_MODELS) $(RTL) tb/sortpack_tb.sv tests/refill/refill_top.sv
 
 .PHONY: check-refill
 
@@ -277,6 +281,12 @@ check-refill:
 	  grep -v "^- " $(REFILL_DIR)/$$log.log | tail -1 | grep -qx "BENCH PASS" || { echo "BENCH FAIL: no BENCH PASS in $(REFILL_DIR)/$$log.log"; exit 1; }; \
 	done
 	@grep -E "^FIGURE|^contention:" $(REFILL_DIR)/sim.log
+	verilator --binary --timing --no-sched-zero-delay -Wno-fatal -j 2 --timescale 1ns/1ps --top-module refill_top \
+	  -Mdir $(REFILL_DIR)/design $(REFILL_DESIGN_FILES) > $(REFILL_DIR)/design_build.log 2>&1 || { tail -20 $(REFILL_DIR)/design_build.log; exit 1; }
+	$(REFILL_DIR)/design/Vrefill_top +test=workload > $(REFILL_DIR)/design.log 2>&1 || { tail -20 $(REFILL_DIR)/design.log; exit 1; }
+	@grep -qx "BENCH PASS" $(REFILL_DIR)/design.log || { echo "BENCH FAIL: no BENCH PASS in $(REFILL_DIR)/design.log"; exit 1; }
+	@grep -E "^refill:|^FIGURE refill" $(REFILL_DIR)/design.log
+	@grep -qx "REFILL PASS" $(REFILL_DIR)/design.log || { grep "^REFILL FAIL" $(REFILL_DIR)/design.log; echo "BENCH FAIL: refill latency of the whole design"; exit 1; }
 	@echo "BENCH PASS"
 
 # CONTINUOUS INTEGRATION

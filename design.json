@@ -41,8 +41,8 @@
       "+test=sizes +seed=3",
       "+test=duplicates +seed=4",
       "+test=backpressure +seed=5",
-      "+test=core_reset +seed=6",
-      "+test=ring_reset +seed=7",
+      "+test=core_reset_ring_held +seed=6",
+      "+test=ring_reset_core_held +seed=7",
       "+test=config +seed=8",
       "+test=errors +seed=9",
       "+test=wake +seed=10",

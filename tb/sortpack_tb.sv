@@ -82,6 +82,10 @@ module sortpack_tb;
     end
   endtask
 
+  // A stopped clock stays low and keeps its phase.
+  bit clk_running = 1'b1;
+  bit ring_clk_running = 1'b1;
+
   // CORE CLOCK
   // Whole picoseconds for each half, so that the period is exactly the one asked for.
   initial begin
@@ -92,7 +96,7 @@ module sortpack_tb;
     low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
     forever begin
       #(low_ps * 0.001);
-      clk = 1'b1;
+      clk = clk_running;
       #(high_ps * 0.001);
       clk = 1'b0;
     end
@@ -103,7 +107,7 @@ module sortpack_tb;
   initial begin
     #1.337;
     forever begin
-      ring_clk = 1'b1;
+      ring_clk = ring_clk_running;
       #2.5;
       ring_clk = 1'b0;
       #2.5;
@@ -1165,6 +1169,8 @@ module sortpack_tb;
 
   task automatic test_core_reset();
     logic [31:0] value;
+    int opened_before;
+    opened_before = vectors_opened;
     new_pairs();
 
     // tx held mid-packet, host mid-vector
@@ -1174,7 +1180,7 @@ module sortpack_tb;
       gen_paged(256, 8, 128);
       push_vector(1'($urandom));
     end
-    while (!(vectors_opened >= 3 && sb_open))
+    while (!(vectors_opened - opened_before >= 3 && sb_open))
       @(negedge clk);
     host_hold = 1'b1;
     while (!tx_in_packet)
@@ -1252,6 +1258,8 @@ module sortpack_tb;
   task automatic test_ring_reset();
     int id;
     logic [31:0] value;
+    int opened_before;
+    opened_before = vectors_opened;
     new_pairs();
     ring_noise = 1'b1;
 
@@ -1263,7 +1271,7 @@ module sortpack_tb;
       push_vector(1'($urandom));
     end
     host_hold = 1'b0;
-    while (!(vectors_opened >= 3 && sb_open && host_queue.size() > 10))
+    while (!(vectors_opened - opened_before >= 3 && sb_open && host_queue.size() > 10))
       @(negedge clk);
     host_hold = 1'b1;
     cfg_unsettled = 1'b1;
@@ -1383,6 +1391,137 @@ module sortpack_tb;
       wait_drained();
     end
     write_config(8'd2, 32'h0);
+  endtask
+
+  // ONE DOMAIN HELD IN RESET
+  // Every clk cycle: no beat taken, no word sent and no core output unknown.
+  task automatic expect_core_closed(input int cycles, input string what);
+    int unknown_cycles;
+    int ready_cycles;
+    unknown_cycles = 0;
+    ready_cycles = 0;
+    repeat (cycles) begin
+      @(negedge clk);
+      if ($isunknown({host_tready, tx_tvalid, tx_tlast, tx_tuser, tx_tdata}))
+        unknown_cycles++;
+      if (host_tready !== 1'b0 || tx_tvalid !== 1'b0)
+        ready_cycles++;
+    end
+    if (unknown_cycles > 0)
+      fail($sformatf("%s: a core output is unknown in %0d of %0d cycles", what, unknown_cycles, cycles));
+    if (ready_cycles > 0)
+      fail($sformatf("%s: host_tready or tx_tvalid is not low in %0d of %0d cycles", what, ready_cycles, cycles));
+  endtask
+
+  // Every ring_clk cycle: nothing forwarded and no ring output unknown.
+  task automatic expect_ring_quiet(input int cycles, input string what);
+    int unknown_cycles;
+    int valid_cycles;
+    unknown_cycles = 0;
+    valid_cycles = 0;
+    repeat (cycles) begin
+      @(negedge ring_clk);
+      if ($isunknown({ring_out_valid, ring_out_sof, ring_out_data}))
+        unknown_cycles++;
+      if (ring_out_valid !== 1'b0)
+        valid_cycles++;
+    end
+    if (unknown_cycles > 0)
+      fail($sformatf("%s: a ring output is unknown in %0d of %0d cycles", what, unknown_cycles, cycles));
+    if (valid_cycles > 0)
+      fail($sformatf("%s: ring_out_valid is not low in %0d of %0d cycles", what, valid_cycles, cycles));
+  endtask
+
+  task automatic expect_counters_zero(input string what);
+    expect_register(8'd4, 32'h0, {what, ", VECTORS"});
+    expect_register(8'd5, 32'h0, {what, ", PACKETS"});
+    expect_register(8'd6, 32'h0, {what, ", ELEMENTS"});
+    expect_register(8'd3, 32'h0, {what, ", STATUS"});
+  endtask
+
+  task automatic expect_first_beat(input int ring_cycles, input string what);
+    int opened_before;
+    int waited;
+    opened_before = vectors_opened;
+    waited = 0;
+    while (vectors_opened == opened_before && waited < ring_cycles) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (vectors_opened == opened_before)
+      fail($sformatf("%s: no vector taken %0d ring_clk cycles later", what, ring_cycles));
+  endtask
+
+  // The ring side has never been clocked or reset when the core leaves its first reset.
+  task automatic power_up_ring_held();
+    ring_clk_running = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge clk);
+    off_edge_clk();
+    rst_n = 1'b1;
+    new_pairs();
+    gen_paged(24, 2, 8);
+    push_vector(1'b1);
+    expect_core_closed(400, "ring_clk never run, ring reset asserted");
+
+    // ring clock running, ring reset still asserted
+    ring_clk_running = 1'b1;
+    expect_core_closed(300, "ring_clk running, ring reset asserted");
+    off_edge_ring();
+    ring_rst_n = 1'b1;
+    expect_first_beat(64, "ring reset released");
+    wait_drained();
+    check_counters("after the ring reset ends");
+
+    // ring_clk stopped after a completed ring reset, then a core reset
+    @(negedge ring_clk);
+    ring_clk_running = 1'b0;
+    core_reset(6);
+    gen_paged(40, 3, 16);
+    push_vector(1'b0);
+    expect_core_closed(400, "ring_clk stopped, core reset ended");
+    ring_clk_running = 1'b1;
+    expect_first_beat(64, "ring_clk running again");
+    wait_drained();
+    check_counters("after ring_clk runs again");
+  endtask
+
+  // The core has never been clocked or reset when the ring side leaves its first reset.
+  task automatic power_up_core_held();
+    clk_running = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    off_edge_ring();
+    ring_rst_n = 1'b1;
+
+    // flits without a frame start are not forwarded
+    for (int i = 0; i < 3; i++)
+      ring_queue.push_back('{valid: 1'b1, sof: 1'b0, data: 16'(16'h4100 + i), frame: 16'd0});
+    expect_ring_quiet(12, "clk never run, ring reset ended");
+    expect_register(8'd0, ID_VALUE, "ID, core never clocked");
+    expect_counters_zero("core never clocked");
+    repeat (SNAPSHOT_WAIT) @(negedge ring_clk);
+    expect_counters_zero("core never clocked, a snapshot time later");
+    ring_write(8'd2, 32'h0000_0077);
+    expect_ring_quiet(4, "clk never run, after a write");
+
+    // core clock running, core reset still asserted
+    clk_running = 1'b1;
+    repeat (SNAPSHOT_WAIT) @(negedge ring_clk);
+    expect_counters_zero("clk running, core reset asserted");
+    expect_register(8'd2, 32'h0000_0077, "TAG written while the core was held");
+
+    // the core takes the registers written while it was held
+    off_edge_clk();
+    rst_n = 1'b1;
+    new_pairs();
+    gen_paged(64, 4, 16);
+    push_vector(1'b1);
+    wait_drained();
+    check_counters("after the core reset ends");
+    expect_register(8'd3, 32'h0, "STATUS after the core reset ends");
   endtask
 
   task automatic test_config();
@@ -1752,15 +1891,19 @@ module sortpack_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    power_up();
+    case (test_name)
+      "core_reset_ring_held": power_up_ring_held();
+      "ring_reset_core_held": power_up_core_held();
+      default: power_up();
+    endcase
     case (test_name)
       "workload": test_workload();
       "scattered": test_scattered();
       "sizes": test_sizes();
       "duplicates": test_duplicates();
       "backpressure": test_backpressure();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
+      "core_reset", "core_reset_ring_held": test_core_reset();
+      "ring_reset", "ring_reset_core_held": test_ring_reset();
       "config": test_config();
       "errors": test_errors();
       "wake": test_wake();
