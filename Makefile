@@ -24,7 +24,9 @@ help:
 	@echo "make eco        the ECO step on the final database"
 	@echo "make picture    a picture of the placed design"
 	@echo "make gds        the GDS of the final database"
-	@echo "make views      the hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC)"
+	@echo "make views      the hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC of func and shift)"
+	@echo "make views-commit  copy the hand-off views and the stream ports' pin order into views/"
+	@echo "make check-views   read the hand-off views back and compare them with the layout and the sign-off run"
 	@echo "make ci         the test command: function checks, flow through placement, equivalence, early sign-off, own checks"
 	@echo "make signoff    everything to GDS and views, the whole sign-off run and the own checks"
 	@echo "A stage reruns only when the content of its inputs changes (see the .sha256 file beside each output)."
@@ -173,17 +175,120 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.sha256
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --out $@
 
-# One session for each corner, slow first, since that one also writes the LEF, netlist, SPEF and SDC.
+# The hand-off SDC of each mode first, with every value resolved on the final database, then one session for
+# each corner, slow first, since that one also writes the LEF, netlist and SPEF. The timing models are written
+# from the func file.
+HANDOFF_MODES = func shift
+
 $(BUILD)/views/views.sha256: $(PNR_DIR)/6_final.odb FORCE
-	$(call checkpoint,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef flow/views.tcl constraints/func.sdc $(SDC) \
-	  $(FLOW_SETTINGS),$(LAYOUT_VERSION) $(CONFIG_WORDS))
+	$(call checkpoint,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef flow/views.tcl flow/handoff_sdc.tcl \
+	  $(addprefix constraints/,$(addsuffix .sdc,$(HANDOFF_MODES))) $(SDC) $(FLOW_SETTINGS),$(LAYOUT_VERSION) $(CONFIG_WORDS))
 
 $(BUILD)/views/views.done: $(BUILD)/views/views.sha256
+	rm -f $(BUILD)/views/$(DESIGN_NAME).sdc
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode VIEWS_DIR=$(BUILD)/views IN_DB=$(PNR_DIR)/6_final.odb \
+	    $(call LAYOUT_STEP,$(BUILD)/views/sdc_$$mode.log,flow/handoff_sdc.tcl) || exit 1; \
+	done
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(BUILD)/views IN_DB=$(PNR_DIR)/6_final.odb \
 	    $(call LAYOUT_STEP,$(BUILD)/views/$$corner.log,flow/views.tcl) || exit 1; \
 	done
 	touch $@
+
+# COMMITTED VIEWS
+# The hand-off views that are committed, copied from the build with a README that names the layout's commit,
+# and the pin order of the stream ports from the final DEF beside them. LAYOUT_COMMIT is the commit whose
+# layout is in the build, HEAD unless given.
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+VIEWS_COMMITTED = views
+VIEWS_COPIED = $(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(DESIGN_NAME)_$(mode).sdc)
+.PHONY: pin-order views-commit
+
+pin-order: $(PNR_DIR)/6_final.odb
+	@mkdir -p $(VIEWS_COMMITTED)
+	python3 scripts/pin_order.py --def $(PNR_DIR)/6_final.def --commit $(LAYOUT_COMMIT) --out $(VIEWS_COMMITTED)/pin_order.csv
+
+views-commit: views pin-order
+	python3 scripts/commit_views.py --built $(BUILD)/views --out $(VIEWS_COMMITTED) --commit $(LAYOUT_COMMIT) \
+	  $(VIEWS_COPIED) --keep pin_order.csv
+
+# HAND-OFF READBACK
+# Each hand-off SDC is read in a clean timer session with the hand-off netlist and the kit's and macros' Liberty
+# alone, at SS and FF: every object pattern must match and check_setup must be clean. With the sign-off's own
+# extraction of the same layout, worst setup and hold must lie within CHECK_VIEWS_TOLERANCE_PS of the sign-off's
+# figures; with the hand-off SPEF they are recorded beside them. SIGNOFF_RUN is the sign-off run of that layout.
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN_NAME)
+VIEWS_DIR = $(BUILD)/views
+CHECK_VIEWS_DIR ?= $(CHECK_DIR)/views
+CHECK_VIEWS_SDC_DIR ?= $(VIEWS_DIR)
+CHECK_VIEWS_SESSIONS ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(mode)-$(corner)-signoff $(mode)-$(corner)-handoff))
+CHECK_VIEWS_TOLERANCE_PS ?= 1
+CHECK_VIEWS_JOBS ?= 3
+session_word = $(word $(2),$(subst -, ,$(1)))
+session_libs = $(if $(filter SS,$(call session_word,$(1),2)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES))
+
+# With scan_en at 1 the kit's clock gate has SE held at 1, and the timer then passes no rising edge through its
+# conditional clock arc, which leaves every register behind the gates unclocked in shift. The shift sessions
+# read copies of the kit's sequential views without that arc's condition.
+GATED_LIBS_DIR = $(CHECK_VIEWS_DIR)/liberty
+gated_libs = $(foreach file,$(1),$(if $(findstring _SEQ_,$(notdir $(file))),$(GATED_LIBS_DIR)/$(notdir $(file:.gz=)),$(file)))
+.PHONY: check-views check-views-sdc check-views-lef check-views-models check-views-fault
+
+check-views: check-views-sdc check-views-lef check-views-models
+
+check-views-sdc:
+	@rm -rf $(CHECK_VIEWS_DIR)
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	@python3 scripts/gate_views.py --out $(GATED_LIBS_DIR) $(foreach file,$(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(if $(findstring _SEQ_,$(file)),$(file))) > $(CHECK_VIEWS_DIR)/liberty.log
+	@$(MAKE) --no-print-directory -k -j$(CHECK_VIEWS_JOBS) $(addprefix check-views-session-,$(CHECK_VIEWS_SESSIONS)); status=$$?; \
+	  grep -h "^check-views" $(addprefix $(CHECK_VIEWS_DIR)/,$(addsuffix .log,$(CHECK_VIEWS_SESSIONS))); exit $$status
+
+check-views-session-%:
+	@test -f $(SIGNOFF_RUN)/report.json || { echo "check-views FAIL: no sign-off report in $(SIGNOFF_RUN)"; exit 1; }
+	@CHECK_MODE=$(call session_word,$*,1) CHECK_CORNER=$(call session_word,$*,2) CHECK_PARASITICS=$(call session_word,$*,3) \
+	  CHECK_LIBS="$(if $(filter shift,$(call session_word,$*,1)),$(call gated_libs,$(call session_libs,$*)),$(call session_libs,$*))" \
+	  CHECK_SDC=$(CHECK_VIEWS_SDC_DIR)/$(DESIGN_NAME)_$(call session_word,$*,1).sdc CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v \
+	  CHECK_SPEF=$(if $(filter signoff,$(call session_word,$*,3)),$(SIGNOFF_RUN)/parasitics/$(call session_word,$*,2).spef,$(VIEWS_DIR)/$(DESIGN_NAME).spef) \
+	  CHECK_TOLERANCE_PS=$(if $(filter signoff,$(call session_word,$*,3)),$(CHECK_VIEWS_TOLERANCE_PS)) \
+	  CHECK_REFERENCE=$(SIGNOFF_RUN)/report.json \
+	  sta -no_splash -threads 1 -exit scripts/check_handoff_sdc.tcl > $(CHECK_VIEWS_DIR)/$*.log 2>&1 \
+	  || { grep -h "FAIL\|Error" $(CHECK_VIEWS_DIR)/$*.log; exit 1; }
+
+# The LEF and the models in the layout tool, and the LEF's pins against the final DEF.
+CHECK_VIEWS_LEF ?= $(VIEWS_DIR)/$(DESIGN_NAME).lef
+
+check-views-lef:
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	@VIEW_LEF=$(CHECK_VIEWS_LEF) VIEW_LIBS="$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)" \
+	  $(call LAYOUT_STEP,$(CHECK_VIEWS_DIR)/read_views.log,scripts/read_views.tcl) > /dev/null 2>&1 \
+	  || { tail -5 $(CHECK_VIEWS_DIR)/read_views.log; echo "check-views FAIL: the layout tool did not read the views"; exit 1; }
+	@grep "^check-views" $(CHECK_VIEWS_DIR)/read_views.log
+	@python3 scripts/check_views.py pins --lef $(CHECK_VIEWS_LEF) --def $(PNR_DIR)/6_final.def --macro $(DESIGN_NAME)
+
+# Each model in the timer, with the func budgets on its ports against the mean clock arrival of the sign-off run,
+# beside the flat sign-off's port slack.
+CHECK_VIEWS_CONFIG ?= $(SIGNOFF_CONFIG) signoff/$(DESIGN_NAME).limits.toml
+
+check-views-models:
+	@mkdir -p $(CHECK_VIEWS_DIR)/models
+	@python3 scripts/check_views.py models --macro $(DESIGN_NAME) --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
+	  --config $(CHECK_VIEWS_CONFIG) --sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
+	  --reference $(SIGNOFF_RUN)/report.json \
+	  --signoff $(SIGNOFF_RUN) --out $(CHECK_VIEWS_DIR)/models --corners SS TT FF \
+	  --models $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+	  --libs $(SLOW_LIB_FILES) --libs $(TYPICAL_LIB_FILES) --libs $(FAST_LIB_FILES)
+
+# Bad inputs: a port renamed in a copy of the func SDC, which the readback must find unmatched, a host input
+# budget that the models can't meet, and a pin moved in a copy of the LEF, which the pin check must find.
+check-views-fault:
+	@mkdir -p $(CHECK_DIR)/faults/views
+	python3 tests/faults/handoff_sdc_renamed_port.py $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(CHECK_DIR)/faults/views/$(DESIGN_NAME)_func.sdc
+	$(call expect_failure,check-views-session-func-SS-signoff CHECK_VIEWS_SDC_DIR=$(CHECK_DIR)/faults/views CHECK_VIEWS_DIR=$(CHECK_DIR)/faults/views,handoff_sdc_renamed_port,matches nothing)
+	python3 tests/faults/lef_moved_pin.py $(VIEWS_DIR)/$(DESIGN_NAME).lef $(CHECK_DIR)/faults/views/$(DESIGN_NAME).lef
+	$(call expect_failure,check-views-models CHECK_VIEWS_CONFIG="tests/faults/port_budget_tight.toml $(CHECK_VIEWS_CONFIG)" CHECK_VIEWS_DIR=$(CHECK_DIR)/faults/views,port_budget_tight,misses the setup budget of host inputs)
+	$(call expect_failure,check-views-lef CHECK_VIEWS_LEF=$(CHECK_DIR)/faults/views/$(DESIGN_NAME).lef CHECK_VIEWS_DIR=$(CHECK_DIR)/faults/views,lef_moved_pin,FAIL: pin host_tdata)
 
 # DFT AND CHECKS
 # The project's own checks beside sign-off. Each reads the build's files, writes under CHECK_DIR and fails
@@ -446,7 +551,8 @@ check-power-fault:
 
 # SIGN-OFF
 # Every result from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's
-# own checks. Each part runs even when an earlier one fails, and the target fails if any did.
+# own checks, the readback of the views against that run among them. Each part runs even when an earlier one
+# fails, and the target fails if any did.
 SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN_NAME)
 .PHONY: signoff
 
@@ -454,7 +560,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds views || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
-	for check in check-dft check-refill check-power; do \
+	for check in check-dft check-refill check-power check-views; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -12,8 +12,9 @@ cover what the chip integrator needs beyond it.
 Block figures
 -------------
 
-Figures below come from the layout of commit 3004271 (``make floorplan``
-through ``make final``) unless another run is named.
+Every figure below names the run that made it. All of them come from the
+layout of commit 3004271, which the second whole sign-off signed off, and
+will be measured again on the next layout.
 
 .. list-table::
    :header-rows: 1
@@ -23,31 +24,42 @@ through ``make final``) unless another run is named.
      - from
    * - die
      - 253.125 x 168.750 um
-     - floorplan report
+     - floorplan report, commit 3004271
    * - core
      - 240.138 x 155.790 um, lower left corner at (6.48, 6.48) um
-     - floorplan report
+     - floorplan report, commit 3004271
    * - setup at SS, hold at FF
+     - +28.1 ps, +8.2 ps
+     - second whole sign-off, commit 3004271
+   * - setup at SS, hold at FF, with the layout's own extraction
      - +21.2 ps, +8.1 ps
-     - final report, the layout's own extraction
+     - final report, commit 3004271
    * - ``clk`` insertion delay at SS
      - 211.9 to 341.6 ps
-     - final report
+     - final report, commit 3004271
    * - ``clk`` insertion delay at FF
      - 118.4 to 207.6 ps
-     - final report
+     - final report, commit 3004271
    * - ``ring_clk`` insertion delay at SS, at FF
      - 81.9 to 100.2 ps, 45.3 to 55.8 ps
-     - final report
+     - final report, commit 3004271
+   * - mean ``clk`` and ``ring_clk`` arrival at the registers, at SS
+     - 288.3 ps, 90.7 ps
+     - second whole sign-off, commit 3004271
    * - static IR drop from the M9 straps
-     - 2.21% VDD, 2.19% VSS (limit 3%)
-     - first whole sign-off, commit 9b86c43
+     - 2.06% VDD, 2.20% VSS (limit 3%)
+     - second whole sign-off, commit 3004271
    * - power at TT, ``test=workload``
-     - 112.2 mW, 81.7 mW of it in the macros
-     - first whole sign-off, commit 9b86c43
-   * - supply current at full load and in idle
-     - open
-     - the routed power run, in progress
+     - 112.8 mW, 81.7 mW of it in the macros
+     - second whole sign-off, commit 3004271
+   * - power at TT in the full-load and idle windows, and the supply
+       current at 0.7 V
+     - 78.5 mW (112 mA) and 2.9 mW (4.2 mA), of which the macros 44.0 mW
+       and 2.1 mW
+     - ``make check-power`` on the routed netlist, commit 3004271
+   * - idle over full-load standard-cell power at TT
+     - 2.46% (limit 18%)
+     - ``make check-power`` on the routed netlist, commit 3004271
 
 An insertion delay is the range of clock arrival over the sinks at the
 rising edge, with the late derate on the latest and the early derate on the
@@ -55,15 +67,21 @@ earliest. The earliest ``clk`` sinks are SRAM clock pins, which are clocked
 about 40 ps ahead of the registers that launch into them. Sign-off takes
 the macros' power only from their Liberty views and its configuration, and
 the activity from a simulation without cell delays, so the power and the
-IR drop are estimates.
+IR drop are estimates. The layout's own extraction reads setup 6 to 7 ps
+worse at SS than the sign-off's, and the hand-off SPEF is that extraction
+(see Views).
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final routed database, one
-session for each corner, and ``make gds`` merges the layout. ``make
-signoff`` runs both. No views run of the current layout is recorded yet, so
-their contents have not been checked.
+session for each mode and then one for each corner, and ``make gds`` merges
+the layout. ``make signoff`` runs both. ``make views-commit`` copies the LEF,
+the three timing models and the two SDC files into ``views/``, with the pin
+order of the stream ports and a README that names the layout's commit. The
+sign-off configuration lists the committed files as rebuilt views, so a
+sign-off run fails when they differ from the ones that its layout gives
+(Liberty within 1%). The netlist, the SPEF and the GDS stay build products.
 
 .. list-table::
    :header-rows: 1
@@ -77,24 +95,95 @@ their contents have not been checked.
      - ``make gds``
    * - LEF
      - abstract with the pins, the routing obstructions and the supply
-       straps
+       straps (``views/sortpack.lef``)
      - ``make views``
    * - Liberty
      - timing model of the block at SS (0.63 V, 100 C), TT and FF, one file
-       for each
+       for each (``views/sortpack_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``), written from the ``func`` constraints without their
+       driving cells, since a driving cell on the clock port would enter
+       every arc of the model
      - ``make views``
    * - netlist
      - the final netlist with scan flops and stitched chains, without
        fillers, taps and decaps
      - ``make views``
    * - SPEF
-     - parasitics of the routed block
+     - parasitics of the routed block, from the layout's own extraction
      - ``make views``
    * - SDC
-     - ``func`` with the flow constraints inlined and their driving cells
-       left out, since a driving cell on the clock port would enter every
-       arc of the timing model; the ``shift`` constraints are not a view
+     - ``func`` and ``shift`` (``views/sortpack_func.sdc``,
+       ``_shift.sdc``), each standing alone with every value resolved on the
+       final database and the reasons of the exceptions kept as comments
      - ``make views``
+   * - pin order
+     - port, edge, layer and centre of every host and transmit pin, in order
+       along its edge (``views/pin_order.csv``)
+     - ``make pin-order``
+
+The constraints of the project source the sign-off command's helper and set
+the port budgets against the mean clock arrival at the registers. The
+hand-off files instead name the register whose clock pin lies nearest that
+mean at both SS and FF as ``-reference_pin``, so that a timer needs nothing
+but the netlist, the parasitics and Liberty. They state their units (ps,
+fF), which are those of the kit's Liberty, and set every clock propagated.
+
+``make check-views`` reads the views back. Each SDC file is read in a clean
+timer session with the hand-off netlist and the kit's and macros' Liberty
+alone, at SS and FF, once with the sign-off's extraction of the same layout
+and once with the hand-off SPEF. With the kit's clock-gate view the timer
+passes no clock through a gate whose test enable is held at 1, which leaves
+the registers behind the eight clock gates unclocked in ``shift`` (29,755
+endpoints). The ``shift`` sessions therefore read copies of the kit's
+sequential views without that arc's condition, so that those registers are
+timed as they are in sign-off. The LEF
+and the models are read in the layout tool, the LEF's pins are compared with
+the final DEF, and each model is timed with the ``func`` budgets on its
+ports. ``make check-views-fault`` shows the SDC readback, the model check and
+the pin check failing on a renamed port, a budget that the block can't meet
+and a moved pin. On the layout of commit 3004271 against the second whole
+sign-off it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, sign-off's extraction
+     - hold, sign-off's extraction
+     - setup, hold with the hand-off SPEF
+     - sign-off's setup, hold
+   * - ``func``, SS
+     - +28.15 ps
+     - +30.16 ps
+     - +21.71 ps, +30.16 ps
+     - +28.15 ps, +30.16 ps
+   * - ``func``, FF
+     - +212.23 ps
+     - +8.21 ps
+     - +210.41 ps, +8.44 ps
+     - +211.28 ps, +8.21 ps
+   * - ``shift``, SS
+     - +6660.40 ps
+     - +30.16 ps
+     - +6645.88 ps, +30.16 ps
+     - +6660.23 ps, +30.16 ps
+   * - ``shift``, FF
+     - +6823.69 ps
+     - +8.21 ps
+     - +6817.64 ps, +8.44 ps
+     - +6823.61 ps, +8.21 ps
+
+Every object pattern matched (102 in ``func``, 98 in ``shift``) and
+check_setup was clean in all eight sessions. The ``func`` setup at FF is a
+path from ``tx_tready``, whose slack follows the reference register. Sign-off
+picks one for each corner with its own extraction, and the hand-off file one
+for both with the layout's, which leaves it 0.95 ps from sign-off's here. The
+hand-off SPEF reads setup 6 ps worse than the sign-off's extraction at SS in
+``func`` and 14 ps worse in ``shift``, so a chip-level run on the hand-off
+views is that much pessimistic. The LEF's 580 signal pins agree with the
+final DEF in name, layer, edge and centre, and its supply pins are VDD and
+VSS. The layout tool reads the LEF as a block of 253.125 x 168.750 um with
+582 pins, and the three models beside it.
 
 Pins
 ----
@@ -124,10 +213,11 @@ Pins
 Both stream ports run in bit order from south to north, data first, then
 ``tuser``, ``tlast``, ``tvalid`` and ``tready``, centred on the core height.
 A neighbour that keeps the same bit order along its facing edge avoids
-crossings in the channel between the blocks. The table is taken from the
-pin report that the floorplan script writes (edge, port, layer, x, y), for
-commit 3004271. Coordinates are pin centres in um from the die's lower left
-corner.
+crossings in the channel between the blocks. The full order of both ports,
+with port, edge, layer and centre of every pin, is in ``views/pin_order.csv``,
+which ``scripts/pin_order.py`` (``make pin-order``) writes from the final DEF.
+The rows below summarize it for the layout of commit 3004271. Coordinates
+are pin centres in um from the die's lower left corner.
 
 .. list-table:: Pin rows
    :header-rows: 1
@@ -155,7 +245,8 @@ corner.
 
 On the south edge, at y = 0.042 on M5, ``scan_in[i]`` stands near
 x = 21.5 + 30 i um with ``scan_out[i]`` 0.96 um east of it, and
-``scan_en`` and ``scan_mode`` stand at x = 125.628 and 127.548 um.
+``scan_en`` and ``scan_mode`` stand at x = 125.628 and 127.548 um. The north
+and south rows are read from the final DEF of the same layout.
 
 Clocks and resets
 -----------------
@@ -224,6 +315,218 @@ Hold is checked at FF with a minimum external delay of zero. The transmit
 budget is the larger one because the queues are across the NIC, while the
 host port's neighbour is adjacent.
 
+The worst slack left inside the block with these budgets is given below at
+SS, as the SS timing model shows it and as the flat sign-off measured it
+(second whole sign-off, commit 3004271). The model is timed by ``make
+check-views`` with the budgets counted from the sign-off's mean clock
+arrival at SS (288.3 ps for ``clk``, 90.7 ps for ``ring_clk``). The TT and FF
+models meet every budget as well. The 32 reserved host inputs have no arc,
+and ``scan_en`` and ``scan_mode`` none in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup, model
+     - setup, flat
+     - hold, model
+     - hold, flat
+   * - host inputs
+     - 182.3 ps
+     - 170.2 ps
+     - 95.5 ps
+     - 64.4 ps
+   * - ``host_tready``
+     - 271.7 ps
+     - 266.6 ps
+     - 158.9 ps
+     - 167.3 ps
+   * - transmit outputs
+     - 114.3 ps
+     - 104.5 ps
+     - 92.0 ps
+     - 100.0 ps
+   * - ``tx_tready``
+     - 67.1 ps
+     - 40.8 ps
+     - 86.7 ps
+     - 62.7 ps
+   * - ``ring_in_*``
+     - 1789.9 ps
+     - 1786.3 ps
+     - 37.9 ps
+     - 38.6 ps
+   * - ``ring_out_*``
+     - 2112.1 ps
+     - 2097.5 ps
+     - 136.5 ps
+     - 131.7 ps
+   * - ``scan_in``
+     - 360.0 ps
+     - 334.2 ps
+     - 98.4 ps
+     - 68.4 ps
+   * - ``scan_out``
+     - 367.4 ps
+     - 370.4 ps
+     - 138.5 ps
+     - 145.0 ps
+
+At the inputs the model reads up to 31 ps more slack than the flat run,
+for setup and hold alike. That is about the spread that the early and late
+derates put on the clock's insertion delay (10% of 288 ps), which flat timing
+sets apart between the clock and the data and the model's arcs seem not to
+carry. The cause was not traced further. The chip must not spend input slack
+beyond the flat figures, which bind.
+
+Exceptions
+----------
+
+Sign-off counts 20 exceptions, 10 in each mode, and so does a count of the
+constraint files: the two case analyses of each mode, and in each mode a
+bound and a cut hold check for each reset and for each direction between
+``clk`` and ``ring_clk``. The derates, the port budgets and the zero input
+delays that give the resets their clocks are constraints, not exceptions.
+The hand-off SDC files keep the same 20 with the comments that give their
+reasons. A bound is a ``set_max_delay -ignore_clock_latency``, counted from
+the clock source. The crossing schemes are those of the crossings check,
+listed in the sign-off configuration, which found 152 crossings, each under
+its listed scheme, in ``func`` (the check does not search ``shift``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 22 22 22
+
+   * - mode
+     - command
+     - covers
+     - reason
+     - backed by
+   * - ``func``
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - every scan flop's select and every clock gate's test enable
+     - functional operation, scan shift off
+     - the placed equivalence check and sign-off's RTL check, both with
+       ``scan_en`` and ``scan_mode`` at 0; the ``[[inserted]]`` entry holds
+       both at 0; the chip ties both low outside test (see below)
+   * - ``func``
+     - ``set_case_analysis 0 [get_ports scan_mode]``
+     - the reset bypass muxes
+     - test mode off, so the synchronizers drive the resets
+     - as above
+   * - ``func``
+     - ``set_max_delay -ignore_clock_latency -from [get_ports rst_n] 909``
+     - ``rst_n`` to its synchronizer, to the port gating of ``host_tready``
+       and ``tx_tvalid``, and to the bypass muxes
+     - asynchronous assertion, which must land within one ``clk`` period
+     - crossing scheme ``reset`` from ``rst_n`` to
+       ``u_core_reset.u_sync.stage``; ``make check-reset-x``; the
+       testbench's reset cases
+   * - ``func``
+     - ``set_false_path -hold -from [get_ports rst_n]``
+     - hold checks of the same paths
+     - asynchronous input, so no hold relation exists; the bound still
+       holds the path
+     - crossing scheme ``reset`` for ``rst_n``
+   * - ``func``
+     - ``set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 5000``
+     - ``ring_rst_n`` to its synchronizer and the bypass muxes
+     - asynchronous assertion, within one ``ring_clk`` period
+     - crossing scheme ``reset`` from ``ring_rst_n`` to
+       ``u_ring_reset.u_sync.stage``; ``make check-reset-x``; the
+       testbench's ring reset cases
+   * - ``func``
+     - ``set_false_path -hold -from [get_ports ring_rst_n]``
+     - hold checks of the same paths
+     - asynchronous input; the bound still holds the path
+     - crossing scheme ``reset`` for ``ring_rst_n``
+   * - ``func``
+     - ``set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 909``
+     - ``u_cfg.cfg_request``, ``offer_seen`` and ``snap_toggle`` into their
+       synchronizers, and the status snapshot (``u_cfg.hold_*``) into its
+       ring-side capture
+     - asynchronous clocks; every crossing is a synchronized toggle or data
+       that it qualifies, bounded by one ``clk`` period so that the bits
+       land before the capture opens
+     - crossing schemes ``synchroniser`` (the toggles) and ``qualified``
+       (the snapshot, 128 crossings); the testbench's snapshot reads
+   * - ``func``
+     - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]``
+     - hold checks of the same paths
+     - asynchronous clocks; the bound still holds the path
+     - as above
+   * - ``func``
+     - ``set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 909``
+     - ``u_cfg.offer_toggle`` and ``snap_seen`` into their synchronizers,
+       and the configuration offer (``u_cfg.offer_*``) into its core-side
+       capture
+     - as the other direction
+     - crossing schemes ``synchroniser`` and ``qualified`` (the offer, 17
+       crossings); the testbench's configuration writes
+   * - ``func``
+     - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]``
+     - hold checks of the same paths
+     - asynchronous clocks; the bound still holds the path
+     - as above
+   * - ``shift``
+     - ``set_case_analysis 1 [get_ports scan_en]``
+     - every scan flop's select and every clock gate's test enable
+     - scan shift: every flop takes its scan input and every gate is open
+     - ``make scan-sim``, which shifts through all eight chains of the
+       routed netlist with ``scan_en`` and ``scan_mode`` at 1
+   * - ``shift``
+     - ``set_case_analysis 1 [get_ports scan_mode]``
+     - the reset bypass muxes
+     - test mode: the reset ports drive the resets directly
+     - ``make scan-sim``, as above
+   * - ``shift``
+     - ``set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10000``
+     - ``rst_n`` through the bypass to every core flop
+     - asynchronous input, within one tester period
+     - the tester holds ``rst_n`` high through a shift, as ``make
+       scan-sim`` does
+   * - ``shift``
+     - ``set_false_path -hold -from [get_ports rst_n]``
+     - hold checks of the same paths
+     - asynchronous input; the bound still holds the path
+     - as above
+   * - ``shift``
+     - ``set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000``
+     - ``ring_rst_n`` through the bypass to every ring flop
+     - asynchronous input, within one tester period
+     - the tester holds ``ring_rst_n`` high through a shift, as ``make
+       scan-sim`` does
+   * - ``shift``
+     - ``set_false_path -hold -from [get_ports ring_rst_n]``
+     - hold checks of the same paths
+     - asynchronous input; the bound still holds the path
+     - as above
+   * - ``shift``
+     - ``set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 10000``
+     - the functional crossings of the ``func`` rows
+     - both clock ports carry the tester clock, and in shift every flop
+       takes its scan input, so the functional crossings capture nothing;
+       they keep a bound of one period
+     - no chain crosses between the domains: ``make check-floorplan``
+       traces chains 0 to 6 to ``clk`` and chain 7 to ``ring_clk`` in the
+       placed design, and ``make scan-sim`` predicts every ``scan_out`` bit
+       from the chain report
+   * - ``shift``
+     - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]``
+     - hold checks of the same paths
+     - functional crossing, unused in shift; the bound still holds the path
+     - as above
+   * - ``shift``
+     - ``set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 10000``
+     - the functional crossings of the ``func`` rows, the other way
+     - as the other direction
+     - as above
+   * - ``shift``
+     - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]``
+     - hold checks of the same paths
+     - functional crossing, unused in shift; the bound still holds the path
+     - as above
+
 Configuration ring
 ------------------
 
@@ -277,9 +580,8 @@ signals on M2 to M7, keeps M1 inside its cells and uses M8 and M9 for its
 own supply ring and straps, so chip-level routes go around it. Its static IR
 drop is held within 3% on each rail, measured from its M9 straps with 2.5 mW
 for each macro, so the chip grid's drop to the straps adds to it and has to
-be budgeted at chip level. The drop and the power measured so far are under
-Block figures, and the supply current at full load and in idle is open until
-the routed power run ends.
+be budgeted at chip level. The drop, the power and the supply current at
+full load and in idle are under Block figures.
 
 What the block expects from its neighbours
 ------------------------------------------

@@ -127,3 +127,21 @@ reason = "the configuration offer is held while its toggle crosses and is captur
 scheme = "qualified"
 from = ["u_cfg.hold_vectors", "u_cfg.hold_packets", "u_cfg.hold_elements", "u_cfg.hold_overlong", "u_cfg.hold_truncated"]
 reason = "the status snapshot is held while its toggle crosses and is captured when the synchronized toggle changes"
+
+# HAND-OFF VIEWS
+# Copied from build/views by make views-commit. The netlist, SPEF and GDS stay build products.
+[[rebuilt]]
+committed = "views/sortpack.lef"
+built = "build/views/sortpack.lef"
+
+[[rebuilt]]
+committed = "views/sortpack_*.lib"
+built = "build/views/sortpack_*.lib"
+
+[[rebuilt]]
+committed = "views/sortpack_func.sdc"
+built = "build/views/sortpack_func.sdc"
+
+[[rebuilt]]
+committed = "views/sortpack_shift.sdc"
+built = "build/views/sortpack_shift.sdc"
