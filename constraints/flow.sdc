@@ -67,14 +67,17 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # The zero input delay only gives rst_n its clock. The bound below sets the limit.
 set_input_delay -clock clk 0 [get_ports rst_n]
 # rst_n is asserted asynchronously. It must reach its synchronizer, the port gating of host_tready and
-# tx_tvalid, and through the shift bypass every core flop, within one clk period from the clock source.
+# tx_tvalid, and through the shift bypass every core flop, within one clk period from the clock source. The
+# same bound covers its second synchronizer, on ring_clk, which holds the ring side of the transfers.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 909
 # Asynchronous input, so no hold relation exists. The bound above still holds the path.
 set_false_path -hold -from [get_ports rst_n]
 
 # The zero input delay only gives ring_rst_n its clock. The bound below sets the limit.
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-# ring_rst_n is asserted asynchronously and gets one ring_clk period, for the same reasons.
+# ring_rst_n is asserted asynchronously and gets one ring_clk period, for the same reasons. The bound also
+# covers its second synchronizer, on clk. That one only has to end the core's hold before the ring side's first
+# offer after the reset, which comes at least two ring_clk cycles after the pin rises.
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 5000
 # Asynchronous input, so no hold relation exists. The bound above still holds the path.
 set_false_path -hold -from [get_ports ring_rst_n]

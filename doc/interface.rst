@@ -416,6 +416,10 @@ Each reset is asserted asynchronously at its pin and taken into its own clock
 domain through a two-flop synchronizer, so that the logic and the ports of
 the domain enter and leave reset on clock edges of their own clock.
 
+At power-up each domain is undefined until its reset has been asserted for at
+least four cycles of its own clock with that clock running: four ``clk``
+cycles for ``rst_n`` and four ``ring_clk`` cycles for ``ring_rst_n``.
+
 A core reset alone (``rst_n`` low):
 
 * ``host_tready`` and ``tx_tvalid`` fall at the ``clk`` edge at which the core
@@ -442,6 +446,39 @@ A ring reset alone (``ring_rst_n`` low):
   the rest of its frame are handled as usual. ``ring_out_valid`` is low until
   then.
 * Vectors in the core go on undisturbed.
+
+One domain held in reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset also passes through a two-flop synchronizer of the other domain's
+clock, and the configuration and snapshot transfers stop while that
+synchronizer shows the reset. The hold starts within two edges of the other
+clock after the reset pin falls and ends at the third edge after it rises.
+
+While ``ring_rst_n`` is asserted, the core takes no configuration offer,
+whether ``ring_clk`` runs or not.
+
+* A core that leaves its own reset in this time keeps ``host_tready`` and
+  ``tx_tvalid`` low, takes no beat and goes on asking for the configuration.
+* No core output is unknown in four-state simulation in this time, even when
+  ``ring_clk`` has never run and the ring registers have never been reset.
+* Once ``ring_rst_n`` is released, after at least four ``ring_clk`` cycles of
+  reset with ``ring_clk`` running, the ring side offers its reset
+  configuration. The core takes it, and ``host_tready`` can rise as after any
+  core reset.
+
+If ``ring_clk`` stops after a completed ring reset and the core is reset
+afterwards, the core keeps ``host_tready`` low until ``ring_clk`` runs again
+and the offer has arrived.
+
+The ring side behaves the same way towards the core. While ``rst_n`` is
+asserted it takes no status snapshot, whether ``clk`` runs or not.
+
+* A ring side that leaves its own reset in this time keeps ``ring_out_valid``
+  low until a flit with ``ring_in_sof`` high, as after any ring reset.
+* Counter reads return the reset value zero, and no ``STATUS`` bit is set.
+* No ring output is unknown in four-state simulation, even when ``clk`` has
+  never run and the core registers have never been reset.
 
 Idle
 ----

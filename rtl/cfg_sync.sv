@@ -3,6 +3,7 @@ module cfg_sync (
   // ring side
   input  logic        ring_clk,
   input  logic        ring_reset,
+  input  logic        rst_n,
   input  logic        reg_enable,
   input  logic [5:0]  reg_max_entries,
   input  logic [7:0]  reg_tag,
@@ -16,6 +17,7 @@ module cfg_sync (
   // core side
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        ring_rst_n,
   output logic        cfg_valid,
   output logic        cfg_enable,
   output logic [5:0]  cfg_max_entries,
@@ -26,6 +28,14 @@ module cfg_sync (
   input  logic [7:0]  stat_overlong,
   input  logic [7:0]  stat_truncated
 );
+
+  // Reset of the other domain
+  logic        core_reset_synced;         // rst_n seen on ring_clk
+  logic        core_reset_late;
+  logic        core_held;
+  logic        ring_reset_synced;         // ring_rst_n seen on clk
+  logic        ring_reset_late;
+  logic        ring_held;
 
   // Configuration, ring side
   logic        offer_pending;
@@ -63,10 +73,40 @@ module cfg_sync (
   logic [7:0]  snap_truncated;
   logic        snap_capture;
 
+  // CORE RESET ON THE RING CLOCK
+  // The hold lasts one cycle past the synchronizer, so that the toggle
+  // copied last is one that the core reset had already set.
+  sync_2ff u_core_reset_sync (
+    .clk (ring_clk),
+    .d   (~rst_n),
+    .q   (core_reset_synced)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    core_reset_late <= core_reset_synced;
+  end
+
+  assign core_held = core_reset_synced | core_reset_late;
+
+  // RING RESET ON THE CORE CLOCK
+  sync_2ff u_ring_reset_sync (
+    .clk (clk),
+    .d   (~ring_rst_n),
+    .q   (ring_reset_synced)
+  );
+
+  always_ff @(posedge clk) begin
+    ring_reset_late <= ring_reset_synced;
+  end
+
+  assign ring_held = ring_reset_synced | ring_reset_late;
+
   // CONFIGURATION OFFER (RING CLOCK)
   // The ring side offers after every register write, after its own reset
   // and repeatedly while the core's request is high. The request is a level
   // held by the core from the end of its reset until an answer arrives.
+  // Nothing is offered while the core is held in reset, so the toggle stays
+  // defined even when the core has never been reset.
   sync_2ff u_request_sync (
     .clk (ring_clk),
     .d   (cfg_request),
@@ -79,7 +119,7 @@ module cfg_sync (
     .q   (offer_ack_synced)
   );
 
-  assign offer_load = (offer_ack_synced == offer_toggle) & (offer_pending | request_synced);
+  assign offer_load = ~core_held & (offer_ack_synced == offer_toggle) & (offer_pending | request_synced);
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -111,12 +151,14 @@ module cfg_sync (
     .q   (offer_synced)
   );
 
-  assign offer_capture = offer_synced != offer_seen;
+  assign offer_capture = ~ring_held & (offer_synced != offer_seen);
 
-  // In reset the core acknowledges every offer without taking it. Only an
-  // offer loaded while the request was seen makes the configuration valid.
+  // In its own reset, and while the ring side is held in reset, the core
+  // acknowledges every offer without taking it, so it leaves either hold
+  // with a known toggle. Only an offer loaded while the request was seen
+  // makes the configuration valid.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset | ring_held) begin
       offer_seen <= offer_synced;
     end else if (offer_capture) begin
       offer_seen <= offer_synced;
@@ -152,14 +194,15 @@ module cfg_sync (
   // STATUS SNAPSHOT (CORE CLOCK)
   // After a core reset the sender waits 64 cycles before a new snapshot,
   // so that the ring side has finished taking any snapshot whose toggle
-  // the reset withdrew. The held values are kept through the reset.
+  // the reset withdrew. The held values are kept through the reset. No
+  // snapshot is sent while the ring side is held in reset.
   sync_2ff u_snap_ack_sync (
     .clk (clk),
     .d   (snap_seen),
     .q   (snap_ack_synced)
   );
 
-  assign snap_load = snap_guard[6] & (snap_ack_synced == snap_toggle);
+  assign snap_load = snap_guard[6] & ~ring_held & (snap_ack_synced == snap_toggle);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -194,8 +237,10 @@ module cfg_sync (
     .q   (snap_synced)
   );
 
-  assign snap_capture = snap_synced != snap_seen;
+  assign snap_capture = ~core_held & (snap_synced != snap_seen);
 
+  // While the core is held in reset the ring side takes no snapshot and
+  // follows the toggle instead.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       snap_seen      <= 1'b0;
@@ -205,6 +250,8 @@ module cfg_sync (
       snap_elements  <= 32'd0;
       snap_overlong  <= 8'd0;
       snap_truncated <= 8'd0;
+    end else if (core_held) begin
+      snap_seen      <= snap_synced;
     end else if (snap_capture) begin
       snap_seen      <= snap_synced;
       snap_first     <= 1'b0;

@@ -90,6 +90,7 @@ module prefetch #(
     logic [55:0] head_key;
 
     logic [6:0][55:0] store;
+    logic [7:0][55:0] store_view;
     logic [2:0]  store_count;
     logic [2:0]  store_read;
     logic [2:0]  store_write;
@@ -215,9 +216,13 @@ module prefetch #(
       end
     end
 
+    // The read index never reaches 7. It is given a copy of entry 6 anyway,
+    // so that no read falls past the end and gives an unknown value.
+    assign store_view = {store[6], store};
+
     always_ff @(posedge clk) begin
       if (store_to_head) begin
-        head_key <= store[store_read];
+        head_key <= store_view[store_read];
       end else if (return_to_head) begin
         head_key <= leaf_ret_key[i];
       end

@@ -482,6 +482,7 @@ module sortpack (
   cfg_sync u_cfg (
     .ring_clk        (ring_clk),
     .ring_reset      (ring_reset),
+    .rst_n           (rst_n),
     .reg_enable      (reg_enable),
     .reg_max_entries (reg_max_entries),
     .reg_tag         (reg_tag),
@@ -493,6 +494,7 @@ module sortpack (
     .event_truncated (event_truncated),
     .clk             (clk),
     .core_reset      (core_reset),
+    .ring_rst_n      (ring_rst_n),
     .cfg_valid       (cfg_valid),
     .cfg_enable      (cfg_enable),
     .cfg_max_entries (cfg_max_entries),

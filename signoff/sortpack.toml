@@ -102,16 +102,16 @@ reason = "reserved bits of each host element, which the interface specification 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.u_sync.stage"]
+to = ["u_core_reset.u_sync.stage", "u_cfg.u_core_reset_sync.stage"]
 modes = ["func"]
-reason = "the core reset is synchronized on assertion and release by its own two-flop chain"
+reason = "the core reset is synchronized on assertion and release by its own two-flop chain, and by a second chain on ring_clk that holds the ring side of the configuration and snapshot transfers"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.u_sync.stage"]
+to = ["u_ring_reset.u_sync.stage", "u_cfg.u_ring_reset_sync.stage"]
 modes = ["func"]
-reason = "the ring reset is synchronized on assertion and release by its own two-flop chain"
+reason = "the ring reset is synchronized on assertion and release by its own two-flop chain, and by a second chain on clk that holds the core side of the configuration and snapshot transfers"
 
 [[crossing]]
 scheme = "synchroniser"
