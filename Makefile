@@ -27,6 +27,7 @@ help:
 	@echo "make views      the hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC of func and shift)"
 	@echo "make views-commit  copy the hand-off views and the stream ports' pin order into views/"
 	@echo "make check-views   read the hand-off views back and compare them with the layout and the sign-off run"
+	@echo "make report-paths  worst paths and clock branches as sign-off times them (make -j3, SIGNOFF_RUN=run folder)"
 	@echo "make ci         the test command: function checks, flow through placement, equivalence, early sign-off, own checks"
 	@echo "make signoff    everything to GDS and views, the whole sign-off run and the own checks"
 	@echo "A stage reruns only when the content of its inputs changes (see the .sha256 file beside each output)."
@@ -550,17 +551,50 @@ check-power-fault:
 	$(call expect_failure,power-measure POWER_IDLE_ACTIVITY=$(CHECK_DIR)/faults/idle.saif POWER_REPORT_DIR=$(CHECK_DIR)/faults/power,power_idle_all_toggle,POWER FAIL)
 
 # SIGN-OFF
-# Every result from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's
-# own checks, the readback of the views against that run among them. Each part runs even when an earlier one
-# fails, and the target fails if any did.
+# Every result from a clean checkout to GDS, the hand-off views and the power activity, then the whole sign-off
+# run, the project's own checks (the readback of the views against that run among them) and the worst paths.
+# The power fault of the sign-off reads the activity of check-power, so that runs first. Each part runs even
+# when an earlier one fails, and the target fails if any did.
 SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN_NAME)
 .PHONY: signoff
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory gds views || status=1; \
+	$(MAKE) --no-print-directory gds views check-power || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
-	for check in check-dft check-refill check-power check-views; do \
+	for check in check-dft check-refill check-views; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory -j3 report-paths || status=1; \
 	exit $$status
+
+# WORST PATHS AND CLOCK BRANCHES
+# The final layout timed as sign-off times it: the parasitics that its run extracted, the mode's SDC, one
+# corner a session. Three sessions, so make -j3 runs them side by side. SIGNOFF_RUN names the run folder.
+REPORT_DIR ?= $(BUILD)/reports
+PATHS_SESSIONS = func_SS func_FF shift_FF
+PATHS_SETUP_func_SS = 10
+PATHS_RISKS_func_SS = 1
+PATHS_RISKS_func_FF = 1
+PATHS_LIBS_SS = $(SLOW_LIB_FILES)
+PATHS_LIBS_FF = $(FAST_LIB_FILES)
+.PHONY: report-paths
+
+report-paths: $(foreach session,$(PATHS_SESSIONS),$(REPORT_DIR)/paths/$(session).done)
+	python3 scripts/worst_paths_tables.py --sessions $(REPORT_DIR)/paths --report $(SIGNOFF_RUN)/report.json \
+	  --run "$(SIGNOFF_RUN)" --text $(REPORT_DIR)/worst_paths.txt --rst $(REPORT_DIR)/worst_paths.rst
+	@cat $(REPORT_DIR)/worst_paths.txt
+
+$(REPORT_DIR)/paths/%.done: $(PNR_DIR)/6_final.def scripts/worst_paths.tcl FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  PATHS_SETUP_COUNT=$(or $(PATHS_SETUP_$*),0) PATHS_HOLD_COUNT=5 PATHS_RISKS=$(or $(PATHS_RISKS_$*),0) \
+	  PATHS_LIBS="$(PATHS_LIBS_$(word 2,$(subst _, ,$*)))" PATHS_LEFS="$(CHECK_LEFS)" PATHS_DEF=$(PNR_DIR)/6_final.def \
+	  PATHS_SPEF=$(SIGNOFF_RUN)/parasitics/$(word 2,$(subst _, ,$*)).spef \
+	  PATHS_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc PATHS_OUT=$(@D) \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/worst_paths.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+	@grep -q "^PATHS DONE" $(@D)/$*.log
+	@grep "^worst" $(@D)/$*.log
+	@touch $@

@@ -128,6 +128,65 @@ scheme = "qualified"
 from = ["u_cfg.hold_vectors", "u_cfg.hold_packets", "u_cfg.hold_elements", "u_cfg.hold_overlong", "u_cfg.hold_truncated"]
 reason = "the status snapshot is held while its toggle crosses and is captured when the synchronized toggle changes"
 
+# FAULTS
+# Each own check once on its bad input from tests/faults. A bad input that is derived from the layout is
+# written over the built file that the check reads, so the check runs with its usual arguments.
+[[fault]]
+name = "scan_dropped_flop"
+build = "python3 tests/faults/scan_dropped_flop.py build/pnr/scan_chains.txt build/pnr/scan_chains.txt"
+command = "make scan-sim"
+says = "SCAN SHIFT FAIL"
+needs = ["build/pnr/scan_chains.txt", "build/pnr/6_final.v"]
+
+[[fault]]
+name = "floorplan_dropped_flop"
+build = "python3 tests/faults/scan_dropped_flop.py build/pnr/scan_chains.txt build/pnr/scan_chains.txt"
+command = "make check-floorplan"
+says = "FAIL chain membership"
+needs = ["build/pnr/scan_chains.txt", "build/pnr/2_1_floorplan.def", "build/pnr/3_place.def"]
+
+[[fault]]
+name = "floorplan_turned_macro"
+build = "python3 tests/faults/floorplan_turned_macro.py build/pnr/3_place.def build/pnr/3_place.def"
+command = "make check-floorplan"
+says = "FAIL macro orientation"
+needs = ["build/pnr/scan_chains.txt", "build/pnr/2_1_floorplan.def", "build/pnr/3_place.def"]
+
+[[fault]]
+name = "slvt_heavy"
+build = "cp tests/faults/slvt_heavy.v build/synth/sortpack.v"
+command = "make check-slvt"
+says = "FAIL slvt"
+needs = ["build/synth/sortpack.v", "build/pnr/3_place.def"]
+
+# The check reads its plusargs from RESET_X_ARGS, so the bad copy's Makefile defaults to the fault's file.
+[[fault]]
+name = "reset_never_asserted"
+build = "sed -i 's|^RESET_X_ARGS ?=.*|RESET_X_ARGS ?= tests/faults/reset_never_asserted.f|' Makefile"
+command = "make check-reset-x"
+says = "RESET X FAIL"
+
+# One more return stage makes every leaf and bank pair 5 cycles. That is within the 6-cycle limit, so the
+# bench catches it by the return latency that the plan fixes at three cycles after the grant.
+[[fault]]
+patch = "tests/faults/refill_slow.patch"
+command = "make check-refill"
+says = "FAIL return latency"
+
+# Reads the activity of the last check-power run, which must therefore come before this run.
+[[fault]]
+name = "power_idle_all_toggle"
+build = "python3 tests/faults/power_idle_all_toggle.py build/power/idle.saif build/power/idle.saif"
+command = "make power-measure"
+says = "POWER FAIL"
+needs = ["build/power/idle.saif", "build/power/full.saif", "build/power/netlist.v", "build/pnr/6_final.v",
+  "build/pnr/6_final.spef", "build/pnr/3_place.def"]
+
+# The merge node that ignores the element index on equal addresses, for the top-level testbench.
+[[fault]]
+patch = "tests/faults/bench_merge_tie.patch"
+fails = "bench"
+
 # HAND-OFF VIEWS
 # Copied from build/views by make views-commit. The netlist, SPEF and GDS stay build products.
 [[rebuilt]]
