@@ -59,7 +59,7 @@ Findings of the first review
        is held at least four cycles, and the payload banks have their own
        gate.
      - ``make check-reset-x`` (four-state simulation, no control output
-       unknown after either reset); bench run ``test=core_reset,seed=6``
+       unknown after either reset); bench run ``test=core_reset_ring_held,seed=6``
    * - R5
      - A core reset after beat 50 of 128 turns beat 51 into element 0 of a
        new 154-element vector, and a packet cut after 6 of 16 words runs into
@@ -68,7 +68,7 @@ Findings of the first review
      - ``host_tuser[2]`` marks a vector's first beat and ingress discards
        beats until one arrives. ``tx_tuser[0]`` marks each header.
        ``host_tready`` and ``tx_tvalid`` fall with the reset.
-     - bench run ``test=core_reset,seed=6`` on both ports, with a beat in
+     - bench run ``test=core_reset_ring_held,seed=6`` on both ports, with a beat in
        the first cycle after the reset
    * - R6
      - A ring reset in the middle of a frame makes the downstream node take
@@ -77,7 +77,7 @@ Findings of the first review
      - serious
      - ``ring_in_sof`` and ``ring_out_sof`` mark a frame's first flit, and a
        node leaving reset neither decodes nor forwards until it sees one.
-     - bench run ``test=ring_reset,seed=7``, with traffic for two engines
+     - bench run ``test=ring_reset_core_held,seed=7``, with traffic for two engines
        and a frame in the first ring cycle after the reset
    * - R7
      - After a core reset the configuration handshake takes 19 to 25 core
@@ -150,7 +150,7 @@ Cases found later
        clear on the ``clk`` edge that starts the core's synchronous reset.
      - every bench run checks that both signals change only on clock edges
        and fall by the second edge after ``rst_n`` falls;
-       ``test=core_reset,seed=6`` resets at random points
+       ``test=core_reset_ring_held,seed=6`` resets at random points
 
 Findings during implementation
 ------------------------------

@@ -417,10 +417,12 @@ its listed scheme, in ``func`` (the check does not search ``shift``).
    * - ``func``
      - ``set_max_delay -ignore_clock_latency -from [get_ports rst_n] 909``
      - ``rst_n`` to its synchronizer, to the port gating of ``host_tready``
-       and ``tx_tvalid``, and to the bypass muxes
+       and ``tx_tvalid``, to the bypass muxes and to the second synchronizer
+       on ``ring_clk`` that holds the ring side of the transfers
      - asynchronous assertion, which must land within one ``clk`` period
      - crossing scheme ``reset`` from ``rst_n`` to
-       ``u_core_reset.u_sync.stage``; ``make check-reset-x``; the
+       ``u_core_reset.u_sync.stage`` and ``u_cfg.u_core_reset_sync.stage``;
+       ``make check-reset-x``; the
        testbench's reset cases
    * - ``func``
      - ``set_false_path -hold -from [get_ports rst_n]``
@@ -430,10 +432,12 @@ its listed scheme, in ``func`` (the check does not search ``shift``).
      - crossing scheme ``reset`` for ``rst_n``
    * - ``func``
      - ``set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 5000``
-     - ``ring_rst_n`` to its synchronizer and the bypass muxes
+     - ``ring_rst_n`` to its synchronizer, the bypass muxes and the second
+       synchronizer on ``clk`` that holds the core side of the transfers
      - asynchronous assertion, within one ``ring_clk`` period
      - crossing scheme ``reset`` from ``ring_rst_n`` to
-       ``u_ring_reset.u_sync.stage``; ``make check-reset-x``; the
+       ``u_ring_reset.u_sync.stage`` and ``u_cfg.u_ring_reset_sync.stage``;
+       ``make check-reset-x``; the
        testbench's ring reset cases
    * - ``func``
      - ``set_false_path -hold -from [get_ports ring_rst_n]``

@@ -1225,13 +1225,16 @@ below by these names.
    * - ``test=backpressure,seed=5``
      - random and long stalls of ``tx_tready``, host gaps, a vector of
        one-entry packets held in pack while short vectors follow it (I3)
-   * - ``test=core_reset,seed=6``
-     - core reset with a packet held half sent on ``tx`` and a vector
+   * - ``test=core_reset_ring_held,seed=6``
+     - power-up with the ring reset held and ``ring_clk`` stopped, the core
+       closed until the ring reset ends, ``ring_clk`` stopped again during a
+       core reset; then core reset with a packet held half sent on ``tx`` and a vector
        mid-way on the host, ring read during the reset, resets at random
        points, a first beat waiting from the first cycle after the reset
        (R4, R5, C1)
-   * - ``test=ring_reset,seed=7``
-     - ring reset after the second flit of a frame, unstarted flits after
+   * - ``test=ring_reset_core_held,seed=7``
+     - power-up with the core reset held and ``clk`` stopped, zero counters
+       and no ``STATUS`` bit until the core runs; then ring reset after the second flit of a frame, unstarted flits after
        it, a frame in the first ring cycle after the reset, vectors running
        on (R6)
    * - ``test=config,seed=8``
