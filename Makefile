@@ -330,6 +330,18 @@ check-floorplan:
 	python3 scripts/check_floorplan.py --floorplan-def $(FLOORPLAN_DEF) --placed-def $(PLACED_DEF) \
 	  --config flow/config.mk --chains $(SCAN_CHAINS) --rtl $(RTL_DIR) --top $(DESIGN_NAME) --lef $(CHECK_LEFS)
 
+# Hold buffers that serve scan inputs alone, hops between gated clock branches along each chain, cell area and
+# leakage at TT of one layout stage. The routed stage is timed with its SPEF, others with placement estimates.
+SCAN_FIGURES_DB ?= $(PNR_DIR)/6_final.odb
+SCAN_FIGURES_SPEF ?= $(if $(filter %6_final.odb,$(SCAN_FIGURES_DB)),$(PNR_DIR)/6_final.spef)
+.PHONY: scan-figures
+
+scan-figures:
+	@mkdir -p $(CHECK_DIR)/scan
+	IN_DB=$(SCAN_FIGURES_DB) SPEF=$(SCAN_FIGURES_SPEF) SCAN_CHAINS=$(SCAN_CHAINS) FIGURES_SDC=constraints/func.sdc \
+	  OUT_REPORT=$(CHECK_DIR)/scan/figures.txt $(call LAYOUT_STEP,$(CHECK_DIR)/scan/figures.log,scripts/scan_figures.tcl) > /dev/null
+	@cat $(CHECK_DIR)/scan/figures.txt
+
 check-slvt:
 	@for design in $(SLVT_DESIGNS); do python3 scripts/check_slvt.py $$design || exit 1; done
 
@@ -356,9 +368,11 @@ check-faults:
 	@mkdir -p $(CHECK_DIR)/faults
 	python3 tests/faults/scan_dropped_flop.py $(SCAN_CHAINS) $(CHECK_DIR)/faults/scan_chains.txt
 	python3 tests/faults/floorplan_turned_macro.py $(PLACED_DEF) $(CHECK_DIR)/faults/3_place.def
+	python3 tests/faults/scan_shuffled_chain.py $(SCAN_CHAINS) $(CHECK_DIR)/faults/scan_chains_shuffled.txt
 	$(call expect_failure,scan-sim SCAN_CHAINS=$(CHECK_DIR)/faults/scan_chains.txt CHECK_DIR=$(CHECK_DIR)/faults,scan_dropped_flop,SCAN SHIFT FAIL)
 	$(call expect_failure,check-floorplan SCAN_CHAINS=$(CHECK_DIR)/faults/scan_chains.txt,floorplan_dropped_flop,FAIL chain membership)
 	$(call expect_failure,check-floorplan PLACED_DEF=$(CHECK_DIR)/faults/3_place.def,floorplan_turned_macro,FAIL macro orientation)
+	$(call expect_failure,check-floorplan SCAN_CHAINS=$(CHECK_DIR)/faults/scan_chains_shuffled.txt,floorplan_shuffled_chain,FAIL chain branches)
 	$(call expect_failure,check-slvt SLVT_DESIGNS=tests/faults/slvt_heavy.v,slvt_heavy,FAIL slvt)
 	$(call expect_failure,check-reset-x RESET_X_ARGS=tests/faults/reset_never_asserted.f CHECK_DIR=$(CHECK_DIR)/faults,reset_never_asserted,RESET X FAIL)
 

@@ -476,8 +476,10 @@ The first column is the run record "Clock tree: what the hold buffers
 repair", and the second is the clock tree report of the build on which the
 final route figures below were measured. In the recorded run 371 of the
 hold-buffer chains sat at scan inputs, where consecutive flops of a chain
-lie on different gated branches. Stitching each chain within one branch
-would remove most of them, and that is left open.
+lay on different gated branches. Chains are now stitched branch by branch,
+which took the routed layout from 2,064 hold buffers to 970 and those that
+serve only scan inputs from 1,163 to 263 (run record "Scan chains stitched
+by clock branch").
 
 Resets
 ~~~~~~
@@ -549,10 +551,15 @@ to 6 hold the core domain, cut into seven chains of equal length within one
 flop, and chain 7 holds the ring domain, so no chain crosses clocks. Flops
 are swapped to scan flops right after the floorplan exists, so that the
 bands and channels are sized with their area, and the chains are stitched by
-location after the first global placement. Each chain runs up and down the
-columns of an upright strip and starts and ends near its pin pair on the
-south edge. ``scan_en`` selects the scan inputs and opens every clock gate,
-and ``scan_mode`` bypasses the reset synchronizers.
+location after the first global placement. The core flops are grouped by
+the clock gate that drives their branch, the largest branch first, and each
+branch is ordered by location in up-and-down columns before the list is cut
+into the seven chains. A branch is then one run of its chain, so a chain
+changes branch at most a few times, and the stitch writes that count into
+the chain file, which the floorplan check holds it to. Successive flops then
+share a branch's insertion delay, so shift needs few hold buffers.
+``scan_en`` selects the scan inputs and opens every clock gate, and
+``scan_mode`` bypasses the reset synchronizers.
 
 The chain report of ``make place`` at commit 3004271 gives chains 0 to 6
 2,300 or 2,301 flops each and chain 7 214 flops, 16,316 in all, with the 14

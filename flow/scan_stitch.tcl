@@ -42,11 +42,41 @@ proc clock_source {net} {
   return $source
 }
 
+# GATED BRANCH OF EACH SCAN FLOP
+# The branch is the clock gate nearest to the flop up its clock net, or the clock port where there is none.
+# The tree builder gives each gate's net a subtree of its own, so flops of one branch share a tree.
+proc clock_branch {net} {
+  if {[info exists ::scan_branch_of_net($net)]} {
+    return $::scan_branch_of_net($net)
+  }
+  set branch ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set branch [$bterm getName]
+    }
+  }
+  if {$branch eq ""} {
+    set driver [[$net getFirstOutput] getInst]
+    set inputs {}
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs $input
+      }
+    }
+    if {[llength $inputs] == 1} {
+      set branch [clock_branch [[lindex $inputs 0] getNet]]
+    } else {
+      set branch [$driver getName]
+    }
+  }
+  set ::scan_branch_of_net($net) $branch
+  return $branch
+}
+
 # ORDER BY LOCATION
-# Each chain covers an upright strip and runs up and down an even number of
-# columns inside it, so that it starts and ends at the bottom, near the scan
-# pins on the south edge.
-proc strip_order {flops} {
+# The flops run up and down an even number of columns of equal count, left to right or right to left, so
+# that the order starts and ends at the bottom of its area.
+proc strip_order {flops {leftward 0}} {
   set count [llength $flops]
   set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
   set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
@@ -56,17 +86,45 @@ proc strip_order {flops} {
   set columns [expr {2 * max(1, round($width / $column_width / 2.0))}]
   set columns [expr {min($columns, 2 * max(1, $count / 2))}]
 
-  set by_x [lsort -integer -index 1 $flops]
+  set by_x [lsort -integer -index 1 [expr {$leftward ? "-decreasing" : "-increasing"}] $flops]
   set order {}
   for {set column 0} {$column < $columns} {incr column} {
     set first [expr {$column * $count / $columns}]
     set last [expr {($column + 1) * $count / $columns - 1}]
     set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
     foreach flop [lsort -integer -index 2 $direction [lrange $by_x $first $last]] {
-      lappend order [lindex $flop 0]
+      lappend order $flop
     }
   }
   return $order
+}
+
+# ORDER BY BRANCH
+# Each branch's flops follow one another, so that a shift path leaves its branch only where one branch ends
+# and the next begins. Branches with more flops get deeper subtrees and so, by estimate, later clocks: they
+# come first, so that a hop runs from a later branch to an earlier one and leaves hold in hand. The tree
+# builder balances the branches to within some 20 ps, so the estimate can miss, and such a hop then takes
+# hold buffers like any shift path. Each branch starts on the side nearer to where the one before it ended.
+proc branch_order {flops branch_of} {
+  set members [dict create]
+  foreach flop $flops {
+    dict lappend members [dict get $branch_of [lindex $flop 0]] $flop
+  }
+  set branches [lsort -command [list apply {{members a b} {
+    set by_count [expr {[llength [dict get $members $b]] - [llength [dict get $members $a]]}]
+    expr {$by_count ? $by_count : [string compare $a $b]}
+  }} $members] [dict keys $members]]
+
+  set order {}
+  set end_x ""
+  foreach branch $branches {
+    set xs [lsort -integer [lmap flop [dict get $members $branch] {lindex $flop 1}]]
+    set leftward [expr {$end_x ne "" && abs([lindex $xs end] - $end_x) < abs([lindex $xs 0] - $end_x)}]
+    set branch_flops [strip_order [dict get $members $branch] $leftward]
+    lappend order {*}$branch_flops
+    set end_x [lindex $branch_flops end 1]
+  }
+  return [list $order $branches]
 }
 
 proc port_x {name} {
@@ -178,9 +236,11 @@ proc stitch_scan_chains {} {
   set ring_chain 7
   set report_dir [file dirname $::env(OUT_DB)]
 
-  # Scan flops by clock domain
+  # Scan flops by clock domain and branch
   array unset ::scan_clock_of_net
+  array unset ::scan_branch_of_net
   set domain_flops [dict create clk {} ring_clk {}]
+  set branch_of [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
@@ -192,44 +252,58 @@ proc stitch_scan_chains {} {
     if {![dict exists $domain_flops $clock]} {
       error "scan_stitch: [$inst getName] is clocked from $clock"
     }
+    dict set branch_of $inst [clock_branch [[$inst findITerm CLK] getNet]]
     set box [$inst getBBox]
     dict lappend domain_flops $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
-  # Strips of equal count go left to right to the scan pins in their order
-  # along the south edge, or in port order while the pins are unplaced.
-  set core_flops [lsort -integer -index 1 [dict get $domain_flops clk]]
-  set core_count [llength $core_flops]
+  # The clk flops in branch order are cut into chains of equal count. The pieces go to the scan pins along
+  # the south edge in the order of their ends from left to right, or in port order while the pins are
+  # unplaced.
+  set core_count [llength [dict get $domain_flops clk]]
   if {$core_count < $core_chains} {
     error "scan_stitch: only $core_count scan flops on clk"
   }
+  lassign [branch_order [dict get $domain_flops clk] $branch_of] core_flops core_branches
+  puts "scan_stitch: clk branches in chain order: [join $core_branches {, }]"
   set chain_by_pin {}
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     lappend chain_by_pin [list $chain [port_x "scan_in\[$chain\]"]]
   }
+  set pieces {}
+  for {set piece 0} {$piece < $core_chains} {incr piece} {
+    set first [expr {$piece * $core_count / $core_chains}]
+    set last [expr {($piece + 1) * $core_count / $core_chains - 1}]
+    set flops [lrange $core_flops $first $last]
+    lappend pieces [list $flops [expr {([lindex $flops 0 1] + [lindex $flops end 1]) / 2}]]
+  }
   if {[lsearch -index 1 -exact $chain_by_pin ""] < 0} {
     set chain_by_pin [lsort -integer -index 1 $chain_by_pin]
+    set pieces [lsort -integer -index 1 $pieces]
   }
   set chains [dict create]
-  for {set strip 0} {$strip < $core_chains} {incr strip} {
-    set first [expr {$strip * $core_count / $core_chains}]
-    set last [expr {($strip + 1) * $core_count / $core_chains - 1}]
-    set chain [lindex $chain_by_pin $strip 0]
-    dict set chains $chain [strip_order [lrange $core_flops $first $last]]
+  for {set piece 0} {$piece < $core_chains} {incr piece} {
+    dict set chains [lindex $chain_by_pin $piece 0] [lmap flop [lindex $pieces $piece 0] {lindex $flop 0}]
   }
   if {[llength [dict get $domain_flops ring_clk]] == 0} {
     error "scan_stitch: no scan flop on ring_clk"
   }
-  dict set chains $ring_chain [strip_order [dict get $domain_flops ring_clk]]
+  set ring_flops [lindex [branch_order [dict get $domain_flops ring_clk] $branch_of] 0]
+  dict set chains $ring_chain [lmap flop $ring_flops {lindex $flop 0}]
 
   # STITCH
+  # Each chain line states its branches and hops, which the floorplan check traces again.
   set chain_lines {}
   set flop_lines {}
   for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     set order [dict get $chains $chain]
     lassign [scan_in_net "scan_in\[$chain\]"] previous_net inversions
     set position 0
+    set hops 0
     foreach inst $order {
+      if {$position > 0 && [dict get $branch_of $inst] ne [dict get $branch_of [lindex $order $position-1]]} {
+        incr hops
+      }
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous_net
@@ -240,8 +314,9 @@ proc stitch_scan_chains {} {
     }
     incr inversions [connect_scan_out "scan_out\[$chain\]" $previous_net]
     set clock [expr {$chain == $ring_chain ? "ring_clk" : "clk"}]
-    lappend chain_lines "chain $chain clock $clock length [llength $order] inversions $inversions scan_in scan_in\[$chain\] scan_out scan_out\[$chain\]"
-    puts "scan_stitch: chain $chain on $clock, [llength $order] flops, $inversions inversions"
+    set branches [llength [lsort -unique [lmap inst $order {dict get $branch_of $inst}]]]
+    lappend chain_lines "chain $chain clock $clock length [llength $order] inversions $inversions scan_in scan_in\[$chain\] scan_out scan_out\[$chain\] branches $branches hops $hops"
+    puts "scan_stitch: chain $chain on $clock, [llength $order] flops, $inversions inversions, $branches branches, $hops hops"
   }
 
   # REPORT AND NETLIST

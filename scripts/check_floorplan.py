@@ -22,6 +22,7 @@ BANK_CHANNEL_UM = 39.0  # about 40 um
 STAGE_CHANNEL_UM = 20.0
 CHAINS = 8
 RING_CHAIN = 7
+CLOCK_BUFFERS = r"(BUF|HB|INV|CKINV)"
 SIGNAL_LAYERS = ("M1", "M7")
 STRAP_LAYERS = {"M8", "M9"}
 RAIL_LAYERS = {"M1", "M2"}
@@ -325,7 +326,70 @@ def check_chains(design, chains_path, rtl_dir, top):
     item("synchronizers off chains", bool(synchronizers) and not sync_on_chain,
          f"{len(synchronizers)} flops in {len(paths)} synchronizers, none on a chain" if not sync_on_chain
          else f"synchronizer flops on chains {listing(sync_on_chain)}")
+    check_branch_hops(design, chains_path, flops)
     return on_chain
+
+
+def stated_hops(chains_path):
+    stated = {}
+    for line in pathlib.Path(chains_path).read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "chain":
+            fields = dict(zip(words[2::2], words[3::2]))
+            if "hops" in fields:
+                stated[int(words[1])] = int(fields["hops"])
+    return stated
+
+
+# A shift path between two gated branches sees the difference of their insertion delays, which hold repair pads
+# with buffers. Each branch therefore stays one run of its chain, and the hops that remain are the ones that
+# the stitching states.
+def check_branch_hops(design, chains_path, flops):
+    branches = clock_branches(design, [name for names in flops.values() for name in names])
+    stated = stated_hops(chains_path)
+    summary = []
+    broken = []
+    for chain in sorted(flops):
+        order = [branches.get(name) for name in flops[chain]]
+        hops = sum(1 for previous, following in zip(order, order[1:]) if previous != following)
+        distinct = len(set(order))
+        stated_text = f"{stated[chain]} stated" if chain in stated else "none stated"
+        summary.append(f"chain {chain} {hops} hops over {distinct} branches, {stated_text}")
+        if chain not in stated or None in order or hops > distinct - 1 or hops > stated[chain]:
+            broken.append(summary[-1])
+    item("chain branches", bool(flops) and not broken,
+         "each branch one run of its chain: " + "; ".join(summary) if not broken
+         else f"a branch left and entered again or hops over the stated count in {len(broken)} chains: "
+         + "; ".join(broken))
+
+
+def clock_branches(design, flops):
+    drivers = {}
+    pins_by_component = {}
+    for name, net in design["nets"].items():
+        for component, pin in net["connections"]:
+            pins_by_component.setdefault(component, {})[pin] = name
+            if component == "PIN" or pin in ("Y", "GCLK"):
+                drivers[name] = (component, pin)
+
+    def trace(net):
+        for _ in range(64):
+            component, pin = drivers.get(net, (None, None))
+            master = design["components"].get(component, {}).get("master", "")
+            if component == "PIN":
+                return pin
+            if master.startswith("ICG"):
+                return component
+            if not re.match(CLOCK_BUFFERS, master):
+                return None
+            net = pins_by_component[component].get("A")
+        return None
+
+    branches = {}
+    for flop in flops:
+        net = pins_by_component.get(flop, {}).get("CLK")
+        branches[flop] = trace(net) if net else None
+    return branches
 
 
 def clock_sources(design, flops):

@@ -146,6 +146,13 @@ says = "FAIL chain membership"
 needs = ["build/pnr/scan_chains.txt", "build/pnr/2_1_floorplan.def", "build/pnr/3_place.def"]
 
 [[fault]]
+name = "floorplan_shuffled_chain"
+build = "python3 tests/faults/scan_shuffled_chain.py build/pnr/scan_chains.txt build/pnr/scan_chains.txt"
+command = "make check-floorplan"
+says = "FAIL chain branches"
+needs = ["build/pnr/scan_chains.txt", "build/pnr/2_1_floorplan.def", "build/pnr/3_place.def"]
+
+[[fault]]
 name = "floorplan_turned_macro"
 build = "python3 tests/faults/floorplan_turned_macro.py build/pnr/3_place.def build/pnr/3_place.def"
 command = "make check-floorplan"
