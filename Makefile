@@ -570,12 +570,14 @@ check-power-fault:
 # The power fault of the sign-off reads the activity of check-power, so that runs first. Each part runs even
 # when an earlier one fails, and the target fails if any did.
 SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN_NAME)
+# --release for a release run
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds views check-power || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	for check in check-dft check-refill check-views; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

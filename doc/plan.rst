@@ -700,21 +700,36 @@ Power grid
 The supply uses M1, M2, M8 and M9.
 
 * M1 and M2 rails follow the rows.
-* A core ring on M8 and M9 in the die margin. M8 carries nothing else.
+* A core ring on M8 and M9 in the die margin.
 * M9 straps, 1.6 um wide, 27 for each net, cross every rail and every
   macro's supply pins, with a same-net pitch of 8 um over the macro columns
   and the two channels and 16 um over the logic bands. They carry the
-  block's supply pins.
-* Via stacks from the M2 rails and from each macro's M4 supply pins to M9,
-  two cuts a level (``PDN_STACK_CUTS``).
+  block's supply pins and feed the rails and macros through via stacks, two
+  cuts a level (``PDN_STACK_CUTS``).
+* M8 straps join the M9 straps of their net at every crossing, so that the
+  two layers form a mesh. Over the rows they are 0.144 um wide, midway
+  between two rails, with a same-net pitch of eight rows (2.16 um). Over the
+  macros they are 0.192 um wide, midway between two of the macro's M4 supply
+  pins, with a same-net pitch of 3.072 um.
 
-An M8 strap over the rows would block the via stacks of every rail beneath
-it, so M8 is kept to the ring (run record "Power grid: M8 straps over the
-rows"). Stacks as wide as their strap, 14 cuts a level, barred M3, M5 and M7
-under the whole strap at every rail, about 45% of the vertical tracks over
-the channels. Two cuts a level carry a rail's few microamperes and gave the
+M8 runs parallel to the rails, and a strap over a rail blocks the stack that
+the rail needs under each M9 strap, which is why three earlier grids with M8
+straps failed (run record "Power grid: M8 straps over the rows"). Between
+two rails, 0.27 um apart, a 0.144 um strap keeps the M8 spacing from the
+stacks' landings on both, so every crossing keeps its stack. The M8 straps
+take no current from the rails directly. They share it between M9 straps,
+which matters wherever the block is fed at points: with a feed every 50 um
+the mesh halved the drop. Sign-off feeds the block over all of its M9 pins,
+where M8 changes little (run record "Power grid: M8 and M9 mesh"). The
+macro grids take no halo, because the rows already stop short of the macros,
+and a halo cost the stacks of the M9 straps that reach into that strip.
+
+Stacks as wide as their strap, 14 cuts a level, barred M3, M5 and M7 under
+the whole strap at every rail, about 45% of the vertical tracks over the
+channels. Two cuts a level carry a rail's few microamperes and gave the
 global router 32% more M3 capacity (run record "Global route: via stacks,
-pin blocks and the bands"). Static IR drop is computed with 2.5 mW for each
+pin blocks and the bands"). The grid now cuts about 5% of the vertical
+tracks in each channel. Static IR drop is computed with 2.5 mW for each
 macro and must stay within 3% on each rail.
 
 Routing

@@ -63,6 +63,13 @@ export PDN_M6_M7_CUT_PITCH ?= 0.078
 export PDN_M8_M9_CUT_PITCH ?= 0.114
 # cuts across a via stack from a rail to a strap
 export PDN_STACK_CUTS ?= 2
+# M8 straps between rails, same-net pitch of eight rows. A stack's landing
+# reaches 0.02 um from its rail, so 0.144 um leaves 0.043 um to each side.
+export PDN_ROW_M8_WIDTH ?= 0.144
+export PDN_ROW_M8_PITCH ?= 2.16
+# M8 straps over the macros, same-net pitch of eight supply-pin gaps
+export PDN_MACRO_M8_WIDTH ?= 0.192
+export PDN_MACRO_M8_PITCH ?= 3.072
 export PDN_M8_RESISTANCE ?= 8.4e-3
 export PDN_M9_RESISTANCE ?= 8.9e-3
 export MACRO_POWER_MW ?= 2.5

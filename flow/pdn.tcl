@@ -17,13 +17,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Signals own M1 to M7, so the grid above the rails is M8 and M9 only. M9
 # straps cross the M2 rails and the macros' M4 supply pins, and each crossing
-# gets a via stack. M8 runs parallel to the rails, and an M8 strap over the
-# rows blocks the stacks of every rail beneath it, so M8 is kept to the ring.
+# gets a via stack.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_ring -grid core -layers {M8 M9} \
   -widths $::env(PDN_RING_WIDTH) -spacings $::env(PDN_RING_SPACING) -core_offsets $::env(PDN_RING_OFFSET)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M8 STRAPS OVER THE ROWS
+# M8 runs parallel to the rails, and a strap over a rail blocks the stack
+# that the rail needs at every M9 strap. Each M8 strap therefore runs midway
+# between two rails, narrow enough to keep the M8 spacing from the stacks'
+# landings on both, and joins the M9 straps of its net where it crosses them.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_ROW_M8_WIDTH) -pitch $::env(PDN_ROW_M8_PITCH) \
+  -spacing [expr {$::env(PDN_ROW_M8_PITCH) / 2.0 - $::env(PDN_ROW_M8_WIDTH)}] -offset [expr {$row_height / 2.0}] \
+  -extend_to_core_ring
 
 # M9 STRAPS BY COLUMN
 # Macro columns and the placement regions, where the crossbar, prefetch,
@@ -86,12 +95,31 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $::env(PDN_STACK_CUTS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)
 
-# MACRO GRID
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram7_128x64 fakeram7_64x256} -orient {R0 MY MX R180} \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $::env(PDN_STACK_CUTS)
+# MACRO GRIDS
+# M8 straps over the macros join the M9 straps that cross them. No rail lies
+# beneath, and each strap runs midway between two of the macro's M4 supply
+# pins, which alternate between the nets every 0.384 um, so it clears the
+# stacks' M8 landings on the pins. Mirrored top to bottom, a staging macro
+# has its gaps 0.24 um higher.
+# The macro grids take no halo. The rows already stop short of the macros,
+# and a halo kept the core grid's stacks out of the strip beside each macro:
+# M9 straps that reached into it lost 382 rail stacks, and the payload
+# column, inside the east run column's halo, the stacks of one strap.
+set m8_spacing [expr {$::env(PDN_MACRO_M8_PITCH) / 2.0 - $::env(PDN_MACRO_M8_WIDTH)}]
+foreach {grid cells orients gap} {
+  small_macros fakeram7_128x64 {R0 MY MX R180} 0.24
+  stage_macros fakeram7_64x256 {R0 MY} 0.24
+  stage_macros_mirrored fakeram7_64x256 {MX R180} 0.48
+} {
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cells -orient $orients -halo {0 0 0 0}
+  add_pdn_stripe -grid $grid -layer M8 -width $::env(PDN_MACRO_M8_WIDTH) -pitch $::env(PDN_MACRO_M8_PITCH) \
+    -spacing $m8_spacing -offset $gap
+  add_pdn_connect -grid $grid -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $::env(PDN_STACK_CUTS)
+  add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)
+}
 
+# The generator writes its report of failed vias only when some failed.
+file delete -force [stage_report failed_vias]
 pdngen -failed_via_report [stage_report failed_vias]
 
 # CHECKS
@@ -118,7 +146,7 @@ foreach inst [$block getInsts] {
 }
 puts $report "macro supply pins not on their net: [llength $unconnected] $unconnected"
 puts $report ""
-puts $report "M9 straps (net, left edge in um)"
+puts $report "M9 straps (net, centre in um)"
 foreach strap $strap_table {
   puts $report [format "  %s %9.3f" {*}$strap]
 }

@@ -24,3 +24,5 @@ signoff_first,2026-12-20,9b86c43,signoff,29.1,0.0,7.9,0,0,-,-,first whole sign-o
 groute_reserve,2026-12-20,3004271,5_1_groute,15.2,0.0,7.8,6,-,22488,78198,after the pack fix: 6 tracks over M6's kept-back capacity at a staging pin edge and no edge short of tracks; left to detailed routing
 final_2,2026-12-20,3004271,6_final,21.2,0.0,8.1,6,0,22488,78198,make final; router 0 violations; extracted timing at SS and FF
 signoff_pass,2026-12-20,3004271,signoff,28.1,0.0,8.2,6,0,11774,72829,second whole sign-off: SIGNOFF PASS; cell area without macros; IR drop 2.20%; power 112.8 mW at TT with macros
+pdn_mesh_groute,2026-12-20,52c2048,5_1_groute,15.0,0.0,8.1,4,-,22504,78164,M8 straps between the rails and over the macros joined to the M9 straps; macro grids without halo; every M9 crossing has its stack (494 missing before); placed drop 0.47% VDD and 0.41% VSS; uncommitted flow changes on this commit
+pdn_mesh_final,2026-12-20,52c2048,6_final,17.8,0.0,7.5,4,0,22504,78164,make route final gds on the M8 and M9 mesh; router 0 violations; signoff --only grid power ir drc routing passed: drop 2.03% VDD and 1.90% VSS (present grid 2.06% and 2.20%); drc 0 on 89 windows
