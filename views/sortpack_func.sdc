@@ -31,53 +31,56 @@ set_load 4 [all_outputs]
 # PORT BUDGETS
 
 # Host port
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -max 365 [get_ports {host_tdata[*] host_tlast host_tuser[*] host_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -min 0 [get_ports {host_tdata[*] host_tlast host_tuser[*] host_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -max 365 [get_ports host_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -min 0 [get_ports host_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -max 365 [get_ports {host_tdata[*] host_tlast host_tuser[*] host_tvalid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -min 0 [get_ports {host_tdata[*] host_tlast host_tuser[*] host_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -max 365 [get_ports host_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -min 0 [get_ports host_tready]
 
 # Transmit port
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -max 455 [get_ports {tx_tdata[*] tx_tlast tx_tuser[*] tx_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -min 0 [get_ports {tx_tdata[*] tx_tlast tx_tuser[*] tx_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -max 455 [get_ports tx_tready]
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -min 0 [get_ports tx_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -max 455 [get_ports {tx_tdata[*] tx_tlast tx_tuser[*] tx_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -min 0 [get_ports {tx_tdata[*] tx_tlast tx_tuser[*] tx_tvalid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -max 455 [get_ports tx_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -min 0 [get_ports tx_tready]
 
 # Ring
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_cfg.offer_tag[5]$_DFFE_PP_/CLK}] -max 2500 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_cfg.offer_tag[5]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_cfg.offer_tag[5]$_DFFE_PP_/CLK}] -max 2500 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_cfg.offer_tag[5]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[2]$_DFFE_PP_/CLK}] -max 2500 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[2]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[2]$_DFFE_PP_/CLK}] -max 2500 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[2]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_out_*]
 
 # Scan chains
 # Chains 0 to 6 run on clk and chain 7 on ring_clk. The tester gets 30% of the period on each side, as in shift.
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -max 270 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -max 270 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_cfg.offer_tag[5]$_DFFE_PP_/CLK}] -max 1500 [get_ports {scan_in[7]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_cfg.offer_tag[5]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[7]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_cfg.offer_tag[5]$_DFFE_PP_/CLK}] -max 1500 [get_ports {scan_out[7]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_cfg.offer_tag[5]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -max 270 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -max 270 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[2]$_DFFE_PP_/CLK}] -max 1500 [get_ports {scan_in[7]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[7]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[2]$_DFFE_PP_/CLK}] -max 1500 [get_ports {scan_out[7]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[7]}]
 
 # Test controls
 # scan_en is timed on clk at the functional period, so that layout builds its tree and repairs hold on the
 # shift paths. Into the ring domain it falls under the crossing bound below. scan_mode only steers the reset
 # bypass and holds still through a whole test, so it stays untimed. The sign-off modes hold both constant.
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -max 270 [get_ports scan_en]
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.g_node[6].u_node.tail_key[37]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -max 270 [get_ports scan_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.next_seq[7]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_en]
 
 # RESETS
 # The zero input delay only gives rst_n its clock. The bound below sets the limit.
 set_input_delay -clock clk 0 [get_ports rst_n]
 # rst_n is asserted asynchronously. It must reach its synchronizer, the port gating of host_tready and
-# tx_tvalid, and through the shift bypass every core flop, within one clk period from the clock source.
+# tx_tvalid, and through the shift bypass every core flop, within one clk period from the clock source. The
+# same bound covers its second synchronizer, on ring_clk, which holds the ring side of the transfers.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 909
 # Asynchronous input, so no hold relation exists. The bound above still holds the path.
 set_false_path -hold -from [get_ports rst_n]
 
 # The zero input delay only gives ring_rst_n its clock. The bound below sets the limit.
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-# ring_rst_n is asserted asynchronously and gets one ring_clk period, for the same reasons.
+# ring_rst_n is asserted asynchronously and gets one ring_clk period, for the same reasons. The bound also
+# covers its second synchronizer, on clk. That one only has to end the core's hold before the ring side's first
+# offer after the reset, which comes at least two ring_clk cycles after the pin rises.
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 5000
 # Asynchronous input, so no hold relation exists. The bound above still holds the path.
 set_false_path -hold -from [get_ports ring_rst_n]
