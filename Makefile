@@ -181,14 +181,40 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.sha256
 # from the func file.
 HANDOFF_MODES = func shift
 
+REFERENCE_DIR = $(BUILD)/views/reference
+REFERENCE_SCRIPTS = flow/extract.tcl scripts/timing_session.tcl scripts/reference_pins.tcl scripts/reference_pick.py
+
 $(BUILD)/views/views.sha256: $(PNR_DIR)/6_final.odb FORCE
 	$(call checkpoint,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef flow/views.tcl flow/handoff_sdc.tcl \
-	  $(addprefix constraints/,$(addsuffix .sdc,$(HANDOFF_MODES))) $(SDC) $(FLOW_SETTINGS),$(LAYOUT_VERSION) $(CONFIG_WORDS))
+	  $(REFERENCE_SCRIPTS) $(addprefix constraints/,$(addsuffix .sdc,$(HANDOFF_MODES))) $(SDC) $(FLOW_SETTINGS),$(LAYOUT_VERSION) $(CONFIG_WORDS))
+
+# REFERENCE REGISTERS OF THE PORT BUDGETS
+# Sign-off's extraction of the final DEF (open tools), then one timer session a mode and corner, as sign-off
+# times them, gives every register's clock arrival. The hand-off SDC names the register that sign-off picks in
+# one corner and that lies nearest the mean in the other.
+$(REFERENCE_DIR)/extracted.spef: $(BUILD)/views/views.sha256
+	@mkdir -p $(@D)
+	IN_DEF=$(PNR_DIR)/6_final.def OUT_SPEF=$@.part openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl \
+	  > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	mv $@.part $@
+
+$(REFERENCE_DIR)/arrivals_%.txt: $(REFERENCE_DIR)/extracted.spef
+	PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) PATHS_CLOCKS="clk ring_clk" \
+	  PATHS_LIBS="$(PATHS_LIBS_$(word 2,$(subst _, ,$*)))" PATHS_LEFS="$(CHECK_LEFS)" PATHS_DEF=$(PNR_DIR)/6_final.def \
+	  PATHS_SPEF=$< PATHS_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc PATHS_OUT=$(@D) \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/reference_pins.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+	@grep -q "^REFERENCE DONE" $(@D)/$*.log
+
+$(REFERENCE_DIR)/references_%.txt: $(REFERENCE_DIR)/arrivals_%_SS.txt $(REFERENCE_DIR)/arrivals_%_FF.txt
+	python3 scripts/reference_pick.py --out $@ $^
 
 $(BUILD)/views/views.done: $(BUILD)/views/views.sha256
 	rm -f $(BUILD)/views/$(DESIGN_NAME).sdc
+	rm -rf $(REFERENCE_DIR)
+	$(MAKE) --no-print-directory -j4 $(foreach mode,$(HANDOFF_MODES),$(REFERENCE_DIR)/references_$(mode).txt)
 	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_MODE=$$mode VIEWS_DIR=$(BUILD)/views IN_DB=$(PNR_DIR)/6_final.odb \
+	  HANDOFF_MODE=$$mode VIEWS_DIR=$(BUILD)/views IN_DB=$(PNR_DIR)/6_final.odb HANDOFF_REFERENCES=$(REFERENCE_DIR)/references_$$mode.txt \
 	    $(call LAYOUT_STEP,$(BUILD)/views/sdc_$$mode.log,flow/handoff_sdc.tcl) || exit 1; \
 	done
 	for corner in $(VIEW_CORNERS); do \

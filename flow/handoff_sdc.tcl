@@ -79,6 +79,24 @@ proc resolved {command} {
   return $text$rest
 }
 
+# REFERENCE REGISTERS
+# Sign-off picks the reference register of each port budget in each corner's session, on its own extraction.
+# The hand-off file names one register for every corner, picked from those sessions' arrivals
+# (scripts/reference_pick.py), and it replaces the helper's pick here.
+proc reference_override {} {
+  if {![info exists ::env(HANDOFF_REFERENCES)]} { return }
+  set handle [open $::env(HANDOFF_REFERENCES)]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line clock pin
+    set ::reference_pin($clock) $pin
+  }
+  close $handle
+  proc ::at_mean_arrival {clock} {
+    if {![info exists ::reference_pin($clock)]} { error "handoff: no reference register picked for $clock" }
+    return [list -clock $clock -reference_pin [get_pins $::reference_pin($clock)]]
+  }
+}
+
 # CONSTRAINTS
 # Each command runs here as in sign-off and is written with its variables resolved. Comments are kept, the
 # sign-off helper and the set lines that feed it are not written, and files of the project are inlined.
@@ -94,7 +112,12 @@ proc inline {path out} {
     if {$trimmed eq "" || [string index $trimmed 0] eq "#"} {
       puts $out $command
     } elseif {[regexp {^source\s+(\S+)$} $trimmed -> file]} {
-      if {[file pathtype $file] eq "absolute"} { uplevel #0 [list source $file] } else { inline $file $out }
+      if {[file pathtype $file] eq "absolute"} {
+        uplevel #0 [list source $file]
+        reference_override
+      } else {
+        inline $file $out
+      }
     } elseif {[regexp {^set\s} $trimmed]} {
       uplevel #0 $trimmed
     } else {
