@@ -5,8 +5,8 @@ The die is 253.125 x 168.750 um (42,715 um2), a 3:2 rectangle wide east-west,
 with a 240.138 x 155.790 um core inside a 6.48 um supply ring margin. The
 floorplan script sizes it from the synthesized netlist for 54% starting
 utilization (54.0% for the frozen RTL, 57.2% once the flops are scan flops).
-Data flow west to east. Figures are from ``make floorplan`` and the second
-whole sign-off at commit 3004271.
+Data flow west to east. Figures are from ``make floorplan`` and the third
+whole sign-off, on the closure layout of commit a194106.
 
 Bank placement
 --------------
@@ -68,11 +68,14 @@ Farthest-bank latency
 Every bank-to-leaf return passes through the same two registers, one beside
 the bank and one beside the leaf, so all 64 leaf and bank pairs have the
 same latency, that of the farthest bank. The crossbar unit testbench
-(``make check-refill``) measured 4 cycles from a leaf's request to the record
-at the head of its prefetch buffer on every pair, against the limit of 6,
-and at most 6 cycles of waiting for a bank under full contention. The wire
-across the channel is closed by timing at 909 ps, which the sign-off passed
-at SS with 28.1 ps of setup slack.
+measured 4 cycles from a leaf's request to the record at the head of its
+prefetch buffer on every pair, against the limit of 6, and at most 6 cycles
+of waiting for a bank under full contention. On the whole design the
+top-level bench's workload gives ``FIGURE refill_max_cycles 4`` over the 500
+requests that met no other request at their bank and went straight into an
+empty head. Both come from ``make check-refill`` at commit a194106. The wire
+across the channel is closed by timing at 909 ps, and the worst crossbar
+return path has 164 ps of setup slack at SS in the third whole sign-off.
 
 Idle-to-full power
 ------------------
@@ -80,5 +83,6 @@ Idle-to-full power
 ``make check-power`` simulates the routed netlist with its extracted
 parasitics at TT, once on a steady window of the bench's workload and once on
 an idle window in which the ring runs with another engine's frames and no
-vector arrives. Standard-cell power is 0.85 mW idle against 34.4 mW at full
-load, 2.46% against the limit of 18%. Macro power is left out of both.
+vector arrives. On the layout of a194106, standard-cell power is 0.89 mW idle
+against 34.1 mW at full load, 2.62% against the limit of 18%. Macro power is
+left out of both.

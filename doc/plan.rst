@@ -1343,57 +1343,43 @@ Results
    * - cycles a vector, workload
      - 567
      - 538.8
-     - ``test=workload`` in the first whole sign-off (commit 9b86c43)
+     - ``test=workload`` in the third whole sign-off (layout of a194106)
    * - cycles a vector, scattered
      -
      - 538
      - ``test=scattered,seed=2``, same run
    * - refill latency, farthest bank
      - 6 cycles
-     - 4 cycles on every leaf and bank pair
-     - ``make check-refill``
+     - 4 cycles on every leaf and bank pair, and 4 on the whole design
+     - ``make check-refill`` at commit a194106
    * - refill wait under contention
      - 8 cycles
      - 6 cycles
      - ``make check-refill``
    * - setup at SS, ``func``
      - 0 ps
-     - +29.1 ps
-     - first whole sign-off (commit 9b86c43)
+     - +35.3 ps
+     - third whole sign-off
    * - hold at FF, both modes
      - 0 ps
-     - +7.9 ps
-     - first whole sign-off (commit 9b86c43)
-   * - setup at SS and hold at FF, final route
-     - 0 ps
-     - +21.2 ps and +8.1 ps
-     - ``make final`` at commit 3004271, the layout's own extracted timing
+     - +6.6 ps
+     - third whole sign-off
    * - static IR drop
      - 3% per rail
-     - 2.21% VDD, 2.19% VSS
-     - first whole sign-off (commit 9b86c43)
+     - 2.30% VDD, 2.11% VSS
+     - third whole sign-off
    * - SLVT share
      - 32%
-     - 5.9% of the placed cells, and 7.9% at commit 3004271
-     - ``make place``, run 4 of the run record "First placements: channel
-       width, top-level gates and setup repair", and the placement report
-       at commit 3004271
+     - 4.2% synthesized, 6.2% placed
+     - ``make check-slvt`` at commit a194106
    * - idle-to-full power
      - 18%
-     - 7.6%, an estimate on a placed netlist without a clock tree
-     - ``make check-power``
+     - 2.62% on the routed netlist with its parasitics
+     - ``make check-power`` at commit a194106
    * - starting utilization
      - 54%
      - 54.0%
-     - ``make floorplan`` at commit 3004271
+     - ``make floorplan`` at commit a194106
 
-The following are open.
-
-* Idle-to-full power on the routed netlist with its parasitics. The run is
-  in progress, and its figure replaces the placed estimate.
-* The whole sign-off of the layout after the pack context fix. The
-  workload, sign-off timing and IR drop figures above predate it.
-* SLVT share on the routed design (``make check-slvt`` reads the netlist
-  and the placed DEF only).
-* Hold buffers at scan inputs, which stitching each chain within one gated
-  branch would remove.
+Nothing is open. Thin margins and the limits of the sign-off are listed in
+the README under "Known limits".

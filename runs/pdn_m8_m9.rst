@@ -195,3 +195,42 @@ run. The drc check ran the deck on 89 of 442 windows. The M9 straps stand
 grid generator takes a strap's offset as its centre; they were left in
 place. The feed every 50 um is our own model, not one that the
 specification gives.
+
+On the closure layout
+---------------------
+
+Grid D went into the closure layout (commit a194106), whose netlist also
+carries the RTL and scan changes of the closure work. The whole sign-off of
+that layout measured 2.30% on VDD and 2.11% on VSS. To compare the grids on
+the same netlist, the layout was rebuilt from the floorplan with grid A (the
+grid script and settings of 3998efb) and sign-off's grid and IR checks were
+run on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, closure netlist
+     - grid A
+     - grid D
+   * - sign-off drop VDD
+     - 2.28% at a clock leaf buffer (45.4, 107.2)
+     - 2.30% at a clock leaf buffer (44.9, 106.7)
+   * - sign-off drop VSS
+     - 2.16%
+     - 2.11%
+   * - global-route overflow (tracks)
+     - 10
+     - 4
+   * - crossings without a stack
+     - 494
+     - 0
+
+On this netlist the two grids are within 0.05 point on each rail. The worst
+VDD point sits in the short rows between the stacked run banks in both,
+where a clock leaf buffer draws from rails that the M9 straps reach only at
+the column's edges, and M8 above the rows does not change that. Sign-off
+feeds each rail over all its M9 pin shapes, so the gain that the mesh shows
+under point feeds (our own 50 um model above) is not seen by it. We keep
+grid D, which routes with less overflow and has a stack at every crossing.
+Strengthening the rails in the rows between the stacked banks is the next
+step for the VDD figure.

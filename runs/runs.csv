@@ -20,9 +20,15 @@ groute_causes_r,2026-12-20,fe166a0,5_1_groute,16.0,0.0,8.9,0,-,22414,77700,M6 an
 flow_route_1,2026-12-20,fe166a0,5_2_route,16.0,0.0,8.9,0,452,22414,77700,make route; slack from the global route step; router: 0 after iteration 5 then 4 M4 spacing markers between the payload and east run columns (0.02 um apart) and 448 of the macros' M4 supply pins that the router does not count; payload column moved 0.236 um away
 flow_route_2,2026-12-20,fe166a0,5_2_route,14.8,0.0,8.5,0,0,22348,77060,make route (8 threads): placed WNS +9.1 ps; 639 hold buffers after the tree; global route without overflow; router 0 violations after iteration 5 in 14 s; check_drc 0; slack from the global route step
 final_1,2026-12-20,9b86c43,6_final,17.0,0.0,7.9,0,0,22348,77060,make final with fillers of all three flavours; extracted timing at SS and FF; check_drc 0
-signoff_first,2026-12-20,9b86c43,signoff,29.1,0.0,7.9,0,0,-,-,first whole sign-off: 22 checks passed; bench and gate simulation (pack context), structure (reserved bits), crossings (unlisted) and record failed
+signoff_first,2026-12-20,9b86c43,signoff,29.1,0.0,7.9,0,0,-,-,"first whole sign-off: 22 checks passed; bench and gate simulation (pack context),  structure (reserved bits),  crossings (unlisted) and record failed"
 groute_reserve,2026-12-20,3004271,5_1_groute,15.2,0.0,7.8,6,-,22488,78198,after the pack fix: 6 tracks over M6's kept-back capacity at a staging pin edge and no edge short of tracks; left to detailed routing
 final_2,2026-12-20,3004271,6_final,21.2,0.0,8.1,6,0,22488,78198,make final; router 0 violations; extracted timing at SS and FF
 signoff_pass,2026-12-20,3004271,signoff,28.1,0.0,8.2,6,0,11774,72829,second whole sign-off: SIGNOFF PASS; cell area without macros; IR drop 2.20%; power 112.8 mW at TT with macros
 pdn_mesh_groute,2026-12-20,52c2048,5_1_groute,15.0,0.0,8.1,4,-,22504,78164,M8 straps between the rails and over the macros joined to the M9 straps; macro grids without halo; every M9 crossing has its stack (494 missing before); placed drop 0.47% VDD and 0.41% VSS; uncommitted flow changes on this commit
 pdn_mesh_final,2026-12-20,52c2048,6_final,17.8,0.0,7.5,4,0,22504,78164,make route final gds on the M8 and M9 mesh; router 0 violations; signoff --only grid power ir drc routing passed: drop 2.03% VDD and 1.90% VSS (present grid 2.06% and 2.20%); drc 0 on 89 windows
+synth_defined_reads,2026-12-20,356596a,synth,-74,-,-,-,-,19868.4,62457,defined prefetch store reads and resets held across the domains; WNS by the layout estimate of synthesis; no warnings; proved equal to the RTL with unknown RTL values held strict
+scan_branches_trial,2026-12-20,52c2048,6_final,35.9,0.0,8.1,-,0,11672,-,chains stitched by clock branch (uncommitted flow change on this commit); slack from sign-off's slack check; 970 hold buffers (2064 before) of which 263 serve scan inputs alone (1163); branch hops 5 (668)
+final_rtl_only,2026-12-20,356596a,6_final,19.7,0.0,8.9,8,0,22624,78740,new RTL on the earlier stitching and grid; slack from the final step's own extraction
+final_3,2026-12-20,a194106,6_final,26.7,0.0,7.2,4,0,22417,-,"closure layout: new RTL,  chains by clock branch,  M8 and M9 mesh; slack from the final step's own extraction; router 0 violations; 891 hold buffers of which 378 serve scan inputs alone; leakage at TT 59.6 uW"
+grid_earlier_same_netlist,2026-12-20,a194106,6_final,14.7,0.0,7.6,10,-,-,-,closure netlist with the grid of 3998efb (M8 in the ring only); sign-off grid and IR checks only: drop 2.28% VDD and 2.16% VSS against 2.30% and 2.11% with the mesh
+signoff_closure,2026-12-20,a194106,signoff,35.3,0.0,6.6,4,0,11703,71900,third whole sign-off: SIGNOFF PASS with 30 checks; cell area without macros; IR drop 2.30% VDD and 2.11% VSS; power 112.4 mW at TT with macros

@@ -149,3 +149,47 @@ router's check found no violation. Nothing else of sign-off, and neither
 equivalence check, was run on the new layout. The record check of a whole
 sign-off compares its figures with the recorded ones, and hold and setup
 slack and cell area have moved, so the record needs a new recording run.
+
+On the closure layout
+---------------------
+
+The closure layout (commit a194106, with the new RTL and the M8 and M9 mesh
+as well) was stitched the same way and signed off whole ("Third whole
+sign-off: closure layout"). ``make scan-figures`` on its final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - strips (3004271)
+     - branch order (a194106)
+   * - hold buffers in the layout
+     - 2,064
+     - 891
+   * - of these, serving scan inputs alone
+     - 1,163 (before 831 flops)
+     - 378 (before 318 flops)
+   * - standard-cell area without fillers and taps (um2)
+     - 11,773.8
+     - 11,703.0
+   * - standard-cell leakage at TT (uW)
+     - 60.1
+     - 59.6
+   * - hold slack at FF, both modes (sign-off)
+     - +8.2 ps
+     - +6.6 ps
+   * - chain lengths
+     - 2,300 (0, 1, 2, 4, 5), 2,301 (3, 6), 214 (7)
+     - 2,300 (0, 1, 3, 6), 2,301 (2, 4, 5), 215 (7)
+   * - branch hops, chains 0 to 7
+     - 0, 0, 94, 136, 197, 241, 0, 0
+     - 0, 0, 1, 0, 1, 3, 0, 0 (3 of 5 from an earlier to a later branch)
+
+Chain 7 gained one flop, the ring side's new reset synchronizer stretch
+flop. None of the five hops has a hold buffer in front of its scan input,
+so no lockup latch was needed, although three of them run from an earlier
+branch to a later one by the branches' mean arrival at TT. Leakage did not
+rise on this layout, so the 9% rise of the trial above was a property of
+that placement. The worst hold endpoint (+6.6 ps) is again a scan input
+inside the ``u_tx`` branch, between two leaves of its subtree, held at the
+flow's 5 ps margin.
