@@ -13,7 +13,7 @@ Block figures
 -------------
 
 Every figure below names the run that made it. All of them come from the
-layout of commit 3004271, which the second whole sign-off signed off, and
+layout of commit a194106, which the third whole sign-off signed off, and
 will be measured again on the next layout.
 
 .. list-table::
@@ -24,42 +24,42 @@ will be measured again on the next layout.
      - from
    * - die
      - 253.125 x 168.750 um
-     - floorplan report, commit 3004271
+     - floorplan report, commit a194106
    * - core
      - 240.138 x 155.790 um, lower left corner at (6.48, 6.48) um
-     - floorplan report, commit 3004271
+     - floorplan report, commit a194106
    * - setup at SS, hold at FF
-     - +28.1 ps, +8.2 ps
-     - second whole sign-off, commit 3004271
+     - +35.3 ps, +6.6 ps
+     - third whole sign-off, commit a194106
    * - setup at SS, hold at FF, with the layout's own extraction
-     - +21.2 ps, +8.1 ps
-     - final report, commit 3004271
+     - +26.7 ps, +7.2 ps
+     - final report, commit a194106
    * - ``clk`` insertion delay at SS
-     - 211.9 to 341.6 ps
-     - final report, commit 3004271
+     - 232.5 to 365.9 ps
+     - final report, commit a194106
    * - ``clk`` insertion delay at FF
-     - 118.4 to 207.6 ps
-     - final report, commit 3004271
+     - 128.2 to 218.7 ps
+     - final report, commit a194106
    * - ``ring_clk`` insertion delay at SS, at FF
-     - 81.9 to 100.2 ps, 45.3 to 55.8 ps
-     - final report, commit 3004271
+     - 79.9 to 96.8 ps, 44.4 to 53.5 ps
+     - final report, commit a194106
    * - mean ``clk`` and ``ring_clk`` arrival at the registers, at SS
-     - 288.3 ps, 90.7 ps
-     - second whole sign-off, commit 3004271
+     - 310.3 ps, 86.6 ps
+     - third whole sign-off, commit a194106
    * - static IR drop from the M9 straps
-     - 2.06% VDD, 2.20% VSS (limit 3%)
-     - second whole sign-off, commit 3004271
+     - 2.30% VDD, 2.11% VSS (limit 3%)
+     - third whole sign-off, commit a194106
    * - power at TT, ``test=workload``
-     - 112.8 mW, 81.7 mW of it in the macros
-     - second whole sign-off, commit 3004271
+     - 112.4 mW, 81.7 mW of it in the macros
+     - third whole sign-off, commit a194106
    * - power at TT in the full-load and idle windows, and the supply
        current at 0.7 V
-     - 78.5 mW (112 mA) and 2.9 mW (4.2 mA), of which the macros 44.0 mW
+     - 78.1 mW (112 mA) and 2.95 mW (4.2 mA), of which the macros 44.0 mW
        and 2.1 mW
-     - ``make check-power`` on the routed netlist, commit 3004271
+     - ``make check-power`` on the routed netlist, commit a194106
    * - idle over full-load standard-cell power at TT
-     - 2.46% (limit 18%)
-     - ``make check-power`` on the routed netlist, commit 3004271
+     - 2.62% (limit 18%)
+     - ``make check-power`` on the routed netlist, commit a194106
 
 An insertion delay is the range of clock arrival over the sinks at the
 rising edge, with the late derate on the latest and the early derate on the
@@ -67,7 +67,7 @@ earliest. The earliest ``clk`` sinks are SRAM clock pins, which are clocked
 about 40 ps ahead of the registers that launch into them. Sign-off takes
 the macros' power only from their Liberty views and its configuration, and
 the activity from a simulation without cell delays, so the power and the
-IR drop are estimates. The layout's own extraction reads setup 6 to 7 ps
+IR drop are estimates. The layout's own extraction reads setup 4 to 9 ps
 worse at SS than the sign-off's, and the hand-off SPEF is that extraction
 (see Views).
 
@@ -123,9 +123,12 @@ sign-off run fails when they differ from the ones that its layout gives
 
 The constraints of the project source the sign-off command's helper and set
 the port budgets against the mean clock arrival at the registers. The
-hand-off files instead name the register whose clock pin lies nearest that
-mean at both SS and FF as ``-reference_pin``, so that a timer needs nothing
-but the netlist, the parasitics and Liberty. They state their units (ps,
+hand-off files instead name one register for each clock as
+``-reference_pin``, so that a timer needs nothing but the netlist, the
+parasitics and Liberty. ``make views`` extracts the final DEF as sign-off
+does and times each mode and corner in a session of its own, and it names
+the register that sign-off picks nearest the mean in one corner and that
+lies nearest the mean in the other. They state their units (ps,
 fF), which are those of the kit's Liberty, and set every clock propagated.
 
 ``make check-views`` reads the views back. Each SDC file is read in a clean
@@ -134,15 +137,15 @@ alone, at SS and FF, once with the sign-off's extraction of the same layout
 and once with the hand-off SPEF. With the kit's clock-gate view the timer
 passes no clock through a gate whose test enable is held at 1, which leaves
 the registers behind the eight clock gates unclocked in ``shift`` (29,755
-endpoints). The ``shift`` sessions therefore read copies of the kit's
+endpoints on the layout of 3004271, the last time it was counted). The ``shift`` sessions therefore read copies of the kit's
 sequential views without that arc's condition, so that those registers are
 timed as they are in sign-off. The LEF
 and the models are read in the layout tool, the LEF's pins are compared with
 the final DEF, and each model is timed with the ``func`` budgets on its
 ports. ``make check-views-fault`` shows the SDC readback, the model check and
 the pin check failing on a renamed port, a budget that the block can't meet
-and a moved pin. On the layout of commit 3004271 against the second whole
-sign-off it gave:
+and a moved pin. On the layout of commit a194106 against the third whole
+sign-off, with the hand-off SDC of commit b28f8ce, it gave:
 
 .. list-table::
    :header-rows: 1
@@ -153,34 +156,34 @@ sign-off it gave:
      - setup, hold with the hand-off SPEF
      - sign-off's setup, hold
    * - ``func``, SS
-     - +28.15 ps
-     - +30.16 ps
-     - +21.71 ps, +30.16 ps
-     - +28.15 ps, +30.16 ps
+     - +35.32 ps
+     - +24.81 ps
+     - +30.94 ps, +25.79 ps
+     - +35.31 ps, +24.82 ps
    * - ``func``, FF
-     - +212.23 ps
-     - +8.21 ps
-     - +210.41 ps, +8.44 ps
-     - +211.28 ps, +8.21 ps
+     - +219.63 ps
+     - +6.60 ps
+     - +218.41 ps, +7.25 ps
+     - +219.63 ps, +6.60 ps
    * - ``shift``, SS
-     - +6660.40 ps
-     - +30.16 ps
-     - +6645.88 ps, +30.16 ps
-     - +6660.23 ps, +30.16 ps
+     - +6608.01 ps
+     - +24.81 ps
+     - +6594.69 ps, +25.79 ps
+     - +6608.01 ps, +24.82 ps
    * - ``shift``, FF
-     - +6823.69 ps
-     - +8.21 ps
-     - +6817.64 ps, +8.44 ps
-     - +6823.61 ps, +8.21 ps
+     - +6799.55 ps
+     - +6.60 ps
+     - +6793.53 ps, +7.25 ps
+     - +6799.67 ps, +6.60 ps
 
 Every object pattern matched (102 in ``func``, 98 in ``shift``) and
 check_setup was clean in all eight sessions. The ``func`` setup at FF is a
-path from ``tx_tready``, whose slack follows the reference register. Sign-off
-picks one for each corner with its own extraction, and the hand-off file one
-for both with the layout's, which leaves it 0.95 ps from sign-off's here. The
-hand-off SPEF reads setup 6 ps worse than the sign-off's extraction at SS in
-``func`` and 14 ps worse in ``shift``, so a chip-level run on the hand-off
-views is that much pessimistic. The LEF's 580 signal pins agree with the
+path from ``tx_tready``, whose slack follows the reference register. With
+the sign-off's extraction every readback lies within 0.12 ps of the
+sign-off. The hand-off SPEF reads setup 4.4 ps worse than the sign-off's
+extraction at SS in ``func`` and 13.3 ps worse in ``shift``, and hold up to
+1 ps better, so a chip-level run on the hand-off views is that much
+pessimistic for setup. The LEF's 580 signal pins agree with the
 final DEF in name, layer, edge and centre, and its supply pins are VDD and
 VSS. The layout tool reads the LEF as a block of 253.125 x 168.750 um with
 582 pins, and the three models beside it.
@@ -216,7 +219,7 @@ A neighbour that keeps the same bit order along its facing edge avoids
 crossings in the channel between the blocks. The full order of both ports,
 with port, edge, layer and centre of every pin, is in ``views/pin_order.csv``,
 which ``scripts/pin_order.py`` (``make pin-order``) writes from the final DEF.
-The rows below summarize it for the layout of commit 3004271. Coordinates
+The rows below summarize it for the layout of commit a194106. Coordinates
 are pin centres in um from the die's lower left corner.
 
 .. list-table:: Pin rows
@@ -317,9 +320,9 @@ host port's neighbour is adjacent.
 
 The worst slack left inside the block with these budgets is given below at
 SS, as the SS timing model shows it and as the flat sign-off measured it
-(second whole sign-off, commit 3004271). The model is timed by ``make
+(third whole sign-off, commit a194106). The model is timed by ``make
 check-views`` with the budgets counted from the sign-off's mean clock
-arrival at SS (288.3 ps for ``clk``, 90.7 ps for ``ring_clk``). The TT and FF
+arrival at SS (310.3 ps for ``clk``, 86.6 ps for ``ring_clk``). The TT and FF
 models meet every budget as well. The 32 reserved host inputs have no arc,
 and ``scan_en`` and ``scan_mode`` none in ``func``.
 
@@ -332,52 +335,53 @@ and ``scan_en`` and ``scan_mode`` none in ``func``.
      - hold, model
      - hold, flat
    * - host inputs
-     - 182.3 ps
-     - 170.2 ps
-     - 95.5 ps
-     - 64.4 ps
+     - 185.8 ps
+     - 174.3 ps
+     - 67.2 ps
+     - 40.6 ps
    * - ``host_tready``
-     - 271.7 ps
-     - 266.6 ps
-     - 158.9 ps
-     - 167.3 ps
+     - 235.4 ps
+     - 227.6 ps
+     - 233.2 ps
+     - 234.7 ps
    * - transmit outputs
-     - 114.3 ps
-     - 104.5 ps
-     - 92.0 ps
-     - 100.0 ps
+     - 131.6 ps
+     - 133.4 ps
+     - 85.3 ps
+     - 90.5 ps
    * - ``tx_tready``
-     - 67.1 ps
-     - 40.8 ps
-     - 86.7 ps
-     - 62.7 ps
+     - 87.2 ps
+     - 63.3 ps
+     - 85.1 ps
+     - 60.6 ps
    * - ``ring_in_*``
-     - 1789.9 ps
-     - 1786.3 ps
-     - 37.9 ps
-     - 38.6 ps
+     - 1800.5 ps
+     - 1795.1 ps
+     - 34.3 ps
+     - 41.8 ps
    * - ``ring_out_*``
-     - 2112.1 ps
-     - 2097.5 ps
-     - 136.5 ps
-     - 131.7 ps
+     - 2136.9 ps
+     - 2127.6 ps
+     - 133.8 ps
+     - 127.1 ps
    * - ``scan_in``
-     - 360.0 ps
-     - 334.2 ps
-     - 98.4 ps
-     - 68.4 ps
+     - 298.6 ps
+     - 271.3 ps
+     - 96.6 ps
+     - 67.2 ps
    * - ``scan_out``
-     - 367.4 ps
-     - 370.4 ps
-     - 138.5 ps
-     - 145.0 ps
+     - 286.9 ps
+     - 285.9 ps
+     - 136.3 ps
+     - 136.6 ps
 
-At the inputs the model reads up to 31 ps more slack than the flat run,
-for setup and hold alike. That is about the spread that the early and late
-derates put on the clock's insertion delay (10% of 288 ps), which flat timing
-sets apart between the clock and the data and the model's arcs seem not to
-carry. The cause was not traced further. The chip must not spend input slack
-beyond the flat figures, which bind.
+At the ``clk`` inputs the model reads up to 29 ps more slack than the flat
+run, for setup and hold alike. That is about the spread that the early and
+late derates put on the clock's insertion delay (10% of 310 ps), which flat
+timing sets apart between the clock and the data and the model's arcs seem
+not to carry. The cause was not traced further. At ``ring_in_*`` the model
+reads 7.5 ps less hold than the flat run. The chip must not spend input
+slack beyond the lower of the two figures.
 
 Exceptions
 ----------
@@ -390,7 +394,7 @@ delays that give the resets their clocks are constraints, not exceptions.
 The hand-off SDC files keep the same 20 with the comments that give their
 reasons. A bound is a ``set_max_delay -ignore_clock_latency``, counted from
 the clock source. The crossing schemes are those of the crossings check,
-listed in the sign-off configuration, which found 152 crossings, each under
+listed in the sign-off configuration, which found 154 crossings, each under
 its listed scheme, in ``func`` (the check does not search ``shift``).
 
 .. list-table::
@@ -555,21 +559,21 @@ Scan
    * - 0 to 6
      - ``clk``
      - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
-     - 2,300 flops, 2,301 on chains 3 and 6
+     - 2,300 flops, 2,301 on chains 2, 4 and 5
    * - 7
      - ``ring_clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 214 flops
+     - 215 flops
 
 ``scan_en`` high shifts every chain and opens every clock gate.
 ``scan_mode`` high bypasses the reset synchronizers, so ``rst_n`` and
 ``ring_rst_n`` drive the resets directly. Both are 0 in functional
 operation. The chains invert, because the kit's scan flop has only a QN
 output, and the chain report gives the number of inversions on each chain,
-which the tester's patterns must follow. Every flop inverts, so chains 3 and
-6, of odd length, invert from ``scan_in`` to ``scan_out`` and the other six
-do not. Lengths are from the chain report of ``make place`` at commit
-3004271, 16,316 scan flops in all. In ``shift`` the tester drives
+which the tester's patterns must follow. Every flop inverts, so chains 2, 4, 5
+and 7, of odd length, invert from ``scan_in`` to ``scan_out`` and the other
+four do not. Lengths are from the chain report of ``make place`` at commit
+a194106, 16,318 scan flops in all. In ``shift`` the tester drives
 ``scan_in`` and strobes ``scan_out`` within 3 ns of its 10 ns period. After
 stitching, ``scan_out`` follows the last flop of its chain in functional
 operation too, so no functional logic may use it.
