@@ -32,3 +32,4 @@ final_rtl_only,2026-12-20,356596a,6_final,19.7,0.0,8.9,8,0,22624,78740,new RTL o
 final_3,2026-12-20,a194106,6_final,26.7,0.0,7.2,4,0,22417,-,"closure layout: new RTL,  chains by clock branch,  M8 and M9 mesh; slack from the final step's own extraction; router 0 violations; 891 hold buffers of which 378 serve scan inputs alone; leakage at TT 59.6 uW"
 grid_earlier_same_netlist,2026-12-20,a194106,6_final,14.7,0.0,7.6,10,-,-,-,closure netlist with the grid of 3998efb (M8 in the ring only); sign-off grid and IR checks only: drop 2.28% VDD and 2.16% VSS against 2.30% and 2.11% with the mesh
 signoff_closure,2026-12-20,a194106,signoff,35.3,0.0,6.6,4,0,11703,71900,third whole sign-off: SIGNOFF PASS with 30 checks; cell area without macros; IR drop 2.30% VDD and 2.11% VSS; power 112.4 mW at TT with macros
+release_1_0,2026-12-20,f9b3ef6,signoff,35.3,0.0,6.6,4,0,11703,71900,release 1.0: make signoff with the release bars from a clean clone; SIGNOFF PASS with 30 checks; identical final DEF; own checks passed; 68.5 minutes
