@@ -115,6 +115,7 @@ FLOW_SETTINGS = $(wildcard flow/*.mk)
 FLOW_COMMON = $(FLOW_SETTINGS) $(wildcard flow/lib/*.tcl) $(SDC)
 STEP_INPUTS_2_1_floorplan = $(NETLIST) $(wildcard flow/scan_swap.tcl)
 STEP_INPUTS_3_place = $(wildcard flow/scan_stitch.tcl)
+STEP_INPUTS_4_cts = $(wildcard flow/scan_reorder.tcl)
 export DESIGN_NAME NETLIST SDC PLATFORM_DIR THREADS
 
 floorplan: $(PNR_DIR)/2_2_pdn.odb
@@ -322,9 +323,11 @@ check-views-fault:
 # on a missing input. check-faults runs each of them once on a bad input from tests/faults and passes
 # only if every one of them fails there with its own message.
 CHECK_DIR ?= $(BUILD)/checks
-SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
-# The routed netlist once the final step has written it, else the netlist as stitched.
-SCAN_NETLIST ?= $(if $(wildcard $(PNR_DIR)/6_final.v),$(PNR_DIR)/6_final.v,$(PNR_DIR)/scan_stitched.v)
+# The routed netlist once the final step has written it, with the chains as the tree step reordered them, else
+# the netlist and chains as stitched.
+SCAN_ROUTED = $(wildcard $(PNR_DIR)/6_final.v)
+SCAN_CHAINS ?= $(if $(SCAN_ROUTED),$(PNR_DIR)/scan_chains_cts.txt,$(PNR_DIR)/scan_chains.txt)
+SCAN_NETLIST ?= $(if $(SCAN_ROUTED),$(PNR_DIR)/6_final.v,$(PNR_DIR)/scan_stitched.v)
 FLOORPLAN_DEF ?= $(PNR_DIR)/2_1_floorplan.def
 PLACED_DEF ?= $(PNR_DIR)/3_place.def
 SLVT_DESIGNS ?= $(NETLIST) $(PLACED_DEF)

@@ -18,11 +18,19 @@ export MIN_CLOCK_LAYER ?= M4
 export GATE_RADIUS ?= 40
 # SRAM clock ahead of the mean of its launching registers, in ps at the fast corner
 export SRAM_CLOCK_LEAD ?= 40
+# more lead for some macros, as pairs of name pattern and ps
+export SRAM_CLOCK_LEAD_EXTRA ?= u_tx.u_stage_bank_* 15
 export SRAM_TRUNK_BUFFER ?= BUFx12f_ASAP7_75t_L
 # a BUFx4 takes 35 to 56 ps into a macro's clock pin
 export SRAM_LEAF_BUFFER ?= BUFx12f_ASAP7_75t_L
-export SETUP_SLACK_MARGIN ?= 0
-export HOLD_SLACK_MARGIN ?= 5
+# Repair margins in ps. Chip-level timing has read hold inside a block 4 to 6 ps worse than the block alone, and
+# the router takes a few more, so hold repair aims well above sign-off's zero.
+export SETUP_SLACK_MARGIN ?= 15
+export HOLD_SLACK_MARGIN ?= 12
+# hold margin of the host inputs over HOLD_SLACK_MARGIN
+export HOST_HOLD_MARGIN ?= 4
+# cost in um of a scan hop to a clock leaf that is 1 ps later
+export SCAN_LEAF_PENALTY ?= 10
 
 # ROUTING
 # Capacity kept back for detailed routing, by layer. M6 is the only

@@ -282,7 +282,11 @@ dict for {net_name names} $by_gate {
     set macro_net [new_clock_net $block [$leaf getName]_net]
     [$leaf findITerm Y] connect $macro_net
     [$macro findITerm clk] connect $macro_net
-    dict set members $name [dict create launch $launch target [expr {[launch_mean $launch fast] - $lead}]]
+    set extra 0
+    foreach {pattern more} [env_or SRAM_CLOCK_LEAD_EXTRA ""] {
+      if {[string match $pattern $name]} { set extra $more }
+    }
+    dict set members $name [dict create launch $launch target [expr {[launch_mean $launch fast] - $lead - $extra}]]
   }
   set centre [list [expr {int([mean $xs])}] [expr {int([mean $ys])}]]
   set target [mean [lmap {name member} $members { dict get $member target }]]
@@ -355,10 +359,24 @@ puts $report "\nSRAM clock branches after [expr {$pass - 1}] passes, leads in ps
 report_branches $report $trunks
 flush $report
 
+# SCAN ORDER BY CLOCK LEAF
+set flow_dir [file dirname [info script]]
+if {[file exists $flow_dir/scan_reorder.tcl]} {
+  source $flow_dir/scan_reorder.tcl
+  lassign [reorder_scan_chains] leaf_hops_before leaf_hops_after
+  puts $report "\nscan hops between clock leaves: $leaf_hops_before before reordering, $leaf_hops_after after"
+  flush $report
+}
+
 # CONSTRAINTS AGAIN
 # Port budgets follow the tree once it is built, so the flow constraints are read afresh.
 read_constraints
 set_propagated_clock [all_clocks]
+
+# The host inputs get a hold margin of their own, paid from their setup: for the repair below their earliest
+# arrival comes HOST_HOLD_MARGIN earlier than the budget allows.
+set host_hold_margin [env_or HOST_HOLD_MARGIN 0]
+set_input_delay {*}$::outside -min [expr {-$host_hold_margin}] $::host_inputs
 estimate_parasitics -placement
 puts $report "\nafter the tree, before repair"
 puts $report [slack_line slow]

@@ -131,12 +131,13 @@ reason = "the status snapshot is held while its toggle crosses and is captured w
 # FAULTS
 # Each own check once on its bad input from tests/faults. A bad input that is derived from the layout is
 # written over the built file that the check reads, so the check runs with its usual arguments.
+# With the routed netlist present, the shift check reads the chains as the tree step reordered them.
 [[fault]]
 name = "scan_dropped_flop"
-build = "python3 tests/faults/scan_dropped_flop.py build/pnr/scan_chains.txt build/pnr/scan_chains.txt"
+build = "python3 tests/faults/scan_dropped_flop.py build/pnr/scan_chains_cts.txt build/pnr/scan_chains_cts.txt"
 command = "make scan-sim"
 says = "SCAN SHIFT FAIL"
-needs = ["build/pnr/scan_chains.txt", "build/pnr/6_final.v"]
+needs = ["build/pnr/scan_chains_cts.txt", "build/pnr/6_final.v"]
 
 [[fault]]
 name = "floorplan_dropped_flop"
