@@ -184,7 +184,24 @@ module pack (
     end
   end
 
-  assert property (@(posedge clk) disable iff (core_reset) pk_ctx_push |-> (ctx_front_count != 2'd2));
+  // The check is held off until the first core reset has acted, because
+  // the registers it reads are undefined at power-up. The flag is read in
+  // the antecedent, where its sampled value counts, because disable iff
+  // takes current values and would open the check at the edge that sets
+  // the flag. Synthesis reads neither the check nor its flag.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset) reset_seen && pk_ctx_push |-> (ctx_front_count != 2'd2));
+`endif
 
   always_ff @(posedge clk) begin
     if (pk_ctx_push) begin

@@ -196,9 +196,26 @@ module tx_stage (
 
   assign released_end_next = released_end + {6'd0, release_step};
 
-  for (genvar b = 0; b < 4; b++) begin : g_window
-    assert property (@(posedge clk) disable iff (core_reset) buffer_drain[b] |-> (8'(buffer_position[b] - released_end[7:0]) < 8'd32));
+  // The checks are held off until the first core reset has acted, because
+  // the registers they read are undefined at power-up. The flag is read in
+  // the antecedent, where its sampled value counts, because disable iff
+  // takes current values and would open the check at the edge that sets
+  // the flag. Synthesis reads neither the checks nor their flag.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
   end
+
+  for (genvar b = 0; b < 4; b++) begin : g_window
+    assert property (@(posedge clk) disable iff (core_reset) reset_seen && buffer_drain[b] |-> (8'(buffer_position[b] - released_end[7:0]) < 8'd32));
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
