@@ -36,6 +36,10 @@ SIM_GATES = $(SIM_RUN) -nospecify --threads 4 -f $(1) --top $(2)
 SIM_RTL4 = $(SIM_RUN) --threads 4 -f $(1) --top $(2)
 SIM_UNIT = $(SIM_RUN) --threads 2 --timescale 1ns/1ps -f $(1) --top $(2)
 
+# The design module in two states from values drawn by SEED, the testbench around it in four:
+# $(call SIM_RANDOM_START,FILE_LIST,TOP,DESIGN_MODULE,SEED)
+SIM_RANDOM_START = $(SIM_RUN) --threads 1 --timescale 1ns/1ps -f $(1) --top $(2) --two-state=random:$(4) --two-state-module $(3)
+
 # EQUIVALENCE OF THE PLACED NETLIST
 # The reference drops the outputs that the netlist copy drops: $(call REFERENCE_DROP_RUN,TOP,LIBRARIES,OUTPUT,
 # SOURCES,PORTS). The job holds scan_en and scan_mode at 0.
