@@ -28,7 +28,8 @@ help:
 	@echo "make views-commit  copy the hand-off views and the stream ports' pin order into views/"
 	@echo "make check-views   read the hand-off views back and compare them with the layout and the sign-off run"
 	@echo "make report-paths  worst paths and clock branches as sign-off times them (make -j3, SIGNOFF_RUN=run folder)"
-	@echo "make ci         the test command: function checks, flow through placement, equivalence, early sign-off, own checks"
+	@echo "make bench-random  every testbench run from random initial values of the design (RANDOM_START_SEED)"
+	@echo "make ci         the test command: function checks, random start, flow through placement, equivalence, early sign-off, own checks"
 	@echo "make signoff    everything to GDS and views, the whole sign-off run and the own checks"
 	@echo "A stage reruns only when the content of its inputs changes (see the .sha256 file beside each output)."
 
@@ -401,6 +402,47 @@ check-faults:
 	$(call expect_failure,check-floorplan SCAN_CHAINS=$(CHECK_DIR)/faults/scan_chains_shuffled.txt,floorplan_shuffled_chain,FAIL chain branches)
 	$(call expect_failure,check-slvt SLVT_DESIGNS=tests/faults/slvt_heavy.v,slvt_heavy,FAIL slvt)
 	$(call expect_failure,check-reset-x RESET_X_ARGS=tests/faults/reset_never_asserted.f CHECK_DIR=$(CHECK_DIR)/faults,reset_never_asserted,RESET X FAIL)
+	python3 tests/faults/random_start_ungated.py rtl/tx_stage.sv $(CHECK_DIR)/faults/tx_stage.sv
+	$(call expect_failure,bench-random RANDOM_RTL="$(filter-out rtl/tx_stage.sv,$(RTL)) $(CHECK_DIR)/faults/tx_stage.sv" RANDOM_DIR=$(CHECK_DIR)/faults/random_start,random_start_ungated,RANDOM START FAIL)
+
+# RANDOM START
+# Every run of the top-level testbench that design.json lists, with the first clock's period as sign-off adds it,
+# once more with the design's registers and memories drawn from RANDOM_START_SEED as at power-up. Each run must
+# exit 0 and end with BENCH PASS, with no failed assertion. The simulator's options stand in SIM_RANDOM_START of
+# tools/tools.mk. Seed 1 draws a start on which the transmit window check, before it waited for the first core
+# reset, failed in every run.
+RANDOM_DIR ?= $(BUILD)/random_start
+RANDOM_START_SEED = 1
+RANDOM_RTL ?= $(RTL)
+RANDOM_BENCH = tb/sortpack_tb.sv
+.PHONY: bench-random
+
+bench-random:
+	@$(if $(value SIM_RANDOM_START),true,echo "RANDOM START FAIL: SIM_RANDOM_START is not defined in tools/tools.mk"; exit 1)
+	@rm -rf $(RANDOM_DIR)
+	@mkdir -p $(RANDOM_DIR)
+	python3 scripts/sim_models.py --cells $(CELL_MODELS) --out $(RANDOM_DIR)/cells.v $(RANDOM_RTL)
+	printf '%s\n' $(RANDOM_DIR)/cells.v $(MACRO_MODELS) $(RANDOM_RTL) $(RANDOM_BENCH) > $(RANDOM_DIR)/files.f
+	python3 -c 'import json; design = json.load(open("design.json")); period = design["clocks"][0]["period_ns"]; \
+	  print("\n".join(f"{run} +period_ns={period}" for run in design["bench"]["plusargs"]))' > $(RANDOM_DIR)/runs.txt
+	@runs=$$(grep -c . $(RANDOM_DIR)/runs.txt); passed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/ *+period_ns=[^ ]*//; s/+//g; s/ /,/g'); \
+	  log=$(RANDOM_DIR)/$$name.log; \
+	  $(call SIM_RANDOM_START,$(RANDOM_DIR)/files.f,$(basename $(notdir $(RANDOM_BENCH))),$(DESIGN_NAME),$(RANDOM_START_SEED)) $$args \
+	    < /dev/null > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" && ! grep -qE "BENCH FAIL|^ERROR" $$log; then \
+	    passed=$$((passed + 1)); echo "random start $$name PASS"; \
+	  else \
+	    reason=$$(grep -m1 -A1 -E "BENCH FAIL|^ERROR" $$log | tr -s " \n" " "); \
+	    echo "random start $$name FAIL (exit $$status): $${reason:-no BENCH PASS on the last line}"; \
+	  fi; \
+	done < $(RANDOM_DIR)/runs.txt; \
+	if [ $$runs -gt 0 ] && [ $$passed -eq $$runs ]; then \
+	  echo "RANDOM START PASS: $$passed of $$runs runs, seed $(RANDOM_START_SEED)"; \
+	else \
+	  echo "RANDOM START FAIL: $$passed of $$runs runs passed, seed $(RANDOM_START_SEED)"; exit 1; \
+	fi
 
 # UNIT TESTBENCH
 # The crossbar and prefetch testbench, in the simulator with four states and in Verilator. Both runs must end
@@ -436,11 +478,12 @@ check-refill:
 	@echo "BENCH PASS"
 
 # CONTINUOUS INTEGRATION
-# Five steps in order: the function checks of sign-off, the flow through placement, equivalence of the placed
-# netlist with the RTL, the early sign-off run on the placed DEF, and the project's own checks. Each step is a
-# target of its own with its log in CI_DIR. The first failure stops the run, and the last line counts the steps.
+# Six steps in order: the function checks of sign-off, the testbench from random initial values, the flow through
+# placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the
+# project's own checks. Each step is a target of its own with its log in CI_DIR. The first failure stops the run,
+# and the last line counts the steps.
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-function ci-place ci-equiv ci-early ci-checks
+CI_STEPS = ci-function ci-random ci-place ci-equiv ci-early ci-checks
 CI_TOOLS = $(SYNTH) $(LAYOUT) $(SIM) $(EQUIV) $(SIGNOFF) verilator openroad
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
@@ -475,6 +518,12 @@ endef
 
 ci-function:
 	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function,PARTIAL|PASS)
+
+ci-random:
+	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory bench-random > $(CI_DIR)/random.log 2>&1 || { cat $(CI_DIR)/random.log; exit 1; }
+	@grep -E "^random start|^RANDOM START" $(CI_DIR)/random.log
+	@tail -1 $(CI_DIR)/random.log | grep -q "^RANDOM START PASS" || { echo "ci: the last line of $(CI_DIR)/random.log is no RANDOM START PASS"; exit 1; }
 
 ci-early: $(PNR_DIR)/3_place.odb
 	$(call signoff_step,--early $(PNR_DIR)/3_place.def,early,PARTIAL)
