@@ -1277,6 +1277,12 @@ below by these names.
      - random sizes, address patterns, back-pressure and configuration, with
        ring traffic for other nodes
 
+The same twelve runs are repeated in CI from a random start, as silicon
+powers up: every register and memory word of the design is drawn from seed 1
+while the testbench starts as usual (``make bench-random``). The assertions
+in pack and the transmit stage count only from the first edge after the
+first core reset, since the state they read is undefined before it.
+
 The crossbar unit testbench (``bank_xbar_tb``, run by ``make check-refill``
 in the simulator and in Verilator) puts ``bank_xbar`` and ``prefetch`` on
 one clock. It measures the refill latency of every leaf and bank pair
@@ -1323,9 +1329,13 @@ Our own checks cover what sign-off does not measure.
      - idle standard-cell power at most 18% of full load at TT, with the
        activity of ``test=workload``, on the routed netlist with its
        parasitics when it exists and on the placed netlist otherwise
+   * - random start
+     - ``make bench-random``
+     - all twelve testbench runs pass with the design's registers and
+       memories drawn from seed 1
 
-``make ci`` runs the sign-off function checks, the flow through placement,
-the equivalence of the placed netlist, the early sign-off on the placed
+``make ci`` runs the sign-off function checks, the testbench from a random
+start, the flow through placement, the equivalence of the placed netlist, the early sign-off on the placed
 design and our own checks. ``make signoff`` builds the GDS and the views,
 runs the whole sign-off (``signoff run signoff/sortpack.toml``, with the
 targets in the locked limits file) and then our own checks.
