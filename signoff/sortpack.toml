@@ -167,6 +167,13 @@ command = "make check-slvt"
 says = "FAIL slvt"
 needs = ["build/synth/sortpack.v", "build/pnr/3_place.def"]
 
+# The transmit window check as it was before it waited for the first core reset.
+[[fault]]
+name = "random_start_ungated"
+build = "python3 tests/faults/random_start_ungated.py rtl/tx_stage.sv rtl/tx_stage.sv"
+command = "make bench-random"
+says = "RANDOM START FAIL"
+
 # The check reads its plusargs from RESET_X_ARGS, so the bad copy's Makefile defaults to the fault's file.
 [[fault]]
 name = "reset_never_asserted"
