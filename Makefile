@@ -328,6 +328,8 @@ CHECK_DIR ?= $(BUILD)/checks
 # the netlist and chains as stitched.
 SCAN_ROUTED = $(wildcard $(PNR_DIR)/6_final.v)
 SCAN_CHAINS ?= $(if $(SCAN_ROUTED),$(PNR_DIR)/scan_chains_cts.txt,$(PNR_DIR)/scan_chains.txt)
+# The floorplan check reads the placed design, so it takes the chains as stitched there.
+FLOORPLAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 SCAN_NETLIST ?= $(if $(SCAN_ROUTED),$(PNR_DIR)/6_final.v,$(PNR_DIR)/scan_stitched.v)
 FLOORPLAN_DEF ?= $(PNR_DIR)/2_1_floorplan.def
 PLACED_DEF ?= $(PNR_DIR)/3_place.def
@@ -358,7 +360,7 @@ scan-sim:
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --floorplan-def $(FLOORPLAN_DEF) --placed-def $(PLACED_DEF) \
-	  --config flow/config.mk --chains $(SCAN_CHAINS) --rtl $(RTL_DIR) --top $(DESIGN_NAME) --lef $(CHECK_LEFS)
+	  --config flow/config.mk --chains $(FLOORPLAN_CHAINS) --rtl $(RTL_DIR) --top $(DESIGN_NAME) --lef $(CHECK_LEFS)
 
 # Hold buffers that serve scan inputs alone, hops between gated clock branches along each chain, cell area and
 # leakage at TT of one layout stage. The routed stage is timed with its SPEF, others with placement estimates.
@@ -398,11 +400,12 @@ check-faults:
 	@mkdir -p $(CHECK_DIR)/faults
 	python3 tests/faults/scan_dropped_flop.py $(SCAN_CHAINS) $(CHECK_DIR)/faults/scan_chains.txt
 	python3 tests/faults/floorplan_turned_macro.py $(PLACED_DEF) $(CHECK_DIR)/faults/3_place.def
-	python3 tests/faults/scan_shuffled_chain.py $(SCAN_CHAINS) $(CHECK_DIR)/faults/scan_chains_shuffled.txt
+	python3 tests/faults/scan_dropped_flop.py $(FLOORPLAN_CHAINS) $(CHECK_DIR)/faults/floorplan_chains.txt
+	python3 tests/faults/scan_shuffled_chain.py $(FLOORPLAN_CHAINS) $(CHECK_DIR)/faults/scan_chains_shuffled.txt
 	$(call expect_failure,scan-sim SCAN_CHAINS=$(CHECK_DIR)/faults/scan_chains.txt CHECK_DIR=$(CHECK_DIR)/faults,scan_dropped_flop,SCAN SHIFT FAIL)
-	$(call expect_failure,check-floorplan SCAN_CHAINS=$(CHECK_DIR)/faults/scan_chains.txt,floorplan_dropped_flop,FAIL chain membership)
+	$(call expect_failure,check-floorplan FLOORPLAN_CHAINS=$(CHECK_DIR)/faults/floorplan_chains.txt,floorplan_dropped_flop,FAIL chain membership)
 	$(call expect_failure,check-floorplan PLACED_DEF=$(CHECK_DIR)/faults/3_place.def,floorplan_turned_macro,FAIL macro orientation)
-	$(call expect_failure,check-floorplan SCAN_CHAINS=$(CHECK_DIR)/faults/scan_chains_shuffled.txt,floorplan_shuffled_chain,FAIL chain branches)
+	$(call expect_failure,check-floorplan FLOORPLAN_CHAINS=$(CHECK_DIR)/faults/scan_chains_shuffled.txt,floorplan_shuffled_chain,FAIL chain branches)
 	$(call expect_failure,check-slvt SLVT_DESIGNS=tests/faults/slvt_heavy.v,slvt_heavy,FAIL slvt)
 	$(call expect_failure,check-reset-x RESET_X_ARGS=tests/faults/reset_never_asserted.f CHECK_DIR=$(CHECK_DIR)/faults,reset_never_asserted,RESET X FAIL)
 	python3 tests/faults/random_start_ungated.py rtl/tx_stage.sv $(CHECK_DIR)/faults/tx_stage.sv

@@ -30,16 +30,14 @@ def main():
         sys.exit("reference_pick: the corners measure different clocks")
 
     # Sign-off picks the register nearest the mean in each corner's session. One SDC serves every corner,
-    # so it names one of those picks, the one whose largest distance from the mean over the corners is
-    # smallest. A register of another branch at the same mean shares less of the tree with the port
-    # registers, and the pessimism removed on the common path then differs from sign-off's.
+    # so it names the register whose largest distance from the mean over the corners is smallest. Either
+    # corner's own pick can lie over a picosecond from the mean in the other corner.
     lines = []
     for clock in sorted(clocks):
         common = set.intersection(*(set(pins.get(clock, {})) for _, pins in corners))
         if not common:
             sys.exit(f"reference_pick: no register of {clock} is measured in every corner")
-        picks = {min(common, key=lambda pin: (abs(pins[clock][pin] - means[clock]), pin)) for means, pins in corners}
-        ranked = sorted((max(abs(pins[clock][pin] - means[clock]) for means, pins in corners), pin) for pin in picks)
+        ranked = sorted((max(abs(pins[clock][pin] - means[clock]) for means, pins in corners), pin) for pin in common)
         distance, pin = ranked[0]
         lines.append(f"{clock} {pin} {distance * 1e12:.3f}")
         print(f"reference {clock}: {pin}, at most {distance * 1e12:.3f} ps from the mean in {len(corners)} corners")
