@@ -294,9 +294,11 @@ check-views-lef:
 	@grep "^check-views" $(CHECK_VIEWS_DIR)/read_views.log
 	@python3 scripts/check_views.py pins --lef $(CHECK_VIEWS_LEF) --def $(PNR_DIR)/6_final.def --macro $(DESIGN_NAME)
 
-# Each model in the timer, with the func budgets on its ports against the mean clock arrival of the sign-off run,
-# beside the flat sign-off's port slack.
+# Each model in the timer, with the func budgets on its ports against the mean clock arrival of the sign-off run.
+# Every budget must be met, and no port group may read more setup or hold slack than in the flat sign-off
+# timing of the same corner, beyond CHECK_VIEWS_TOLERANCE_PS.
 CHECK_VIEWS_CONFIG ?= $(SIGNOFF_CONFIG) signoff/$(DESIGN_NAME).limits.toml
+CHECK_VIEWS_MODELS ?= $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
 check-views-models:
 	@mkdir -p $(CHECK_VIEWS_DIR)/models
@@ -304,17 +306,20 @@ check-views-models:
 	  --config $(CHECK_VIEWS_CONFIG) --sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
 	  --reference $(SIGNOFF_RUN)/report.json \
 	  --signoff $(SIGNOFF_RUN) --out $(CHECK_VIEWS_DIR)/models --corners SS TT FF \
-	  --models $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+	  --models $(CHECK_VIEWS_MODELS) --tolerance $(CHECK_VIEWS_TOLERANCE_PS) \
 	  --libs $(SLOW_LIB_FILES) --libs $(TYPICAL_LIB_FILES) --libs $(FAST_LIB_FILES)
 
 # Bad inputs: a port renamed in a copy of the func SDC, which the readback must find unmatched, a host input
-# budget that the models can't meet, and a pin moved in a copy of the LEF, which the pin check must find.
+# budget that the models can't meet, an SS model whose tx_tready hold arc reads 5 ps more slack than the block,
+# and a pin moved in a copy of the LEF, which the pin check must find.
 check-views-fault:
 	@mkdir -p $(CHECK_DIR)/faults/views
 	python3 tests/faults/handoff_sdc_renamed_port.py $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(CHECK_DIR)/faults/views/$(DESIGN_NAME)_func.sdc
 	$(call expect_failure,check-views-session-func-SS-signoff CHECK_VIEWS_SDC_DIR=$(CHECK_DIR)/faults/views CHECK_VIEWS_DIR=$(CHECK_DIR)/faults/views,handoff_sdc_renamed_port,matches nothing)
 	python3 tests/faults/lef_moved_pin.py $(VIEWS_DIR)/$(DESIGN_NAME).lef $(CHECK_DIR)/faults/views/$(DESIGN_NAME).lef
 	$(call expect_failure,check-views-models CHECK_VIEWS_CONFIG="tests/faults/port_budget_tight.toml $(CHECK_VIEWS_CONFIG)" CHECK_VIEWS_DIR=$(CHECK_DIR)/faults/views,port_budget_tight,misses the setup budget of host inputs)
+	python3 tests/faults/model_kind_hold.py $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(CHECK_DIR)/faults/views/$(DESIGN_NAME)_slow.lib
+	$(call expect_failure,check-views-models CHECK_VIEWS_MODELS="$(CHECK_DIR)/faults/views/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_typical.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib" CHECK_VIEWS_DIR=$(CHECK_DIR)/faults/views,model_kind_hold,SS model reads .* more hold slack than flat sign-off at tx_tready)
 	$(call expect_failure,check-views-lef CHECK_VIEWS_LEF=$(CHECK_DIR)/faults/views/$(DESIGN_NAME).lef CHECK_VIEWS_DIR=$(CHECK_DIR)/faults/views,lef_moved_pin,FAIL: pin host_tdata)
 
 # DFT AND CHECKS

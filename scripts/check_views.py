@@ -129,9 +129,10 @@ def port_clocks(sdc):
 
 
 def budget_of(entries, port, direction):
+    # Brackets in a name are bus indices, not a character class.
     key = "input_ns" if direction == "input" else "output_ns"
     for entry in entries:
-        if fnmatch.fnmatchcase(port, entry["name"]) and key in entry:
+        if glob(entry["name"]).match(port) and key in entry:
             return entry[key]
     return None
 
@@ -175,6 +176,90 @@ GROUPS = {
 }
 
 
+def model_top(ports, macro):
+    """A wrapper that instantiates the model, so that its pins are the design's ports."""
+    lines = [f"module {macro}_model ({', '.join(name for _, name, _, _, _ in ports)});"]
+    for direction, name, msb, lsb, _ in ports:
+        lines.append(f"  {direction} {f'[{msb}:{lsb}] ' if msb else ''}{name};")
+    lines.append(f"  {macro} u_block ({', '.join(f'.{name}({name})' for _, name, _, _, _ in ports)});")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def model_constraints(ports, entries, skipped, clocks, periods, arrival):
+    """The SDC lines that put the func budgets on a model's ports, the budgeted (direction, port) pairs and
+    the ports that have a budget but no clock."""
+    # The budgets count from the mean clock arrival at the registers. The model's arcs count from the block's
+    # clock pin, so the external delays take that arrival in.
+    sdc = [
+        f"create_clock -name clk -period {periods['clk']:g} [get_ports clk]",
+        f"create_clock -name ring_clk -period {periods['ring_clk']:g} [get_ports ring_clk]",
+        "set_clock_uncertainty -setup 27 [all_clocks]",
+        "set_clock_uncertainty -hold 8 [all_clocks]",
+        "set_propagated_clock [all_clocks]",
+        "set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]",
+        "set_load 4 [all_outputs]",
+    ]
+    budgeted, unclocked = [], []
+    for direction, name, _, _, bits in ports:
+        for bit in bits:
+            window = budget_of(entries, bit, direction)
+            if window is None or bit in skipped:
+                continue
+            clock = next((name for pattern, name in clocks if pattern.match(bit)), None)
+            if clock is None:
+                unclocked.append(bit)
+                continue
+            shift = arrival[clock]
+            if direction == "input":
+                sdc.append(f"set_input_delay -clock {clock} -max {window[1] * 1000 + shift:.3f} [get_ports {{{bit}}}]")
+                sdc.append(f"set_input_delay -clock {clock} -min {window[0] * 1000 + shift:.3f} [get_ports {{{bit}}}]")
+            else:
+                sdc.append(f"set_output_delay -clock {clock} -max {window[1] * 1000 - shift:.3f} [get_ports {{{bit}}}]")
+                sdc.append(f"set_output_delay -clock {clock} -min {window[0] * 1000 - shift:.3f} [get_ports {{{bit}}}]")
+            budgeted.append((direction, bit))
+    return sdc, budgeted, unclocked
+
+
+def time_model(out, tag, libraries, model, macro, budgeted, edges=False):
+    """Worst slack in ps of each budgeted port and delay side, or of each port, edge and side with edges, from
+    an sta session on the model. Returns the exit status, the slacks (None where no path) and the log."""
+    script = [f"read_liberty {library}" for library in libraries] + [
+        f"read_liberty {model}",
+        f"read_verilog {out / 'model_top.v'}",
+        f"link_design {macro}_model",
+        f"read_sdc {out / f'model_{tag}.sdc'}",
+        "foreach {direction port} {" + " ".join(f"{d} {{{p}}}" for d, p in budgeted) + "} {",
+        "  set way [expr {$direction eq \"input\" ? \"from\" : \"to\"}]",
+        f"  foreach edge {{{'rise fall' if edges else 'any'}}} {{",
+        "    set flag [expr {$edge eq \"any\" ? \"-$way\" : \"-${edge}_$way\"}]",
+        "    foreach delay {max min} {",
+        "      if {$edge eq \"any\"} {",
+        "        set ends [find_timing_paths $flag [get_ports $port] -path_delay $delay]",
+        "        set slack [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : \"none\"}]",
+        "      } else {",
+        "        set slack [get_property [get_ports $port] slack_${delay}_$edge]",
+        "        if {![string is double -strict $slack] || abs($slack) > 1e6} { set slack none }",
+        "      }",
+        "      puts \"model $delay $port $edge $slack\"",
+        "    }",
+        "  }",
+        "}",
+    ]
+    (out / f"model_{tag}.tcl").write_text("\n".join(script) + "\n")
+    log = out / f"model_{tag}.log"
+    with log.open("w") as handle:
+        status = subprocess.run(["sta", "-no_splash", "-threads", "1", "-exit", str(out / f"model_{tag}.tcl")],
+                                stdout=handle, stderr=subprocess.STDOUT).returncode
+    slacks = {}
+    for line in log.read_text().splitlines():
+        words = line.split()
+        if len(words) == 5 and words[0] == "model":
+            key = (words[2], words[3], words[1]) if edges else (words[2], words[1])
+            slacks[key] = None if words[4] == "none" else float(words[4])
+    return status, slacks, log
+
+
 def check_models(args):
     entries = budgets(args.config, "func")
     skipped = exempt(args.config)
@@ -183,75 +268,19 @@ def check_models(args):
     clocks = port_clocks(args.sdc)
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-
-    # WRAPPER
-    lines = [f"module {args.macro}_model ({', '.join(name for _, name, _, _, _ in ports)});"]
-    for direction, name, msb, lsb, _ in ports:
-        lines.append(f"  {direction} {f'[{msb}:{lsb}] ' if msb else ''}{name};")
-    lines.append(f"  {args.macro} u_block ({', '.join(f'.{name}({name})' for _, name, _, _, _ in ports)});")
-    lines.append("endmodule")
-    (out / "model_top.v").write_text("\n".join(lines) + "\n")
+    (out / "model_top.v").write_text(model_top(ports, args.macro))
+    periods = {clock: figures[f"period_{clock}_ns"] * 1000 for clock in ("clk", "ring_clk")}
 
     results = {}
     for corner, model, libraries in zip(args.corners, args.models, args.libs):
-        # CONSTRAINTS
-        # The budgets count from the mean clock arrival at the registers, which sign-off measured at this corner.
-        # The model's arcs count from the block's clock pin, so the external delays take that arrival in.
+        # The budgets count from the mean clock arrival that sign-off measured at this corner.
         arrival = {clock: figures[f"clock_arrival_{clock}_func_{corner}_ns"] * 1000 for clock in ("clk", "ring_clk")}
-        sdc = [
-            f"create_clock -name clk -period {figures['period_clk_ns'] * 1000:g} [get_ports clk]",
-            f"create_clock -name ring_clk -period {figures['period_ring_clk_ns'] * 1000:g} [get_ports ring_clk]",
-            "set_clock_uncertainty -setup 27 [all_clocks]",
-            "set_clock_uncertainty -hold 8 [all_clocks]",
-            "set_propagated_clock [all_clocks]",
-            "set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]",
-            "set_load 4 [all_outputs]",
-        ]
-        budgeted = []
-        for direction, name, _, _, bits in ports:
-            for bit in bits:
-                window = budget_of(entries, bit, direction)
-                if window is None or bit in skipped:
-                    continue
-                clock = next((name for pattern, name in clocks if pattern.match(bit)), None)
-                if clock is None:
-                    fail(f"{bit} has a budget but no external delay in {args.sdc}")
-                    continue
-                shift = arrival[clock]
-                if direction == "input":
-                    sdc.append(f"set_input_delay -clock {clock} -max {window[1] * 1000 + shift:.3f} [get_ports {{{bit}}}]")
-                    sdc.append(f"set_input_delay -clock {clock} -min {window[0] * 1000 + shift:.3f} [get_ports {{{bit}}}]")
-                else:
-                    sdc.append(f"set_output_delay -clock {clock} -max {window[1] * 1000 - shift:.3f} [get_ports {{{bit}}}]")
-                    sdc.append(f"set_output_delay -clock {clock} -min {window[0] * 1000 - shift:.3f} [get_ports {{{bit}}}]")
-                budgeted.append((direction, bit))
+        sdc, budgeted, unclocked = model_constraints(ports, entries, skipped, clocks, periods, arrival)
+        for bit in unclocked:
+            fail(f"{bit} has a budget but no external delay in {args.sdc}")
         (out / f"model_{corner}.sdc").write_text("\n".join(sdc) + "\n")
 
-        # TIMING
-        script = [f"read_liberty {library}" for library in libraries] + [
-            f"read_liberty {model}",
-            f"read_verilog {out / 'model_top.v'}",
-            f"link_design {args.macro}_model",
-            f"read_sdc {out / f'model_{corner}.sdc'}",
-            "foreach {direction port} {" + " ".join(f"{d} {{{p}}}" for d, p in budgeted) + "} {",
-            "  set side [expr {$direction eq \"input\" ? \"-from\" : \"-to\"}]",
-            "  foreach delay {max min} {",
-            "    set ends [find_timing_paths $side [get_ports $port] -path_delay $delay]",
-            "    if {![llength $ends]} { puts \"model $delay $port none\"; continue }",
-            "    puts \"model $delay $port [sta::time_sta_ui [[lindex $ends 0] slack]]\"",
-            "  }",
-            "}",
-        ]
-        (out / f"model_{corner}.tcl").write_text("\n".join(script) + "\n")
-        log = out / f"model_{corner}.log"
-        with log.open("w") as handle:
-            status = subprocess.run(["sta", "-no_splash", "-threads", "1", "-exit", str(out / f"model_{corner}.tcl")],
-                                    stdout=handle, stderr=subprocess.STDOUT).returncode
-        slacks = {}
-        for line in log.read_text().splitlines():
-            words = line.split()
-            if len(words) == 4 and words[0] == "model":
-                slacks[(words[2], words[1])] = None if words[3] == "none" else float(words[3])
+        status, slacks, log = time_model(out, corner, libraries, model, args.macro, budgeted)
         if status != 0 or len(slacks) != 2 * len(budgeted):
             fail(f"the {corner} model session ended with {status} and timed {len(slacks)} of {2 * len(budgeted)} port checks ({log})")
         missing = sorted({port for (port, _), slack in slacks.items() if slack is None})
@@ -265,6 +294,8 @@ def check_models(args):
           + ", ".join(f"{sum(1 for kind in skipped.values() if kind == name)} {name}" for name in kinds))
     for corner in args.corners:
         tsv = pathlib.Path(args.signoff) / "timing" / "func" / corner / "sta.tsv"
+        if not tsv.exists():
+            fail(f"no flat sign-off timing at {corner} ({tsv})")
         flat = flat_slack(tsv, GROUPS) if tsv.exists() else {}
         for group, (patterns, direction) in GROUPS.items():
             row = []
@@ -275,6 +306,12 @@ def check_models(args):
                 if model is not None and model < 0:
                     fail(f"{corner} model misses the {check} budget of {group} by {-model:.1f} ps")
                 flat_value = flat.get((group, side))
+                # A chip times the block by its model, so the model may never read more slack than flat timing.
+                if model is not None and flat_value is None:
+                    fail(f"{corner}: the flat sign-off has no {check} path at {group}")
+                elif model is not None and model > flat_value + args.tolerance:
+                    fail(f"{corner} model reads {model - flat_value:.1f} ps more {check} slack than flat sign-off "
+                         f"at {group} ({model:.1f} ps against {flat_value:.1f} ps)")
                 row.append(f"{check} {'-' if model is None else f'{model:.1f}'} ps "
                            f"(flat sign-off {'-' if flat_value is None else f'{flat_value:.1f}'} ps)")
             print(f"check-views model {corner} {group}: {', '.join(row)}")
@@ -298,6 +335,7 @@ def main():
     models.add_argument("--corners", nargs="+", required=True)
     models.add_argument("--models", nargs="+", required=True)
     models.add_argument("--libs", nargs="+", action="append", required=True, help="kit Liberty of each corner")
+    models.add_argument("--tolerance", type=float, default=1.0, help="ps of slack that a model may read above flat")
     args = parser.parse_args()
     if args.command == "pins":
         check_pins(args)
