@@ -31,9 +31,9 @@ layout under test gives. The netlist, the SPEF and the GDS stay build products
 
 CONTENTS = {
     ".lef": ("abstract with pins, obstructions and supply straps", "flow/views.tcl"),
-    "_slow.lib": ("timing model at SS", "flow/views.tcl"),
-    "_typical.lib": ("timing model at TT", "flow/views.tcl"),
-    "_fast.lib": ("timing model at FF", "flow/views.tcl"),
+    "_slow.lib": ("timing model at SS", "flow/views.tcl and scripts/model_arcs.py"),
+    "_typical.lib": ("timing model at TT", "flow/views.tcl and scripts/model_arcs.py"),
+    "_fast.lib": ("timing model at FF", "flow/views.tcl and scripts/model_arcs.py"),
     "_func.sdc": ("functional constraints, every value resolved", "flow/handoff_sdc.tcl"),
     "_shift.sdc": ("scan shift constraints, every value resolved", "flow/handoff_sdc.tcl"),
     "pin_order.csv": ("order of the host and transmit pins along their edges", "scripts/pin_order.py"),
@@ -72,7 +72,8 @@ def main():
             raise SystemExit(f"commit_views: {path} is missing")
         contents, writer = describe(name)
         digest = hashlib.sha256(path.read_bytes()).hexdigest()[:16]
-        rows.append(f"   * - ``{name}``\n     - {contents}\n     - ``{writer}``\n     - ``{digest}``")
+        writers = " and ".join(f"``{script}``" for script in writer.split(" and "))
+        rows.append(f"   * - ``{name}``\n     - {contents}\n     - {writers}\n     - ``{digest}``")
     (out / "README.rst").write_text(README.format(built=args.built, commit=args.commit, rows="\n".join(rows)))
     print(f"commit_views: {len(args.files)} views copied to {out}, README for commit {args.commit}")
     return 0
