@@ -100,9 +100,10 @@ sign-off run fails when they differ from the ones that its layout gives
    * - Liberty
      - timing model of the block at SS (0.63 V, 100 C), TT and FF, one file
        for each (``views/sortpack_slow.lib``, ``_typical.lib``,
-       ``_fast.lib``), written from the ``func`` constraints without their
-       driving cells, since a driving cell on the clock port would enter
-       every arc of the model
+       ``_fast.lib``), timed on sign-off's extraction and written from the
+       ``func`` constraints without their driving cells, since a driving
+       cell on the clock port would enter every arc of the model, with the
+       port arcs then set to the flat timing (see Port timing)
      - ``make views``
    * - netlist
      - the final netlist with scan flops and stitched chains, without
@@ -142,10 +143,12 @@ sequential views without that arc's condition, so that those registers are
 timed as they are in sign-off. The LEF
 and the models are read in the layout tool, the LEF's pins are compared with
 the final DEF, and each model is timed with the ``func`` budgets on its
-ports. ``make check-views-fault`` shows the SDC readback, the model check and
-the pin check failing on a renamed port, a budget that the block can't meet
-and a moved pin. On the layout of commit a194106 against the third whole
-sign-off, with the hand-off SDC of commit b28f8ce, it gave:
+ports and compared with the flat sign-off (see Port timing). ``make
+check-views-fault`` shows the SDC readback, the model check and the pin check
+failing on a renamed port, a budget that the block can't meet, a model with
+one hold arc 5 ps kinder than the block and a moved pin. On the layout of
+commit a194106 against the third whole sign-off, with the hand-off SDC of
+commit b28f8ce, it gave:
 
 .. list-table::
    :header-rows: 1
@@ -318,70 +321,82 @@ Hold is checked at FF with a minimum external delay of zero. The transmit
 budget is the larger one because the queues are across the NIC, while the
 host port's neighbour is adjacent.
 
-The worst slack left inside the block with these budgets is given below at
-SS, as the SS timing model shows it and as the flat sign-off measured it
-(third whole sign-off, commit a194106). The model is timed by ``make
-check-views`` with the budgets counted from the sign-off's mean clock
-arrival at SS (310.3 ps for ``clk``, 86.6 ps for ``ring_clk``). The TT and FF
-models meet every budget as well. The 32 reserved host inputs have no arc,
-and ``scan_en`` and ``scan_mode`` none in ``func``.
+The timing models are written by the layout tool from the ``func``
+constraints and then get their port arcs set to the block's flat timing, both
+in ``make views``. For every port, edge and check a model reads the lower of
+two figures: the flat slack as sign-off measures it on its own extraction,
+and the slack of the block's own derated paths with the budget counted from
+the mean clock arrival. Sign-off counts each budget from a reference
+register's late arrival for setup and its early arrival for hold, so the first
+figure is the lower one at the inputs and the second at the outputs. The
+models are therefore no kinder than flat timing at any port, and ``make
+check-views`` fails where a model reads more than 1 ps more setup or hold
+slack than the flat sign-off of any port group at SS, TT or FF.
 
-.. list-table::
+The worst slack left inside the block with these budgets is given below, as
+the models show it and as the flat sign-off measured it. The models are
+timed by ``make check-views`` with the budgets counted from the sign-off's
+mean clock arrival (310.3 ps for ``clk`` and 86.6 ps for ``ring_clk`` at SS,
+181.3 ps and 48.1 ps at FF). The figures come from ``make views`` and ``make
+check-views`` on the layout of commit a194106 against the release 1.0
+sign-off run (run record "Timing models: port arcs against flat timing"),
+and will be measured again on the next layout. The 32 reserved host inputs
+have no arc, and ``scan_en`` and ``scan_mode`` none in ``func``.
+
+.. list-table:: Worst slack, model / flat (ps)
    :header-rows: 1
 
    * - ports
-     - setup, model
-     - setup, flat
-     - hold, model
-     - hold, flat
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
    * - host inputs
-     - 185.8 ps
-     - 174.3 ps
-     - 67.2 ps
-     - 40.6 ps
+     - 174.3 / 174.3
+     - 40.6 / 40.6
+     - 352.3 / 352.3
+     - 11.1 / 11.1
    * - ``host_tready``
-     - 235.4 ps
-     - 227.6 ps
-     - 233.2 ps
-     - 234.7 ps
+     - 202.0 / 227.6
+     - 209.2 / 234.7
+     - 341.8 / 356.0
+     - 109.1 / 123.2
    * - transmit outputs
-     - 131.6 ps
-     - 133.4 ps
-     - 85.3 ps
-     - 90.5 ps
+     - 107.8 / 133.4
+     - 65.0 / 90.5
+     - 239.8 / 253.9
+     - 29.1 / 43.2
    * - ``tx_tready``
-     - 87.2 ps
-     - 63.3 ps
-     - 85.1 ps
-     - 60.6 ps
+     - 63.3 / 63.3
+     - 60.6 / 60.6
+     - 219.6 / 219.6
+     - 31.1 / 31.1
    * - ``ring_in_*``
-     - 1800.5 ps
-     - 1795.1 ps
-     - 34.3 ps
-     - 41.8 ps
+     - 1795.1 / 1795.1
+     - 41.8 / 41.8
+     - 2150.8 / 2150.8
+     - 14.5 / 14.5
    * - ``ring_out_*``
-     - 2136.9 ps
-     - 2127.6 ps
-     - 133.8 ps
-     - 127.1 ps
+     - 2120.0 / 2127.6
+     - 119.5 / 127.1
+     - 2308.3 / 2312.2
+     - 51.2 / 55.1
    * - ``scan_in``
-     - 298.6 ps
-     - 271.3 ps
-     - 96.6 ps
-     - 67.2 ps
+     - 271.3 / 271.3
+     - 67.2 / 67.2
+     - 447.9 / 447.9
+     - 22.3 / 22.3
    * - ``scan_out``
-     - 286.9 ps
-     - 285.9 ps
-     - 136.3 ps
-     - 136.6 ps
+     - 260.3 / 285.9
+     - 111.0 / 136.6
+     - 444.9 / 459.1
+     - 47.3 / 61.4
 
-At the ``clk`` inputs the model reads up to 29 ps more slack than the flat
-run, for setup and hold alike. That is about the spread that the early and
-late derates put on the clock's insertion delay (10% of 310 ps), which flat
-timing sets apart between the clock and the data and the model's arcs seem
-not to carry. The cause was not traced further. At ``ring_in_*`` the model
-reads 7.5 ps less hold than the flat run. The chip must not spend input
-slack beyond the lower of the two figures.
+At the inputs the models equal the flat sign-off. At the outputs they read
+less by the reference register's offset from the mean, 25.6 ps for ``clk``
+and 7.6 ps for ``ring_clk`` at SS and 14.1 ps and 3.9 ps at FF. The TT
+model is built and checked the same way and meets every budget as well. The
+chip can take the models' figures as they are.
 
 Exceptions
 ----------

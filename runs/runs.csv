@@ -33,3 +33,4 @@ final_3,2026-12-20,a194106,6_final,26.7,0.0,7.2,4,0,22417,-,"closure layout: new
 grid_earlier_same_netlist,2026-12-20,a194106,6_final,14.7,0.0,7.6,10,-,-,-,closure netlist with the grid of 3998efb (M8 in the ring only); sign-off grid and IR checks only: drop 2.28% VDD and 2.16% VSS against 2.30% and 2.11% with the mesh
 signoff_closure,2026-12-20,a194106,signoff,35.3,0.0,6.6,4,0,11703,71900,third whole sign-off: SIGNOFF PASS with 30 checks; cell area without macros; IR drop 2.30% VDD and 2.11% VSS; power 112.4 mW at TT with macros
 release_1_0,2026-12-20,f9b3ef6,signoff,35.3,0.0,6.6,4,0,11703,71900,release 1.0: make signoff with the release bars from a clean clone; SIGNOFF PASS with 30 checks; identical final DEF; own checks passed; 68.5 minutes
+timing_models,2026-12-21,8a2224b,views,-,-,-,-,-,-,-,"models of the 1.0 build (layout of a194106) against the release 1.0 sign-off run; port arcs set to flat timing; inputs equal flat sign-off within 0.002 ps; outputs 25.6 ps (SS) and 14.1 ps (FF) below it at clk; check-views passed"
