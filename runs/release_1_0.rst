@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit f9b3ef6, tagged ``v1.0``, with the closure layout of
+Release 1.0 is commit f9b3ef6, with the closure layout of
 commit a194106 (the layout scripts have not changed since). We cloned that
 commit into an empty folder, outside the working checkout, and ran
 ``make signoff SIGNOFF_FLAGS=--release`` with an empty build folder. It
