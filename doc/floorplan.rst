@@ -5,8 +5,8 @@ The die is 253.125 x 168.750 um (42,715 um2), a 3:2 rectangle wide east-west,
 with a 240.138 x 155.790 um core inside a 6.48 um supply ring margin. The
 floorplan script sizes it from the synthesized netlist for 54% starting
 utilization (54.0% for the frozen RTL, 57.2% once the flops are scan flops).
-Data flow west to east. Figures are from ``make floorplan`` and the third
-whole sign-off, on the closure layout of commit a194106.
+Data flow west to east. Figures are from ``make floorplan`` and the whole
+sign-off of the release 1.1 layout, commit 1eb1a52.
 
 Bank placement
 --------------
@@ -73,9 +73,10 @@ prefetch buffer on every pair, against the limit of 6, and at most 6 cycles
 of waiting for a bank under full contention. On the whole design the
 top-level bench's workload gives ``FIGURE refill_max_cycles 4`` over the 500
 requests that met no other request at their bank and went straight into an
-empty head. Both come from ``make check-refill`` at commit a194106. The wire
+empty head. Both come from ``make check-refill`` at commit 5bada63. The wire
 across the channel is closed by timing at 909 ps, and the worst crossbar
-return path has 164 ps of setup slack at SS in the third whole sign-off.
+return path has 164 ps of setup slack at SS on the layout of 1eb1a52
+(``make report-paths`` on its whole sign-off).
 
 Idle-to-full power
 ------------------
@@ -83,6 +84,6 @@ Idle-to-full power
 ``make check-power`` simulates the routed netlist with its extracted
 parasitics at TT, once on a steady window of the bench's workload and once on
 an idle window in which the ring runs with another engine's frames and no
-vector arrives. On the layout of a194106, standard-cell power is 0.89 mW idle
-against 34.1 mW at full load, 2.62% against the limit of 18%. Macro power is
+vector arrives. On the layout of 1eb1a52, standard-cell power is 0.89 mW idle
+against 34.0 mW at full load, 2.60% against the limit of 18%. Macro power is
 left out of both.

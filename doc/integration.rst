@@ -13,8 +13,8 @@ Block figures
 -------------
 
 Every figure below names the run that made it. All of them come from the
-layout of commit a194106, which the third whole sign-off signed off, and
-will be measured again on the next layout.
+layout of commit 1eb1a52, the layout of release 1.1, which its whole
+sign-off signed off (run record "Whole sign-off of the release 1.1 layout").
 
 .. list-table::
    :header-rows: 1
@@ -24,42 +24,42 @@ will be measured again on the next layout.
      - from
    * - die
      - 253.125 x 168.750 um
-     - floorplan report, commit a194106
+     - floorplan report, commit 1eb1a52
    * - core
      - 240.138 x 155.790 um, lower left corner at (6.48, 6.48) um
-     - floorplan report, commit a194106
+     - floorplan report, commit 1eb1a52
    * - setup at SS, hold at FF
-     - +35.3 ps, +6.6 ps
-     - third whole sign-off, commit a194106
+     - +51.4 ps, +12.3 ps
+     - whole sign-off, commit 1eb1a52
    * - setup at SS, hold at FF, with the layout's own extraction
-     - +26.7 ps, +7.2 ps
-     - final report, commit a194106
+     - +45.5 ps, +11.8 ps
+     - final report, commit 1eb1a52
    * - ``clk`` insertion delay at SS
-     - 232.5 to 365.9 ps
-     - final report, commit a194106
+     - 215.9 to 367.2 ps
+     - final report, commit 1eb1a52
    * - ``clk`` insertion delay at FF
-     - 128.2 to 218.7 ps
-     - final report, commit a194106
+     - 117.1 to 219.0 ps
+     - final report, commit 1eb1a52
    * - ``ring_clk`` insertion delay at SS, at FF
-     - 79.9 to 96.8 ps, 44.4 to 53.5 ps
-     - final report, commit a194106
+     - 80.2 to 97.3 ps, 44.3 to 53.6 ps
+     - final report, commit 1eb1a52
    * - mean ``clk`` and ``ring_clk`` arrival at the registers, at SS
-     - 310.3 ps, 86.6 ps
-     - third whole sign-off, commit a194106
+     - 311.5 ps, 87.1 ps
+     - whole sign-off, commit 1eb1a52
    * - static IR drop from the M9 straps
-     - 2.30% VDD, 2.11% VSS (limit 3%)
-     - third whole sign-off, commit a194106
+     - 2.43% VDD, 2.02% VSS (limit 3%)
+     - whole sign-off, commit 1eb1a52
    * - power at TT, ``test=workload``
-     - 112.4 mW, 81.7 mW of it in the macros
-     - third whole sign-off, commit a194106
+     - 112.3 mW, 81.7 mW of it in the macros
+     - whole sign-off, commit 1eb1a52
    * - power at TT in the full-load and idle windows, and the supply
        current at 0.7 V
      - 78.1 mW (112 mA) and 2.95 mW (4.2 mA), of which the macros 44.0 mW
        and 2.1 mW
-     - ``make check-power`` on the routed netlist, commit a194106
+     - ``make check-power`` on the routed netlist, commit 1eb1a52
    * - idle over full-load standard-cell power at TT
-     - 2.62% (limit 18%)
-     - ``make check-power`` on the routed netlist, commit a194106
+     - 2.60% (limit 18%)
+     - ``make check-power`` on the routed netlist, commit 1eb1a52
 
 An insertion delay is the range of clock arrival over the sinks at the
 rising edge, with the late derate on the latest and the early derate on the
@@ -67,9 +67,9 @@ earliest. The earliest ``clk`` sinks are SRAM clock pins, which are clocked
 about 40 ps ahead of the registers that launch into them. Sign-off takes
 the macros' power only from their Liberty views and its configuration, and
 the activity from a simulation without cell delays, so the power and the
-IR drop are estimates. The layout's own extraction reads setup 4 to 9 ps
-worse at SS than the sign-off's, and the hand-off SPEF is that extraction
-(see Views).
+IR drop are estimates. The layout's own extraction reads setup 3 to 6 ps
+worse than the sign-off's, and the hand-off SPEF is that extraction (see
+Views).
 
 Views
 -----
@@ -127,9 +127,10 @@ the port budgets against the mean clock arrival at the registers. The
 hand-off files instead name one register for each clock as
 ``-reference_pin``, so that a timer needs nothing but the netlist, the
 parasitics and Liberty. ``make views`` extracts the final DEF as sign-off
-does and times each mode and corner in a session of its own, and it names
-the register that sign-off picks nearest the mean in one corner and that
-lies nearest the mean in the other. They state their units (ps,
+does and times each mode and corner in a session of its own. Sign-off picks
+the register nearest the mean in each corner's session, and the hand-off
+files name the one whose larger distance from the mean at SS and FF is the
+smallest (0.03 ps on the layout of commit 1eb1a52). They state their units (ps,
 fF), which are those of the kit's Liberty, and set every clock propagated.
 
 ``make check-views`` reads the views back. Each SDC file is read in a clean
@@ -147,8 +148,8 @@ ports and compared with the flat sign-off (see Port timing). ``make
 check-views-fault`` shows the SDC readback, the model check and the pin check
 failing on a renamed port, a budget that the block can't meet, a model with
 one hold arc 5 ps kinder than the block and a moved pin. On the layout of
-commit a194106 against the third whole sign-off, with the hand-off SDC of
-commit b28f8ce, it gave:
+commit 1eb1a52 against its whole sign-off (run record "Whole sign-off of the
+release 1.1 layout"), it gave:
 
 .. list-table::
    :header-rows: 1
@@ -159,37 +160,36 @@ commit b28f8ce, it gave:
      - setup, hold with the hand-off SPEF
      - sign-off's setup, hold
    * - ``func``, SS
-     - +35.32 ps
-     - +24.81 ps
-     - +30.94 ps, +25.79 ps
-     - +35.31 ps, +24.82 ps
+     - +51.43 ps
+     - +34.97 ps
+     - +45.83 ps, +37.49 ps
+     - +51.43 ps, +34.83 ps
    * - ``func``, FF
-     - +219.63 ps
-     - +6.60 ps
-     - +218.41 ps, +7.25 ps
-     - +219.63 ps, +6.60 ps
+     - +223.19 ps
+     - +12.34 ps
+     - +220.36 ps, +12.45 ps
+     - +223.20 ps, +12.34 ps
    * - ``shift``, SS
-     - +6608.01 ps
-     - +24.81 ps
-     - +6594.69 ps, +25.79 ps
-     - +6608.01 ps, +24.82 ps
+     - +6584.22 ps
+     - +34.97 ps
+     - +6582.53 ps, +37.49 ps
+     - +6584.32 ps, +34.83 ps
    * - ``shift``, FF
-     - +6799.55 ps
-     - +6.60 ps
-     - +6793.53 ps, +7.25 ps
-     - +6799.67 ps, +6.60 ps
+     - +6795.28 ps
+     - +12.34 ps
+     - +6789.11 ps, +12.45 ps
+     - +6795.28 ps, +12.34 ps
 
 Every object pattern matched (102 in ``func``, 98 in ``shift``) and
-check_setup was clean in all eight sessions. The ``func`` setup at FF is a
-path from ``tx_tready``, whose slack follows the reference register. With
-the sign-off's extraction every readback lies within 0.12 ps of the
-sign-off. The hand-off SPEF reads setup 4.4 ps worse than the sign-off's
-extraction at SS in ``func`` and 13.3 ps worse in ``shift``, and hold up to
-1 ps better, so a chip-level run on the hand-off views is that much
-pessimistic for setup. The LEF's 580 signal pins agree with the
-final DEF in name, layer, edge and centre, and its supply pins are VDD and
-VSS. The layout tool reads the LEF as a block of 253.125 x 168.750 um with
-582 pins, and the three models beside it.
+check_setup was clean in all eight sessions. With the sign-off's extraction
+every readback lies within 0.14 ps of the sign-off. The hand-off SPEF reads
+setup 5.6 ps worse than the sign-off's extraction at SS in ``func`` and 6.2
+ps worse at FF in ``shift``, and hold up to 2.7 ps better, so a chip-level
+run on the hand-off views is that much pessimistic for setup and kinder for
+hold. The LEF's 580 signal pins agree with the final DEF in name, layer,
+edge and centre, and its supply pins are VDD and VSS. The layout tool reads
+the LEF as a block of 253.125 x 168.750 um with 582 pins, and the three
+models beside it.
 
 Pins
 ----
@@ -222,7 +222,7 @@ A neighbour that keeps the same bit order along its facing edge avoids
 crossings in the channel between the blocks. The full order of both ports,
 with port, edge, layer and centre of every pin, is in ``views/pin_order.csv``,
 which ``scripts/pin_order.py`` (``make pin-order``) writes from the final DEF.
-The rows below summarize it for the layout of commit a194106. Coordinates
+The rows below summarize it for the layout of commit 1eb1a52. Coordinates
 are pin centres in um from the die's lower left corner.
 
 .. list-table:: Pin rows
@@ -336,12 +336,12 @@ slack than the flat sign-off of any port group at SS, TT or FF.
 The worst slack left inside the block with these budgets is given below, as
 the models show it and as the flat sign-off measured it. The models are
 timed by ``make check-views`` with the budgets counted from the sign-off's
-mean clock arrival (310.3 ps for ``clk`` and 86.6 ps for ``ring_clk`` at SS,
-181.3 ps and 48.1 ps at FF). The figures come from ``make views`` and ``make
-check-views`` on the layout of commit a194106 against the release 1.0
-sign-off run (run record "Timing models: port arcs against flat timing"),
-and will be measured again on the next layout. The 32 reserved host inputs
-have no arc, and ``scan_en`` and ``scan_mode`` none in ``func``.
+mean clock arrival (311.5 ps for ``clk`` and 87.1 ps for ``ring_clk`` at SS,
+182.2 ps and 48.4 ps at FF). The figures come from ``make views`` and ``make
+check-views`` on the layout of commit 1eb1a52 against its whole sign-off
+(run record "Whole sign-off of the release 1.1 layout"). The 32 reserved
+host inputs have no arc, and ``scan_en`` and ``scan_mode`` none in
+``func``.
 
 .. list-table:: Worst slack, model / flat (ps)
    :header-rows: 1
@@ -352,49 +352,49 @@ have no arc, and ``scan_en`` and ``scan_mode`` none in ``func``.
      - setup at FF
      - hold at FF
    * - host inputs
-     - 174.3 / 174.3
-     - 40.6 / 40.6
-     - 352.3 / 352.3
-     - 11.1 / 11.1
+     - 169.3 / 169.3
+     - 34.8 / 34.8
+     - 329.1 / 329.1
+     - 12.9 / 12.9
    * - ``host_tready``
-     - 202.0 / 227.6
-     - 209.2 / 234.7
-     - 341.8 / 356.0
-     - 109.1 / 123.2
+     - 117.9 / 144.4
+     - 217.3 / 243.9
+     - 300.6 / 314.9
+     - 112.9 / 127.2
    * - transmit outputs
-     - 107.8 / 133.4
-     - 65.0 / 90.5
-     - 239.8 / 253.9
-     - 29.1 / 43.2
+     - 73.1 / 99.7
+     - 71.0 / 97.6
+     - 225.5 / 239.8
+     - 34.3 / 48.6
    * - ``tx_tready``
-     - 63.3 / 63.3
-     - 60.6 / 60.6
-     - 219.6 / 219.6
-     - 31.1 / 31.1
+     - 70.2 / 70.2
+     - 61.0 / 61.0
+     - 223.2 / 223.2
+     - 24.9 / 24.9
    * - ``ring_in_*``
-     - 1795.1 / 1795.1
-     - 41.8 / 41.8
-     - 2150.8 / 2150.8
-     - 14.5 / 14.5
+     - 1790.2 / 1790.2
+     - 42.4 / 42.4
+     - 2148.2 / 2148.2
+     - 15.1 / 15.1
    * - ``ring_out_*``
-     - 2120.0 / 2127.6
-     - 119.5 / 127.1
-     - 2308.3 / 2312.2
-     - 51.2 / 55.1
+     - 2112.6 / 2120.3
+     - 121.3 / 129.0
+     - 2303.0 / 2306.9
+     - 51.7 / 55.6
    * - ``scan_in``
-     - 271.3 / 271.3
-     - 67.2 / 67.2
-     - 447.9 / 447.9
-     - 22.3 / 22.3
+     - 272.8 / 272.8
+     - 68.6 / 68.6
+     - 447.6 / 447.6
+     - 20.5 / 20.5
    * - ``scan_out``
-     - 260.3 / 285.9
-     - 111.0 / 136.6
-     - 444.9 / 459.1
-     - 47.3 / 61.4
+     - 196.8 / 223.3
+     - 115.1 / 141.7
+     - 420.0 / 434.3
+     - 49.6 / 63.9
 
 At the inputs the models equal the flat sign-off. At the outputs they read
-less by the reference register's offset from the mean, 25.6 ps for ``clk``
-and 7.6 ps for ``ring_clk`` at SS and 14.1 ps and 3.9 ps at FF. The TT
+less by the reference register's offset from the mean, 26.6 ps for ``clk``
+and 7.7 ps for ``ring_clk`` at SS and 14.3 ps and 3.9 ps at FF. The TT
 model is built and checked the same way and meets every budget as well. The
 chip can take the models' figures as they are.
 
@@ -587,8 +587,11 @@ operation. The chains invert, because the kit's scan flop has only a QN
 output, and the chain report gives the number of inversions on each chain,
 which the tester's patterns must follow. Every flop inverts, so chains 2, 4, 5
 and 7, of odd length, invert from ``scan_in`` to ``scan_out`` and the other
-four do not. Lengths are from the chain report of ``make place`` at commit
-a194106, 16,318 scan flops in all. In ``shift`` the tester drives
+four do not. The tree step reorders each chain by clock leaf but keeps its
+length, branches and first and last flop, so the chain report of the tree
+step (``scan_chains_cts.txt``) gives the order of the routed netlist.
+Lengths are from the chain reports at commit 1eb1a52, 16,318 scan flops in
+all. In ``shift`` the tester drives
 ``scan_in`` and strobes ``scan_out`` within 3 ns of its 10 ns period. After
 stitching, ``scan_out`` follows the last flop of its chain in functional
 operation too, so no functional logic may use it.

@@ -34,3 +34,13 @@ grid_earlier_same_netlist,2026-12-20,a194106,6_final,14.7,0.0,7.6,10,-,-,-,closu
 signoff_closure,2026-12-20,a194106,signoff,35.3,0.0,6.6,4,0,11703,71900,third whole sign-off: SIGNOFF PASS with 30 checks; cell area without macros; IR drop 2.30% VDD and 2.11% VSS; power 112.4 mW at TT with macros
 release_1_0,2026-12-20,f9b3ef6,signoff,35.3,0.0,6.6,4,0,11703,71900,release 1.0: make signoff with the release bars from a clean clone; SIGNOFF PASS with 30 checks; identical final DEF; own checks passed; 68.5 minutes
 timing_models,2026-12-21,8a2224b,views,-,-,-,-,-,-,-,"models of the 1.0 build (layout of a194106) against the release 1.0 sign-off run; port arcs set to flat timing; inputs equal flat sign-off within 0.002 ps; outputs 25.6 ps (SS) and 14.1 ps (FF) below it at clk; check-views passed"
+bench_random_start,2026-12-21,5bd8794,bench,-,-,-,-,-,-,-,"all twelve testbench runs from random initial values (seed 1); before the assertions waited for the first core reset every run stopped at time 0 on the transmit window check, after it all twelve passed; netlist unchanged"
+leaf_order_try1,2026-12-21,92dacfa,6_final,25.4,0.0,7.0,-,0,22372,-,"chains reordered by clock leaf after the tree (uncommitted flow change on this commit), hold margin 5, host 8 more, staging lead 15 more, setup margin 0; slack from the final step's own extraction; hops between leaves 4631 to 897; 317 hold buffers from the tree step"
+leaf_order_try1_timing,2026-12-21,92dacfa,signoff,33.4,0.0,8.6,-,-,-,-,"the same layout in sign-off's timing group alone: worst hold three scan hops in u_tx (8.6 to 10.5 ps) and one host input (10.3 ps)"
+leaf_order_margin12,2026-12-21,92dacfa,6_final,18.7,0.0,11.1,-,0,22366,-,"as leaf_order_try1 with hold margin 12 and host 4 more; 318 hold buffers from the tree step; setup lost on the prefetch run end adder"
+leaf_order_margin10,2026-12-21,92dacfa,6_final,30.0,0.0,5.7,-,0,22351,-,"as leaf_order_try1 with hold margin 10 and host 6 more; one path lost 4 ps of hold in detailed routing"
+final_1_1,2026-12-21,e8e269b,6_final,45.5,0.0,11.8,2,0,22354,71184,"leaf order, hold margin 12, host 4 more, setup margin 15; slack from the final step's own extraction; 539 hold buffers of which 48 serve scan inputs alone; leakage at TT 55.7 uW; same DEF at 5 and 8 threads"
+final_1_1_timing,2026-12-21,e8e269b,signoff,51.4,0.0,12.3,-,-,11639,71184,"the same layout in sign-off's timing group alone; hold the same in func and shift"
+signoff_1_1_first,2026-12-21,ada3f10,signoff,51.4,0.0,12.3,2,0,11639,71184,"first whole sign-off of the 1.1 layout (1eb1a52): SIGNOFF FAIL with 29 checks passed; the two floorplan faults went uncaught since the floorplan check read the reordered chain file; check-views failed by 1.50 ps of setup at FF on the reference register pick"
+views_1_1,2026-12-21,dd8f60d,views,-,-,-,-,-,-,-,"models of the 1.1 layout on sign-off's extraction with port arcs set to flat timing; reference register 0.03 ps from the mean at SS and FF; check-views passed, readbacks within 0.14 ps, inputs equal flat sign-off, outputs 26.6 ps (SS) and 14.3 ps (FF) below it at clk"
+signoff_1_1,2026-12-21,5bada63,signoff,51.4,0.0,12.3,2,0,11639,71184,"whole sign-off of the 1.1 layout (1eb1a52): SIGNOFF PASS with 30 checks, 10 faults; recorded; IR drop 2.43% VDD and 2.02% VSS; power 112.3 mW at TT with macros; own checks and report-paths passed; 68.9 minutes"

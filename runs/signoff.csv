@@ -1,16 +1,16 @@
 name,figure,value
 sortpack,bench_scattered_cycles,538
 sortpack,bench_vector_cycles,538.8
-sortpack,cell_area_um2,11703
+sortpack,cell_area_um2,11639.4
 sortpack,core_area_um2,37411.1
 sortpack,die_area_um2,42714.8
 sortpack,excepted_endpoints,5468
 sortpack,exceptions,20
-sortpack,hold_slack_ns,0.006605
+sortpack,hold_slack_ns,0.012341
 sortpack,max_delays_ns,15.909
 sortpack,period_ns,0.909
-sortpack,power_mw,112.408
-sortpack,setup_slack_ns,0.035315
+sortpack,power_mw,112.345
+sortpack,setup_slack_ns,0.05143
 sortpack,synth_cells,62441
 sortpack,timed_endpoints,69634
-sortpack,wire_length_um,635288
+sortpack,wire_length_um,639797

@@ -16,6 +16,13 @@ and 27 ps setup and 8 ps hold uncertainty from the SDC. It writes
 the run on ``build/signoff/sortpack``, the folder of the third whole
 sign-off.
 
+This record reads the layout of release 1.0. The same tables for the layout
+of release 1.1 (commit 1eb1a52), from ``make report-paths`` on its whole
+sign-off, are in ``runs/reports/worst_paths_1_1.rst``. There the worst setup
+path is again a run end register of a prefetch leaf (51.4 ps at SS), and the
+five worst hold endpoints are scan hops where a chain changes clock leaf
+(12.3 to 12.7 ps at FF, run record "Hold margin for chip-level timing").
+
 The worst slacks equal the sign-off report's figures to the femtosecond:
 
 .. list-table::
