@@ -332,5 +332,14 @@ Not checked
 * The models on the hand-off SPEF: flat timing on the layout's own
   extraction reads 4 to 9 ps less setup at SS than the models, which follow
   sign-off's.
-* The committed ``views/`` still hold the 1.0 models and fail the new check
-  until they are regenerated.
+* The views committed at the time of this run still held the 1.0 models.
+
+On the 1.1 layout
+-----------------
+
+``make views`` on the layout of commit 1eb1a52 set all 2,168 port arcs of
+542 budgeted ports in two rounds at each corner, and ``make check-views``
+against that layout's whole sign-off passed (run record "Whole sign-off of
+the release 1.1 layout"): the inputs equal the flat sign-off, the outputs
+read 26.6 ps (``clk``) and 7.7 ps (``ring_clk``) less at SS and 14.3 and
+3.9 ps less at FF. The integration notes give the table.
