@@ -44,3 +44,5 @@ final_1_1_timing,2026-12-21,e8e269b,signoff,51.4,0.0,12.3,-,-,11639,71184,"the s
 signoff_1_1_first,2026-12-21,ada3f10,signoff,51.4,0.0,12.3,2,0,11639,71184,"first whole sign-off of the 1.1 layout (1eb1a52): SIGNOFF FAIL with 29 checks passed; the two floorplan faults went uncaught since the floorplan check read the reordered chain file; check-views failed by 1.50 ps of setup at FF on the reference register pick"
 views_1_1,2026-12-21,dd8f60d,views,-,-,-,-,-,-,-,"models of the 1.1 layout on sign-off's extraction with port arcs set to flat timing; reference register 0.03 ps from the mean at SS and FF; check-views passed, readbacks within 0.14 ps, inputs equal flat sign-off, outputs 26.6 ps (SS) and 14.3 ps (FF) below it at clk"
 signoff_1_1,2026-12-21,5bada63,signoff,51.4,0.0,12.3,2,0,11639,71184,"whole sign-off of the 1.1 layout (1eb1a52): SIGNOFF PASS with 30 checks, 10 faults; recorded; IR drop 2.43% VDD and 2.02% VSS; power 112.3 mW at TT with macros; own checks and report-paths passed; 68.9 minutes"
+release_1_1,2026-12-21,b4e96f4,signoff,51.4,0.0,12.3,2,0,11639,71184,"release 1.1: make signoff with the release bars from a clean clone; SIGNOFF PASS with 30 checks; identical final DEF; own checks and report-paths passed; 70.3 minutes"
+ci_1_1,2026-12-21,b4e96f4,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 4 threads: 6 passed in 16.3 minutes"
