@@ -74,7 +74,7 @@ What changed from release 1.0
      - the writer's arcs, up to 29 ps kinder than flat sign-off at inputs
      - port arcs set to flat timing, no group kinder than flat sign-off
    * - hand-off reference register
-     - one of sign-off's two picks, 0.1 ps from the mean
+     - the better of sign-off's two picks at SS and FF
      - nearest the mean at SS and FF, 0.03 ps
    * - testbench start state
      - zero only
