@@ -377,7 +377,7 @@ SLVT_DESIGNS ?= $(NETLIST) $(PLACED_DEF)
 RESET_X_ARGS ?=
 RTL_DIR ?= rtl
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
-MACRO_MODELS = $(wildcard tb/models/fakeram7_*.sv)
+MACRO_MODELS ?= $(wildcard tb/models/fakeram7_*.sv)
 CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 .PHONY: check-dft scan-sim check-floorplan check-slvt check-reset-x check-faults
@@ -436,6 +436,8 @@ define expect_failure
 	@echo "FAULT $(2) caught: $(3)"
 endef
 
+RANDOM_FAULT_SOURCE ?= rtl/tx_stage.sv
+
 check-faults:
 	@mkdir -p $(CHECK_DIR)/faults
 	python3 tests/faults/scan_dropped_flop.py $(SCAN_CHAINS) $(CHECK_DIR)/faults/scan_chains.txt
@@ -448,8 +450,8 @@ check-faults:
 	$(call expect_failure,check-floorplan FLOORPLAN_CHAINS=$(CHECK_DIR)/faults/scan_chains_shuffled.txt,floorplan_shuffled_chain,FAIL chain branches)
 	$(call expect_failure,check-slvt SLVT_DESIGNS=tests/faults/slvt_heavy.v,slvt_heavy,FAIL slvt)
 	$(call expect_failure,check-reset-x RESET_X_ARGS=tests/faults/reset_never_asserted.f CHECK_DIR=$(CHECK_DIR)/faults,reset_never_asserted,RESET X FAIL)
-	python3 tests/faults/random_start_ungated.py rtl/tx_stage.sv $(CHECK_DIR)/faults/tx_stage.sv
-	$(call expect_failure,bench-random RANDOM_RTL="$(filter-out rtl/tx_stage.sv,$(RTL)) $(CHECK_DIR)/faults/tx_stage.sv" RANDOM_DIR=$(CHECK_DIR)/faults/random_start,random_start_ungated,RANDOM START FAIL)
+	python3 tests/faults/random_start_ungated.py $(RANDOM_FAULT_SOURCE) $(CHECK_DIR)/faults/tx_stage.sv
+	$(call expect_failure,bench-random RANDOM_RTL="$(filter-out $(RANDOM_FAULT_SOURCE),$(RTL)) $(CHECK_DIR)/faults/tx_stage.sv" RANDOM_DIR=$(CHECK_DIR)/faults/random_start,random_start_ungated,RANDOM START FAIL)
 
 # RANDOM START
 # Every run of the top-level testbench that design.json lists, with the first clock's period as sign-off adds it,
@@ -460,7 +462,8 @@ check-faults:
 RANDOM_DIR ?= $(BUILD)/random_start
 RANDOM_START_SEED = 1
 RANDOM_RTL ?= $(RTL)
-RANDOM_BENCH = tb/sortpack_tb.sv
+RANDOM_BENCH ?= tb/sortpack_tb.sv
+DESIGN_JSON ?= design.json
 .PHONY: bench-random
 
 bench-random:
@@ -469,7 +472,7 @@ bench-random:
 	@mkdir -p $(RANDOM_DIR)
 	python3 scripts/sim_models.py --cells $(CELL_MODELS) --out $(RANDOM_DIR)/cells.v $(RANDOM_RTL)
 	printf '%s\n' $(RANDOM_DIR)/cells.v $(MACRO_MODELS) $(RANDOM_RTL) $(RANDOM_BENCH) > $(RANDOM_DIR)/files.f
-	python3 -c 'import json; design = json.load(open("design.json")); period = design["clocks"][0]["period_ns"]; \
+	python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); period = design["clocks"][0]["period_ns"]; \
 	  print("\n".join(f"{run} +period_ns={period}" for run in design["bench"]["plusargs"]))' > $(RANDOM_DIR)/runs.txt
 	@runs=$$(grep -c . $(RANDOM_DIR)/runs.txt); passed=0; \
 	while read -r args; do \
@@ -497,8 +500,8 @@ bench-random:
 # times every refill request that meets no other request at its bank and whose record goes straight into an
 # empty head. That run must end with REFILL PASS, at most 6 cycles from request to head.
 REFILL_DIR ?= $(BUILD)/refill
-REFILL_FILES = tb/models/fakeram7_128x64.sv rtl/sram_128x64.sv rtl/bank_xbar.sv rtl/prefetch.sv tb/bank_xbar_tb.sv
-REFILL_DESIGN_FILES = tests/refill/clock_gate_model.sv $(MACRO_MODELS) $(RTL) tb/sortpack_tb.sv tests/refill/refill_top.sv
+REFILL_FILES ?= tb/models/fakeram7_128x64.sv rtl/sram_128x64.sv rtl/bank_xbar.sv rtl/prefetch.sv tb/bank_xbar_tb.sv
+REFILL_DESIGN_FILES ?= tests/refill/clock_gate_model.sv $(MACRO_MODELS) $(RTL) tb/sortpack_tb.sv tests/refill/refill_top.sv
 
 .PHONY: check-refill
 
@@ -532,7 +535,7 @@ CI_DIR = $(BUILD)/ci
 CI_STEPS = ci-function ci-random ci-place ci-equiv ci-early ci-checks
 CI_TOOLS = $(SYNTH) $(LAYOUT) $(SIM) $(EQUIV) $(SIGNOFF) verilator openroad
 SIGNOFF = signoff
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 comma = ,
 .PHONY: ci $(CI_STEPS)
 
@@ -635,6 +638,8 @@ POWER_NETLIST = $(if $(POWER_ROUTED),$(POWER_FINAL).v,$(PNR_DIR)/3_place.v)
 POWER_FULL_ACTIVITY ?= $(POWER_DIR)/full.saif
 POWER_IDLE_ACTIVITY ?= $(POWER_DIR)/idle.saif
 POWER_RUN = openroad -exit -no_init -no_splash -threads 4
+POWER_FULL_BENCH ?= tb/sortpack_tb.sv tests/power/workload_top.sv
+POWER_IDLE_BENCH ?= tests/power/idle_tb.sv
 
 .PHONY: check-power power-activity power-measure check-power-fault
 
@@ -654,9 +659,8 @@ power-activity: $(POWER_NETLIST)
 	@mkdir -p $(POWER_DIR)
 	cp $(POWER_NETLIST) $(POWER_DIR)/netlist.v
 	python3 scripts/sim_models.py --cells $(CELL_MODELS) --out $(POWER_DIR)/cells.v $(POWER_DIR)/netlist.v
-	printf '%s\n' $(POWER_DIR)/cells.v $(MACRO_MODELS) $(POWER_DIR)/netlist.v tb/sortpack_tb.sv tests/power/workload_top.sv \
-	  > $(POWER_DIR)/full.f
-	printf '%s\n' $(POWER_DIR)/cells.v $(MACRO_MODELS) $(POWER_DIR)/netlist.v tests/power/idle_tb.sv > $(POWER_DIR)/idle.f
+	printf '%s\n' $(POWER_DIR)/cells.v $(MACRO_MODELS) $(POWER_DIR)/netlist.v $(POWER_FULL_BENCH) > $(POWER_DIR)/full.f
+	printf '%s\n' $(POWER_DIR)/cells.v $(MACRO_MODELS) $(POWER_DIR)/netlist.v $(POWER_IDLE_BENCH) > $(POWER_DIR)/idle.f
 	$(call SIM_ACTIVITY,$(POWER_DIR)/full.f,workload_top,$(POWER_FULL_ACTIVITY),workload_top.bench.dut,$(call power_window_start_ps,$(POWER_FULL_WINDOW))) \
 	  +test=workload $(call power_window_args,$(POWER_FULL_WINDOW)) > $(POWER_DIR)/full.log 2>&1 || { tail -20 $(POWER_DIR)/full.log; exit 1; }
 	@grep -qx "WORKLOAD WINDOW PASS" $(POWER_DIR)/full.log || { tail -5 $(POWER_DIR)/full.log; echo "POWER FAIL: workload window"; exit 1; }
@@ -690,7 +694,7 @@ check-power-fault:
 # run, the project's own checks (the readback of the views against that run among them) and the worst paths.
 # The power fault of the sign-off reads the activity of check-power, so that runs first. Each part runs even
 # when an earlier one fails, and the target fails if any did.
-SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN_NAME)
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(DESIGN_NAME)
 # --release for a release run
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
