@@ -7,6 +7,7 @@ THREADS ?= 8
 BUILD = build
 RTL = $(sort $(wildcard rtl/*.sv))
 SDC = constraints/flow.sdc
+include eco/eco.mk
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
@@ -22,6 +23,8 @@ help:
 	@echo "make route      global and detailed routing"
 	@echo "make final      final database and reports"
 	@echo "make eco        the ECO step on the final database"
+	@echo "make eco-src    the sources of the ECO revision: a copy with the patches of eco/engine applied"
+	@echo "make ECO=engine TARGET  TARGET for the ECO revision, built under build/eco from the final database in build/pnr"
 	@echo "make picture    a picture of the placed design"
 	@echo "make gds        the GDS of the final database"
 	@echo "make views      the hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC of func and shift)"
@@ -137,6 +140,8 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
 	  $$(call LAYOUT_STEP,$(PNR_DIR)/$(1).log,flow/$(lastword $(subst _, ,$(1))).tcl)
 endef
 
+# In ECO mode the layout starts from the final database of the plain build, and eco/eco.mk has its steps.
+ifndef ECO
 $(eval $(call layout_step,2_1_floorplan,))
 $(eval $(call layout_step,2_2_pdn,$(PNR_DIR)/2_1_floorplan.odb))
 $(eval $(call layout_step,3_place,$(PNR_DIR)/2_2_pdn.odb))
@@ -145,6 +150,7 @@ $(eval $(call layout_step,5_1_groute,$(PNR_DIR)/4_cts.odb))
 $(eval $(call layout_step,5_2_route,$(PNR_DIR)/5_1_groute.odb))
 $(eval $(call layout_step,6_final,$(PNR_DIR)/5_2_route.odb))
 $(eval $(call layout_step,7_eco,$(PNR_DIR)/6_final.odb))
+endif
 
 # PICTURE, GDS AND VIEWS
 # The picture and the GDS come from the open tools, on the DEF beside each database.
@@ -154,7 +160,9 @@ GDS_INPUTS = $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(SC_LEF) $(ADDITIONA
 VIEW_CORNERS = slow typical fast
 .PHONY: eco picture gds views
 
+ifndef ECO
 eco: $(PNR_DIR)/7_eco.odb
+endif
 picture: $(PNR_DIR)/place.png
 gds: $(PNR_DIR)/6_final.gds
 views: $(BUILD)/views/views.done
