@@ -535,12 +535,12 @@ check-refill:
 	@echo "BENCH PASS"
 
 # CONTINUOUS INTEGRATION
-# Six steps in order: the function checks of sign-off, the testbench from random initial values, the flow through
-# placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the
-# project's own checks. Each step is a target of its own with its log in CI_DIR. The first failure stops the run,
-# and the last line counts the steps.
+# Seven steps in order: the function checks of sign-off, the same on the ECO revision's patched sources, the
+# testbench from random initial values, the flow through placement, equivalence of the placed netlist with the RTL,
+# the early sign-off run on the placed DEF, and the project's own checks. Each step is a target of its own with its
+# log in CI_DIR. The first failure stops the run, and the last line counts the steps.
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-function ci-random ci-place ci-equiv ci-early ci-checks
+CI_STEPS = ci-function ci-eco ci-random ci-place ci-equiv ci-early ci-checks
 CI_TOOLS = $(SYNTH) $(LAYOUT) $(SIM) $(EQUIV) $(SIGNOFF) verilator openroad
 SIGNOFF = signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
@@ -575,6 +575,13 @@ endef
 
 ci-function:
 	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function,PARTIAL|PASS)
+
+# The patched testbench and its mutants beside this revision's, on the copy that make eco-src writes.
+ci-eco: SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_$(ECO_NAME).toml
+ci-eco:
+	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory eco-src > $(CI_DIR)/eco_src.log 2>&1 || { cat $(CI_DIR)/eco_src.log; exit 1; }
+	$(call signoff_step,--only design$(comma)bench$(comma)coverage$(comma)mutants,eco,PARTIAL|PASS)
 
 ci-random:
 	@mkdir -p $(CI_DIR)
