@@ -708,13 +708,24 @@ check-power-fault:
 # Every result from a clean checkout to GDS, the hand-off views and the power activity, then the whole sign-off
 # run, the project's own checks (the readback of the views against that run among them) and the worst paths.
 # The power fault of the sign-off reads the activity of check-power, so that runs first. Each part runs even
-# when an earlier one fails, and the target fails if any did.
+# when an earlier one fails, and the target fails if any did. The plain make signs off this revision, then the
+# ECO revision on its own layout, with the same sequence in ECO mode.
 SIGNOFF_DIR ?= $(BUILD)/signoff/$(DESIGN_NAME)
 # --release for a release run
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-one
 
+ifdef ECO
+signoff: signoff-one
+else
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-one || status=1; \
+	$(MAKE) --no-print-directory ECO=$(ECO_NAME) signoff-one || status=1; \
+	exit $$status
+endif
+
+signoff-one:
 	@status=0; \
 	$(MAKE) --no-print-directory gds views check-power || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
