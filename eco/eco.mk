@@ -92,7 +92,9 @@ $(ECO_PNR)/eco_route.sha256: eco-base $(BUILD)/synth/$(DESIGN_NAME).v FORCE
 
 $(ECO_PNR)/eco_route.odb: $(ECO_PNR)/eco_route.sha256
 	python3 eco/cone_patch.py --netlist $(NETLIST) --layout-netlist $(BASE_PNR)/6_final.v \
-	  --registers eco/$(ECO)/registers.txt --lef $(CHECK_LEFS) --out $(ECO_PNR)/eco_patch.tcl
+	  --registers eco/$(ECO)/registers.txt --lef $(CHECK_LEFS) --libs $(SLOW_LIB_FILES) --out $(ECO_PNR)/eco_patch.tcl \
+	  > $(ECO_PNR)/eco_patch.log || { cat $(ECO_PNR)/eco_patch.log; exit 1; }
+	@head -1 $(ECO_PNR)/eco_patch.log
 	IN_DB=$(BASE_PNR)/6_final.odb OUT_DB=$@ OUT_DEF=$(ECO_PNR)/eco_route.def ECO_PATCH=$(ECO_PNR)/eco_patch.tcl \
 	  ECO_CHAINS_IN=$(BASE_PNR)/scan_chains_cts.txt ECO_CHAINS_OUT=$(ECO_PNR)/scan_chains_cts.txt \
 	  ECO_PLACED_DEF=$(ECO_PNR)/eco_place.def $(call LAYOUT_STEP,$(ECO_PNR)/eco_route.log,eco/function_eco.tcl)
