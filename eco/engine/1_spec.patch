@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst	2026-12-21 06:28:03.571495423 +0000
-+++ b/doc/interface.rst	2026-12-21 06:28:11.056260041 +0000
++++ b/doc/interface.rst	2026-12-21 06:59:03.711415025 +0000
 @@ -8,6 +8,27 @@
  configuration registers is specified here. Timing figures are in cycles of the
  clock named with them.
@@ -56,17 +56,30 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 2
       - ``TAG``
       - read, write
-@@ -393,10 +416,11 @@
+@@ -393,15 +416,17 @@
       - elements taken into vectors
  
  Other register numbers read as zero and ignore writes, and so do the bits not
 -listed. A ``max_entries`` of 0 or above 45 acts as 45. Writes to ``ID`` and
-+listed. ``CTRL.engine`` is the number of the engine, 0 or 1, which the header
-+of every packet carries so that the far end can return completions to it. A ``max_entries`` of 0 or above 45 acts as 45. Writes to ``ID`` and
- to the counters are ignored.
- 
+-to the counters are ignored.
+-
 -``CTRL`` and ``TAG`` are the configuration. The ring side offers it to the
-+``CTRL`` and ``TAG`` are the configuration, ``CTRL.engine`` included. The ring side offers it to the
- core after every register write and after a ring reset, and the core asks for
- it after a core reset. The core takes the whole set at once. A vector uses the
- configuration that the core holds when the vector's first beat is accepted, so
+-core after every register write and after a ring reset, and the core asks for
+-it after a core reset. The core takes the whole set at once. A vector uses the
+-configuration that the core holds when the vector's first beat is accepted, so
+-a ring write that arrives while a vector is open takes effect from the next
+-vector on.
++listed. ``CTRL.engine`` is the number of the engine, 0 or 1, which the header
++of every packet carries so that the far end can return completions to it. A
++``max_entries`` of 0 or above 45 acts as 45. Writes to ``ID`` and to the
++counters are ignored.
++
++``CTRL`` and ``TAG`` are the configuration, ``CTRL.engine`` included. The ring
++side offers it to the core after every register write and after a ring reset,
++and the core asks for it after a core reset. The core takes the whole set at
++once. A vector uses the configuration that the core holds when the vector's
++first beat is accepted, so a ring write that arrives while a vector is open
++takes effect from the next vector on.
+ 
+ The counters and the error counts live in the core and count from a core
+ reset. The core sends them to the ring side as one snapshot at a time, so a
