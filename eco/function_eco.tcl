@@ -39,8 +39,14 @@ proc slack_line {scene} {
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object min]]
 }
 
+# Names from the netlist keep their brackets escaped in the database, as the start layout's do.
+proc escaped {name} {
+  return [string map {\\\[ \\\[ \\\] \\\] \[ \\\[ \] \\\]} $name]
+}
+
 proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [escaped $name]]
+  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst $name] }
   if {$inst eq "NULL"} { error "eco: no instance $name" }
   return $inst
 }
@@ -57,8 +63,8 @@ proc patch_net {spec} {
   lassign $spec kind name pin
   switch $kind {
     new {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+      set net [$block findNet [escaped $name]]
+      if {$net eq "NULL"} { set net [odb::dbNet_create $block [escaped $name]] }
     }
     pin {
       set net [[find_iterm [find_inst $name] $pin] getNet]
@@ -97,7 +103,7 @@ foreach flop $eco_flops {
   set sibling [find_inst $sibling_name]
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { error "eco: no master $master_name" }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [escaped $name]]
   $inst setOrient [$sibling getOrient]
   $inst setLocation {*}[$sibling getLocation]
   $inst setPlacementStatus PLACED
@@ -114,7 +120,7 @@ foreach cell $eco_cells {
   lassign $cell name master_name
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { error "eco: no master $master_name" }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [escaped $name]]
   $inst setPlacementStatus PLACED
 }
 
@@ -207,7 +213,7 @@ foreach flop $eco_flops {
   $sibling_si disconnect
   set out [[find_iterm $inst QN] getNet]
   if {$out eq "NULL"} {
-    set out [odb::dbNet_create $block eco_net.scan.$name]
+    set out [odb::dbNet_create $block [escaped eco_net.scan.$name]]
     [find_iterm $inst QN] connect $out
   }
   $sibling_si connect $out
@@ -238,7 +244,7 @@ dict for {chain names} $chains {
     }
     set previous $net
     incr position
-    lappend flop_lines "$chain [expr {$position - 1}] $name [expr {$base + $position}]"
+    lappend flop_lines "$chain [expr {$position - 1}] [$inst getName] [expr {$base + $position}]"
   }
   dict set header_words length [llength $names]
   dict set header_words inversions [expr {$base + [llength $names]}]

@@ -212,14 +212,26 @@ fails = "bench"
 start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-# Cells that the ECO step adds or leaves without load and that the kept kinds would count, by name
-except = []
-reason = "the function change of the ECO revision (CTRL bit 16 engine, header bit 29) is patched into the base layout: its cones take new cells and reroute the nets around them, while the ports, pins, outline, placed cells, clock tree and supply straps stay as they are"
+# The new flops join the clock tree at their siblings' leaves, and the gates of the changed registers' old
+# cones drive nothing once those registers take their new cones, so the ECO step removes them.
+except = [
+  "u_cfg.cfg_engine$_DFFE_PP_", "u_cfg.offer_engine$_DFFE_PP_",
+  "u_ingress.buffer_engine[0]$_DFFE_PP_", "u_ingress.buffer_engine[1]$_DFFE_PP_", "u_ingress.pin_engine$_DFF_P_",
+  "u_ingress.vec_close_engine$_DFFE_PP_", "u_ingress.vector_engine$_DFFE_PP_",
+  "u_pack.buffer_engine[0]$_DFFE_PP_", "u_pack.buffer_engine[1]$_DFFE_PP_", "u_pack.buffer_engine[2]$_DFFE_PP_",
+  "u_pack.buffer_engine[3]$_DFFE_PP_", "u_pack.ctx_engine[0]$_DFFE_PP_", "u_pack.ctx_engine[1]$_DFFE_PP_",
+  "u_pack.packet_engine$_DFFE_PP_", "u_pack.s1_engine$_DFFE_PP_", "u_pack.s2_engine$_DFFE_PP_",
+  "u_pack.s3_engine$_DFFE_PP_", "u_ring.reg_engine$_DFFE_PP_", "u_sequencer.slot_engine[0]$_DFFE_PP_",
+  "u_sequencer.slot_engine[1]$_DFFE_PP_",
+  "u_ring._354_", "u_ring._434_", "u_ring._435_", "u_ring._436_", "u_ring._443_", "u_ring._444_", "u_ring._445_",
+  "u_ring._501_", "u_ring._502_", "u_ring._555_", "u_ring._556_", "u_pack._09305_", "rebuffer19044",
+]
+reason = "the engine number of the ECO revision needs 20 new flops, each clocked from the leaf of a register of its own unit beside it, and the 13 gates that fed only the old next state of the ID bits, CTRL bit 16 and header bit 29 drive nothing once those registers take their new cones, so the ECO step removes them"
 
 # ECO SIZE
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 180
 
 [[goal]]
 figure = "cells_moved"
