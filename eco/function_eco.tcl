@@ -144,43 +144,48 @@ foreach connection $eco_pins {
 # DEAD GATES
 # Gates of the old cones that now drive nothing, back to the registers, ports and gates still in use.
 set removed {}
-set pending $old_nets
-while {[llength $pending]} {
-  set pending [lassign $pending net_name]
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-  set driver ""
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
-  }
-  if {$loads || $driver eq ""} continue
-  set master [$driver getMaster]
-  if {[$master isSequential] || [$master isBlock] || [$driver isDoNotTouch]} continue
-  set busy 0
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isInputSignal]} { set busy 1 }
+proc sweep_dead {pending} {
+  set block [ord::get_db_block]
+  while {[llength $pending]} {
+    set pending [lassign $pending net_name]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq ""} continue
+    set master [$driver getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$driver isDoNotTouch]} continue
+    set busy 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isInputSignal]} { set busy 1 }
+        }
       }
     }
-  }
-  if {$busy} continue
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend pending [[$iterm getNet] getName]
-      dict set touched [[$iterm getNet] getName] 1
+    if {$busy} continue
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [[$iterm getNet] getName]
+        dict set ::touched [[$iterm getNet] getName] 1
+      }
     }
+    lappend ::removed "[$driver getName] [[$driver getMaster] getName]"
+    odb::dbInst_destroy $driver
+    dict unset ::touched $net_name
+    odb::dbNet_destroy $net
   }
-  lappend removed "[$driver getName] [[$driver getMaster] getName]"
-  odb::dbInst_destroy $driver
-  dict unset touched $net_name
-  odb::dbNet_destroy $net
 }
+sweep_dead $old_nets
 
 # SCAN CHAINS
-# Each new flop goes into its sibling's chain just ahead of the sibling, so the hop from the previous flop
-# keeps its clock leaf and hold buffers and the new hop stays on one leaf.
+# Each new flop goes into a chain just ahead of a flop of its own clock leaf, so the hop from the previous flop
+# keeps its leaf and hold buffers and the new hop stays on one leaf. Of the chains that pass the leaf, the
+# shortest takes it, which keeps the chains of one clock within one flop of each other, and in that chain the
+# flop nearest to the sibling.
 set chains_header [dict create]
 set chains [dict create]
 set handle [open $::env(ECO_CHAINS_IN)]
@@ -194,35 +199,178 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-set chain_of [dict create]
+set on_leaf [dict create]
 dict for {chain names} $chains {
-  foreach name $names { dict set chain_of $name $chain }
+  foreach name $names {
+    dict lappend on_leaf [[[find_iterm [find_inst $name] CLK] getNet] getName] [list $chain $name]
+  }
 }
 set placed_in_chain {}
 foreach flop $eco_flops {
   lassign $flop name master_name sibling_name
-  if {![dict exists $chain_of $sibling_name]} { error "eco: sibling $sibling_name is in no scan chain" }
-  set chain [dict get $chain_of $sibling_name]
-  set names [dict get $chains $chain]
-  set position [lsearch -exact $names $sibling_name]
   set inst [find_inst $name]
-  set sibling [find_inst $sibling_name]
-  set sibling_si [find_iterm $sibling SI]
-  set previous [$sibling_si getNet]
+  set leaf [[[find_iterm $inst CLK] getNet] getName]
+  if {![dict exists $on_leaf $leaf]} { error "eco: no chain passes the clock leaf $leaf of $name" }
+  lassign [[find_inst $sibling_name] getLocation] sibling_x sibling_y
+  set best ""
+  foreach member [dict get $on_leaf $leaf] {
+    lassign $member chain member_name
+    lassign [[find_inst $member_name] getLocation] x y
+    set key [list [llength [dict get $chains $chain]] [expr {abs($x - $sibling_x) + abs($y - $sibling_y)}]]
+    if {$best eq "" || [lindex $key 0] < [lindex $best 0 0]
+        || ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+      set best [list $key $chain $member_name]
+    }
+  }
+  lassign $best key chain next_name
+  set names [dict get $chains $chain]
+  set position [lsearch -exact $names $next_name]
+  set next [find_inst $next_name]
+  set next_si [find_iterm $next SI]
+  set previous [$next_si getNet]
   [find_iterm $inst SI] connect $previous
-  $sibling_si disconnect
+  $next_si disconnect
   set out [[find_iterm $inst QN] getNet]
   if {$out eq "NULL"} {
     set out [odb::dbNet_create $block [escaped eco_net.scan.$name]]
     [find_iterm $inst QN] connect $out
   }
-  $sibling_si connect $out
+  $next_si connect $out
   dict set touched [$previous getName] 1
   dict set touched [$out getName] 1
   dict set chains $chain [linsert $names $position $name]
-  dict set chain_of $name $chain
-  lappend placed_in_chain [list $name $chain $position [[[find_iterm $inst CLK] getNet] getName]]
+  dict lappend on_leaf $leaf [list $chain $name]
+  lappend placed_in_chain [list $name $chain $position $leaf]
 }
+
+# CHAIN BALANCE
+# The chains of one clock stay within one flop of each other. Where the new flops leave them uneven, flops
+# at the end of one chain move to the end of its neighbour in chain order, head or tail, whichever pairing
+# keeps one clock branch across the joint. Each move rewires the scan-in or scan-out path of two chains.
+proc scan_out_load {net port} {
+  # The input pin on net that leads through buffers to the scan output port.
+  set block [ord::get_db_block]
+  set current [[$block findBTerm $port] getNet]
+  while {1} {
+    set driver [$current getFirstOutput]
+    if {$driver eq "NULL"} { error "eco: no driver on the path of $port" }
+    set inst [$driver getInst]
+    set input [$inst getFirstInput]
+    if {$input eq "NULL"} { error "eco: [$inst getName] ends the path of $port" }
+    if {[$input getNet] eq $net} { return $input }
+    if {[[$inst getMaster] isSequential]} { error "eco: the path of $port ends at [$inst getName]" }
+    set current [$input getNet]
+  }
+}
+
+proc header_word {chain word} {
+  set header [dict get $::chains_header $chain]
+  return [lindex $header [expr {[lsearch $header $word] + 1}]]
+}
+
+proc flop_branch {name} {
+  return [clock_branch [[find_iterm [find_inst $name] CLK] getNet]]
+}
+
+proc move_flops {donor donor_end receiver receiver_end count} {
+  set from [dict get $::chains $donor]
+  set to [dict get $::chains $receiver]
+  if {$donor_end eq "head"} {
+    set moved [lrange $from 0 $count-1]
+    set rest [lrange $from $count end]
+  } else {
+    set moved [lrange $from end-[expr {$count - 1}] end]
+    set rest [lrange $from 0 end-$count]
+  }
+  set moved_first [find_inst [lindex $moved 0]]
+  set moved_last [find_inst [lindex $moved end]]
+
+  # The donor closes over the gap.
+  if {$donor_end eq "head"} {
+    set in_net [[find_iterm $moved_first SI] getNet]
+    set rest_first [find_iterm [find_inst [lindex $rest 0]] SI]
+    lappend ::balance_dropped [[$rest_first getNet] getName]
+    $rest_first disconnect
+    $rest_first connect $in_net
+    dict set ::touched [$in_net getName] 1
+  } else {
+    set out_load [scan_out_load [[find_iterm $moved_last QN] getNet] [header_word $donor scan_out]]
+    set rest_out [[find_iterm [find_inst [lindex $rest end]] QN] getNet]
+    lappend ::balance_dropped [[$out_load getNet] getName] [[[find_iterm $moved_first SI] getNet] getName]
+    $out_load disconnect
+    $out_load connect $rest_out
+    dict set ::touched [$rest_out getName] 1
+  }
+
+  # The moved flops join the receiver.
+  set moved_si [find_iterm $moved_first SI]
+  $moved_si disconnect
+  if {$receiver_end eq "tail"} {
+    set last_out [[find_iterm [find_inst [lindex $to end]] QN] getNet]
+    set out_load [scan_out_load $last_out [header_word $receiver scan_out]]
+    set moved_out [[find_iterm $moved_last QN] getNet]
+    $out_load disconnect
+    $out_load connect $moved_out
+    $moved_si connect $last_out
+    foreach net [list $last_out $moved_out] { dict set ::touched [$net getName] 1 }
+    dict set ::chains $receiver [concat $to $moved]
+  } else {
+    set first_si [find_iterm [find_inst [lindex $to 0]] SI]
+    set in_net [$first_si getNet]
+    set moved_out [[find_iterm $moved_last QN] getNet]
+    $first_si disconnect
+    $first_si connect $moved_out
+    $moved_si connect $in_net
+    foreach net [list $in_net $moved_out] { dict set ::touched [$net getName] 1 }
+    dict set ::chains $receiver [concat $moved $to]
+  }
+  dict set ::chains $donor $rest
+}
+
+# A move of count flops between neighbours, donor first: the pairing of ends whose flops share a branch.
+proc balance_move {donor receiver count} {
+  foreach {donor_end receiver_end} {head tail tail head tail tail head head} {
+    set from [dict get $::chains $donor]
+    set to [dict get $::chains $receiver]
+    set moved [expr {$donor_end eq "head" ? [lrange $from 0 $count-1] : [lrange $from end-[expr {$count - 1}] end]}]
+    set joint [expr {$receiver_end eq "tail" ? [lindex $to end] : [lindex $to 0]}]
+    set branches [lsort -unique [lmap name $moved { flop_branch $name }]]
+    if {[llength $branches] == 1 && $branches eq [flop_branch $joint]} {
+      move_flops $donor $donor_end $receiver $receiver_end $count
+      return [list $donor $donor_end $receiver $receiver_end $count]
+    }
+  }
+  error "eco: no end of chain $donor shares a branch with an end of chain $receiver for $count flops"
+}
+
+set balance_moves {}
+set balance_dropped {}
+set clocks [lsort -unique [lmap chain [dict keys $chains_header] { header_word $chain clock }]]
+foreach clock $clocks {
+  set members {}
+  foreach chain [dict keys $chains_header] {
+    if {[header_word $chain clock] eq $clock} { lappend members $chain }
+  }
+  set members [lsort -integer $members]
+  if {[llength $members] < 2} continue
+  set total 0
+  foreach chain $members { incr total [llength [dict get $chains $chain]] }
+  set base [expr {$total / [llength $members]}]
+  set extra [expr {$total % [llength $members]}]
+  set index 0
+  foreach chain [lrange $members 0 end-1] next [lrange $members 1 end] {
+    set target [expr {$base + ($index < $extra ? 1 : 0)}]
+    set flow [expr {[llength [dict get $chains $chain]] - $target}]
+    if {$flow > 0} {
+      lappend balance_moves [balance_move $chain $next $flow]
+    } elseif {$flow < 0} {
+      lappend balance_moves [balance_move $next $chain [expr {-$flow}]]
+    }
+    incr index
+  }
+}
+
+sweep_dead $balance_dropped
 
 # Chain file: positions, inversions (each flop inverts), branch runs and hops between leaves.
 set out_handle [open $::env(ECO_CHAINS_OUT) w]
@@ -321,8 +469,9 @@ legalize_new $start_cells
 global_connect
 if {[info exists ::env(ECO_PLACED_DEF)]} { write_def $::env(ECO_PLACED_DEF) }
 
-# REPAIR OF THE NEW NETS
-# Every start cell and start net is left alone, so repair sizes and buffers only the patch.
+# REPAIR OF THE NEW AND TOUCHED NETS
+# Every start cell is left alone, and so is every start net whose pins did not change, so repair sizes and
+# buffers only the patch and the nets it rewired. Clock and scan enable nets are never buffered here.
 proc destroy_wires {names} {
   set block [ord::get_db_block]
   foreach name $names {
@@ -338,8 +487,17 @@ puts $report [slack_line fast]
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
 }
+proc repairable {net} {
+  if {[$net getSigType] ne "SIGNAL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK SE GCLK ENA}} { return 0 }
+  }
+  return 1
+}
 foreach net [$block getNets] {
-  if {[dict exists $start_nets [$net getName]]} { $net setDoNotTouch 1 }
+  if {[dict exists $start_nets [$net getName]] && !([dict exists $touched [$net getName]] && [repairable $net])} {
+    $net setDoNotTouch 1
+  }
 }
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
@@ -408,7 +566,9 @@ puts $report "nets routed again [dict size $touched]"
 puts $report "router violations $violations, detailed route [expr {$route_seconds}] s"
 puts $report "\nremoved gates"
 foreach line $removed { puts $report "  $line" }
-puts $report "\nnew flops: chain, position before the sibling, clock leaf"
+puts $report "\nflops moved between neighbouring chains for balance (from chain and end, to chain and end, flops)"
+foreach line $balance_moves { puts $report "  $line" }
+puts $report "\nnew flops: chain, position, clock leaf"
 foreach line $placed_in_chain { puts $report "  $line" }
 puts $report "\nrepair cells"
 foreach inst $repair_cells { puts $report "  [$inst getName] [[$inst getMaster] getName]" }

@@ -203,19 +203,5 @@ patch = "tests/faults/bench_merge_tie.patch"
 fails = "bench"
 
 # HAND-OFF VIEWS
-# Copied from build/views by make views-commit. The netlist, SPEF and GDS stay build products.
-[[rebuilt]]
-committed = "views/sortpack.lef"
-built = "build/views/sortpack.lef"
-
-[[rebuilt]]
-committed = "views/sortpack_*.lib"
-built = "build/views/sortpack_*.lib"
-
-[[rebuilt]]
-committed = "views/sortpack_func.sdc"
-built = "build/views/sortpack_func.sdc"
-
-[[rebuilt]]
-committed = "views/sortpack_shift.sdc"
-built = "build/views/sortpack_shift.sdc"
+# views/ holds the views of the revision being released, the ECO revision of signoff/sortpack_engine.toml,
+# whose configuration compares them with its build. This revision's views are still built by make views.

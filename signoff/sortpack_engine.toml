@@ -229,9 +229,11 @@ except = [
 reason = "the engine number of the ECO revision needs 20 new flops, each clocked from the leaf of a register of its own unit beside it, and the 13 gates that fed only the old next state of the ID bits, CTRL bit 16 and header bit 29 drive nothing once those registers take their new cones, so the ECO step removes them"
 
 # ECO SIZE
+# Set from the patch before the sign-off run: 20 flops and 136 cone cells, with repair of about one buffer for
+# every four rewired nets, and about 2.5 rerouted nets for every added cell. No start cell moves.
 [[goal]]
 figure = "cells_added"
-max = 180
+max = 220
 
 [[goal]]
 figure = "cells_moved"
@@ -239,7 +241,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 500
 
 # HAND-OFF VIEWS
 # Copied from build/eco/views by make ECO=engine views-commit. The netlist, SPEF and GDS stay build products.
