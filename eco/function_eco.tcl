@@ -247,19 +247,34 @@ foreach flop $eco_flops {
 # The chains of one clock stay within one flop of each other. Where the new flops leave them uneven, flops
 # at the end of one chain move to the end of its neighbour in chain order, head or tail, whichever pairing
 # keeps one clock branch across the joint. Each move rewires the scan-in or scan-out path of two chains.
+# The input pin to rewire when a scan output takes a new last flop: walking back from the port through
+# buffers and inverters to the old last flop's net, the pin of the first net on the way that other cells
+# share, so that repair cells which also feed functional logic keep their input. The cells left behind
+# between that net and the flop must not invert.
 proc scan_out_load {net port} {
-  # The input pin on net that leads through buffers to the scan output port.
   set block [ord::get_db_block]
   set current [[$block findBTerm $port] getNet]
+  set cut ""
+  set inversions 0
   while {1} {
     set driver [$current getFirstOutput]
     if {$driver eq "NULL"} { error "eco: no driver on the path of $port" }
     set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} { error "eco: the path of $port passes [$inst getName], a $master" }
+    if {$cut ne "" && [string match INV* $master]} { incr inversions }
     set input [$inst getFirstInput]
-    if {$input eq "NULL"} { error "eco: [$inst getName] ends the path of $port" }
-    if {[$input getNet] eq $net} { return $input }
-    if {[[$inst getMaster] isSequential]} { error "eco: the path of $port ends at [$inst getName]" }
-    set current [$input getNet]
+    set input_net [$input getNet]
+    set loads 0
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$cut eq "" && ($loads > 1 || $input_net eq $net)} { set cut $input }
+    if {$input_net eq $net} {
+      if {$inversions % 2} { error "eco: the path of $port inverts behind the pin that moves" }
+      return $cut
+    }
+    set current $input_net
   }
 }
 
