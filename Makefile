@@ -282,9 +282,11 @@ pin-order: $(PNR_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_COMMITTED)
 	python3 scripts/pin_order.py --def $(PNR_DIR)/6_final.def --commit $(LAYOUT_COMMIT) --out $(VIEWS_COMMITTED)/pin_order.csv
 
+VIEWS_REVISION ?= release 1.1, ID 0x53500001
+
 views-commit: views pin-order
 	python3 scripts/commit_views.py --built $(BUILD)/views --out $(VIEWS_COMMITTED) --commit $(LAYOUT_COMMIT) \
-	  $(VIEWS_COPIED) --keep pin_order.csv
+	  --make "make$(if $(ECO), ECO=$(ECO))" --revision "$(VIEWS_REVISION)" $(VIEWS_COPIED) --keep pin_order.csv
 
 # HAND-OFF READBACK
 # Each hand-off SDC is read in a clean timer session with the hand-off netlist and the kit's and macros' Liberty

@@ -33,6 +33,7 @@ POWER_FULL_BENCH = $(ECO_SRC)/tb/sortpack_tb.sv $(ECO_SRC)/tests/power/workload_
 POWER_IDLE_BENCH = $(ECO_SRC)/tests/power/idle_tb.sv
 
 # SIGN-OFF
+VIEWS_REVISION = the ECO revision $(ECO) of the release 1.1 layout, release 1.2, ID 0x53500002
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_$(ECO).toml
 SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN_NAME)_$(ECO)
 SIGNOFF_RUN = $(SIGNOFF_DIR)

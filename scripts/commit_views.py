@@ -9,10 +9,10 @@ import sys
 README = """Hand-off views
 ==============
 
-These files are generated. Do not edit them: rebuild the layout, run ``make
-views`` and then ``make views-commit``, which copies them here from
+These files are generated. Do not edit them: rebuild the layout, run ``{make}
+views`` and then ``{make} views-commit``, which copies them here from
 ``{built}`` and writes this file. They come from the final layout of commit
-{commit}.
+{commit}, {revision}.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--out", required=True, help="committed folder")
     parser.add_argument("--commit", required=True, help="commit of the layout")
     parser.add_argument("--keep", nargs="*", default=[], help="files of the committed folder written by other targets")
+    parser.add_argument("--make", default="make", help="the make command that builds the revision")
+    parser.add_argument("--revision", required=True, help="the revision whose views these are")
     parser.add_argument("files", nargs="+", help="names of the views to copy")
     args = parser.parse_args()
 
@@ -74,7 +76,8 @@ def main():
         digest = hashlib.sha256(path.read_bytes()).hexdigest()[:16]
         writers = " and ".join(f"``{script}``" for script in writer.split(" and "))
         rows.append(f"   * - ``{name}``\n     - {contents}\n     - {writers}\n     - ``{digest}``")
-    (out / "README.rst").write_text(README.format(built=args.built, commit=args.commit, rows="\n".join(rows)))
+    (out / "README.rst").write_text(README.format(built=args.built, commit=args.commit, rows="\n".join(rows),
+                                                  make=args.make, revision=args.revision))
     print(f"commit_views: {len(args.files)} views copied to {out}, README for commit {args.commit}")
     return 0
 
