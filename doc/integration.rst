@@ -9,6 +9,31 @@ one for each host port. Port behaviour, formats, registers and reset rules
 are given in the interface specification (sortpack interface). These notes
 cover what the chip integrator needs beyond it.
 
+Release 1.2
+-----------
+
+Release 1.2 is the ECO revision ``engine`` of the release 1.1 layout. It
+adds the engine number, and the hand-off views in ``views/`` are its own.
+For the chip this changes:
+
+* Header bit 29 carries ``CTRL.engine`` of the configuration that the
+  vector was taken with. The far end returns completions by it, so the two
+  engines of the NIC must be written different values.
+* ``CTRL`` bit 16 is ``engine``, read and write, 0 after a ring reset. A
+  write while a vector is open takes effect from the next vector, as for
+  ``TAG``.
+* ``ID`` reads ``0x53500002``, so software can tell the revisions apart.
+* Scan chains 0 to 6 hold 2,303 flops each and chain 7 holds 217, all of
+  odd length, so every chain inverts from ``scan_in`` to ``scan_out``.
+* The timing, power and IR figures of the block changed by the few cells of
+  the ECO. Release 1.2's are in the run record "Engine number ECO on the
+  release 1.1 layout" and in the README. The figures below are those of
+  release 1.1 where the table does not say otherwise.
+
+Ports, pins, pin order, outline, placement, clock tree and the M8 and M9
+supply straps are those of release 1.1, which sign-off's frozen check
+confirms on the release 1.2 layout.
+
 Block figures
 -------------
 
@@ -574,24 +599,28 @@ Scan
    * - 0 to 6
      - ``clk``
      - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
-     - 2,300 flops, 2,301 on chains 2, 4 and 5
+     - release 1.2: 2,303 flops. Release 1.1: 2,300 flops, 2,301 on chains
+       2, 4 and 5
    * - 7
      - ``ring_clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 215 flops
+     - release 1.2: 217 flops. Release 1.1: 215 flops
 
 ``scan_en`` high shifts every chain and opens every clock gate.
 ``scan_mode`` high bypasses the reset synchronizers, so ``rst_n`` and
 ``ring_rst_n`` drive the resets directly. Both are 0 in functional
 operation. The chains invert, because the kit's scan flop has only a QN
 output, and the chain report gives the number of inversions on each chain,
-which the tester's patterns must follow. Every flop inverts, so chains 2, 4, 5
-and 7, of odd length, invert from ``scan_in`` to ``scan_out`` and the other
-four do not. The tree step reorders each chain by clock leaf but keeps its
+which the tester's patterns must follow. Every flop inverts, so a chain of
+odd length inverts from ``scan_in`` to ``scan_out``: every chain in release
+1.2, and chains 2, 4, 5 and 7 in release 1.1. The tree step reorders each chain by clock leaf but keeps its
 length, branches and first and last flop, so the chain report of the tree
 step (``scan_chains_cts.txt``) gives the order of the routed netlist.
 Lengths are from the chain reports at commit 1eb1a52, 16,318 scan flops in
-all. In ``shift`` the tester drives
+all, and of the ECO step at commit adfc385, 16,338 in all. The ECO step
+inserts each new flop next to a flop of its own clock leaf and moves flops
+between the ends of neighbouring chains of one branch to keep the chains
+equal. In ``shift`` the tester drives
 ``scan_in`` and strobes ``scan_out`` within 3 ns of its 10 ns period. After
 stitching, ``scan_out`` follows the last flop of its chain in functional
 operation too, so no functional logic may use it.

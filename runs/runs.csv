@@ -46,3 +46,9 @@ views_1_1,2026-12-21,dd8f60d,views,-,-,-,-,-,-,-,"models of the 1.1 layout on si
 signoff_1_1,2026-12-21,5bada63,signoff,51.4,0.0,12.3,2,0,11639,71184,"whole sign-off of the 1.1 layout (1eb1a52): SIGNOFF PASS with 30 checks, 10 faults; recorded; IR drop 2.43% VDD and 2.02% VSS; power 112.3 mW at TT with macros; own checks and report-paths passed; 68.9 minutes"
 release_1_1,2026-12-21,b4e96f4,signoff,51.4,0.0,12.3,2,0,11639,71184,"release 1.1: make signoff with the release bars from a clean clone; SIGNOFF PASS with 30 checks; identical final DEF; own checks and report-paths passed; 70.3 minutes"
 ci_1_1,2026-12-21,b4e96f4,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 4 threads: 6 passed in 16.3 minutes"
+eco_signatures,2026-12-21,-,eco,-,-,-,-,-,-,-,"trial before bba80cb: cone nets matched to layout nets by random signatures alone gave 47 cone gates; equiv failed on u_ring.reg_engine, u_ring.out_data[0] and [1] and u_pack.stage_head_data[29]; matches are now proved over their cone leaves"
+eco_unescaped_names,2026-12-21,bba80cb,eco,46.6,0.0,12.3,-,0,-,-,"ECO with proved matches (136 cone gates): parasitics failed on 32 nets partly extracted, new names had plain brackets; slack check passed; fixed in 617c2b1"
+eco_function,2026-12-21,617c2b1,signoff,-,-,-,-,-,-,-,"ECO revision design, bench, coverage, mutants: passed; lines 100%, branches 99.8%, mutants 28 of 30 and 19 of 20, 3 survivors as in 1.1; bench 539 cycles a vector"
+eco_new_nets_repair,2026-12-21,617c2b1,eco,44.2,0.0,12.3,-,0,-,-,"repair on the patch's own nets only: sign-off setup at SS +44.2 ps (worst u_pack.buffer_read[1] to body_position[8]); equiv, frozen, parasitics, slack passed, rtl, crossings, structure, gatesim passed; check-floorplan failed chain balance (clk chains 2300 to 2306)"
+eco_shared_scan_buffer,2026-12-21,ad6beff,eco,-,-,-,-,-,-,-,"chains balanced and rewired nets repaired: equiv failed on 43 u_tx registers and one macro pin, workload failed on the final netlist; a scan output's path ran through repair buffers shared with functional logic; fixed in adfc385"
+eco_record,2026-12-21,adfc385,signoff,51.4,0.0,12.3,-,0,11661,71368,"ECO revision, 16 checks with --record passed (equiv, frozen, placement, routing, slack, power, ir among them); 197 cells added, 13 removed, none moved, 451 nets rerouted; IR 2.40% VDD and 2.00% VSS; power 111.4 mW; own checks, check-views and report-paths passed"

@@ -14,3 +14,18 @@ sortpack,setup_slack_ns,0.05143
 sortpack,synth_cells,62441
 sortpack,timed_endpoints,69634
 sortpack,wire_length_um,639797
+sortpack_engine,bench_scattered_cycles,538
+sortpack_engine,bench_vector_cycles,539
+sortpack_engine,cell_area_um2,11660.8
+sortpack_engine,core_area_um2,37411.1
+sortpack_engine,die_area_um2,42714.8
+sortpack_engine,excepted_endpoints,5484
+sortpack_engine,exceptions,20
+sortpack_engine,hold_slack_ns,0.012341
+sortpack_engine,max_delays_ns,15.909
+sortpack_engine,period_ns,0.909
+sortpack_engine,power_mw,111.434
+sortpack_engine,setup_slack_ns,0.05143
+sortpack_engine,synth_cells,63383
+sortpack_engine,timed_endpoints,69716
+sortpack_engine,wire_length_um,644676
