@@ -537,8 +537,8 @@ check-refill:
 	@echo "BENCH PASS"
 
 # CONTINUOUS INTEGRATION
-# Seven steps in order: the function checks of sign-off, the same on the ECO revision's patched sources, the
-# testbench from random initial values, the flow through placement, equivalence of the placed netlist with the RTL,
+# Seven steps in order: the function checks of sign-off, the same and the random start on the ECO revision's
+# patched sources, the testbench from random initial values, the flow through placement, equivalence of the placed netlist with the RTL,
 # the early sign-off run on the placed DEF, and the project's own checks. Each step is a target of its own with its
 # log in CI_DIR. The first failure stops the run, and the last line counts the steps.
 CI_DIR = $(BUILD)/ci
@@ -578,12 +578,16 @@ endef
 ci-function:
 	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function,PARTIAL|PASS)
 
-# The patched testbench and its mutants beside this revision's, on the copy that make eco-src writes.
+# The patched testbench and its mutants beside this revision's, on the copy that make eco-src writes, and the
+# patched testbench from random initial values of the patched design.
 ci-eco: SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_$(ECO_NAME).toml
 ci-eco:
 	@mkdir -p $(CI_DIR)
 	$(MAKE) --no-print-directory eco-src > $(CI_DIR)/eco_src.log 2>&1 || { cat $(CI_DIR)/eco_src.log; exit 1; }
 	$(call signoff_step,--only design$(comma)bench$(comma)coverage$(comma)mutants,eco,PARTIAL|PASS)
+	$(MAKE) --no-print-directory ECO=$(ECO_NAME) bench-random > $(CI_DIR)/eco_random.log 2>&1 || { cat $(CI_DIR)/eco_random.log; exit 1; }
+	@grep -E "^random start|^RANDOM START" $(CI_DIR)/eco_random.log
+	@tail -1 $(CI_DIR)/eco_random.log | grep -q "^RANDOM START PASS" || { echo "ci: the last line of $(CI_DIR)/eco_random.log is no RANDOM START PASS"; exit 1; }
 
 ci-random:
 	@mkdir -p $(CI_DIR)

@@ -44,13 +44,38 @@ own beside the packed beat and entry structures, so that every existing
 register keeps its name and bit number. The write takes ``ring_in_data[0]``
 at the fourth flit, the only writable bit of the high half.
 
-With the unchanged synthesis script the patched RTL gave 63,399 cells
-against 62,457 (the whole netlist is resynthesized, and its gates and nets
-are named anew). Twenty registers are new, and four existing ones take a
+With the unchanged synthesis script the patched RTL gave 63,383 cells
+against 62,441, as sign-off counts them (the whole netlist is
+resynthesized, and its gates and nets are named anew). Twenty registers are new, and four existing ones take a
 new next state: ``u_ring.out_data[0]`` and ``[1]`` (the ``ID`` bits),
 ``u_ring.read_high[0]`` (``CTRL`` bit 16) and ``u_pack.stage_head_data[29]``
 (header bit 29). ``eco/engine/registers.txt`` lists the four with their
 reason.
+
+Tests
+-----
+
+The testbench patch checks bit 29 on every header against the engine of the
+vector's configuration, and each run that should see an engine value fails
+if it saw no header with it. The ``config`` run writes ``CTRL.engine``
+while a vector is open (1 to 0 and 0 to 1), flips it on every round under
+back-pressure, and reads ``CTRL`` back with bit 16. The two reset runs write
+``CTRL`` in the first cycles after a core reset ends (1 to 4 ``clk`` cycles
+after ``rst_n`` rises) and in the first ``ring_clk`` cycle after a ring
+reset ends, and read ``ID`` (``0x53500002``) and ``CTRL`` (``0x00002D01``)
+after each reset. The workload, ``directed`` and ``random`` runs use engine
+1. The design keeps its twelve runs.
+
+On the 1.1 RTL the patched testbench fails 7 of the 12 runs (header bit 29
+in every run that uses engine 1, ``CTRL`` readback, ``ID`` after each reset),
+and the other five, which keep engine 0, pass. Fourteen one-change mutants
+of the patched RTL were also simulated: header bit 29 stuck at 0 and at 1,
+``CTRL.engine`` not written, its reset lost, its read-back bit at 0, ``ID``
+bit 0 and bit 31 inverted, the core's copy never updated, and the engine
+dropped at each stage of ingress, the sequencer and pack. Each failed at
+least one run. One mutant cannot fail: a lost reset of the core's copy of
+the engine, since the core asks for the configuration before it takes a
+beat. Sign-off's own draw caught ``reg_engine`` stuck at 0.
 
 ECO step
 --------
@@ -73,7 +98,7 @@ unchanged ``flow/final.tcl``.
   branch. The old cone gates that drive nothing are removed. The new flops
   join the chain that passes their leaf, and flops then move between the
   ends of neighbouring chains of one branch until the seven ``clk`` chains
-  hold 2,303 flops each again. Repair sizes and buffers the new nets and
+  hold 2,303 flops each, equal within one flop as the plan requires. Repair sizes and buffers the new nets and
   the start nets whose pins changed, never a clock or scan enable net, and
   global and detailed routing run incrementally on those nets.
 
@@ -174,7 +199,7 @@ gates, the repair cells, the balance moves and the rerouted nets.
 Runs
 ----
 
-Each attempt ran the ECO step and the final step (about 40 s together) and
+Each attempt ran the ECO step and the final step (about 50 s together) and
 then the sign-off checks that it touched.
 
 .. list-table::
