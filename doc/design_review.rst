@@ -8,7 +8,11 @@ plan and the kit's views, and the plan carries its fix. A third list holds
 what the unit and top-level benches found during implementation, fixed in
 the RTL or settled in the interface specification, a fourth what a
 reading of the first signed-off layout, its scripts and its records found,
-and a fifth what a review of release 1.0 and its hand-off found.
+a fifth what a review of release 1.0 and its hand-off found, and a sixth
+what a review of the engine number of release 1.2 found. That review had
+the requirements, the plan, the patched specification, the RTL patch and
+the ECO record, and ran a random bench of its own (200 seeds of about 690
+vectors each, with resets and ring writes at random phases).
 No requirement was eased. Bench runs are named as sign-off runs them.
 
 Findings of the first review
@@ -335,4 +339,67 @@ layout of commit 1eb1a52 was signed off again and released as 1.1.
      - minor
      - Releases are named by commit in the README and the run records.
      - README release table
+
+Findings of the review of the engine number
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A ``CTRL`` write followed a few ``clk`` cycles later by a first beat:
+       the specification bounds neither when the core takes a ring write
+       nor which configuration such a vector uses. The core's copy changed
+       11.9 to 12.7 ns after the ``ring_clk`` edge that took the fourth
+       flit, and a verifier cannot derive the testbench's wait of 24
+       ``ring_clk`` cycles. The gap is as old as ``TAG``.
+     - moderate
+     - None in release 1.2: a bound in the specification needs a testbench
+       check of its worst case (a write while an earlier offer is still
+       crossing), which was not written. The integration notes give the
+       measured delay and tell software to wait for it.
+     - the review's random bench (no mismatch of header bit 29 against the
+       core's copy at acceptance); testbench ``test=config``
+   * - E2
+     - A first beat held while ``CTRL.enable`` is 0, then one write of
+       ``enable`` 1 and ``engine`` 1: the vector starts and keeps engine 0,
+       since a held beat keeps the configuration of its acceptance, while
+       ``enable`` is read when the vector starts.
+     - minor
+     - None in the RTL, which follows the held-beat sentence of the
+       specification. The integration notes say that the vector after a
+       disable may carry the old engine.
+     - the review's bench (a held beat through such a write)
+   * - E3
+     - A ring reset of the engine numbered 1 sets ``CTRL.engine`` to 0 and
+       ``enable`` to 1, so its packets carry engine 0 until software writes
+       ``CTRL`` again.
+     - minor
+     - None in the RTL, since the reset value 0 is required. The integration
+       notes tell software to hold the host port after a ring reset until
+       ``CTRL`` is written.
+     - testbench ``test=ring_reset_core_held`` (engine 0 after a ring reset)
+   * - E4
+     - A ``CTRL`` write cut short by a frame start after its third flit
+       leaves ``CTRL`` unchanged, and a frame sent one or two ``ring_clk``
+       edges after ``ring_rst_n`` rises is dropped. Neither is stated in the
+       specification, which is older text.
+     - minor
+     - None in release 1.2. Both belong to the ring protocol of 1.0 and are
+       left for the next revision of the specification.
+     - the review's bench
+   * - E5
+     - The README called release 1.2 signed off before its whole sign-off
+       had run: lock, macros, drc, corners, levels and goals had not run on
+       the ECO layout, and the record counted 16 checks in a list of 17.
+     - minor
+     - The README and the record say which checks ran where, and the
+       release run gives the whole sign-off of both revisions.
+     - release record of 1.2
 

@@ -247,7 +247,8 @@ Result
 The figures below come from ``signoff run signoff/sortpack_engine.toml
 --only design,bench,size,equiv,frozen,placement,routing,antenna,parasitics,
 slack,clocks,electrical,sdc,constrained,exceptions,power,ir --record`` on the
-layout of commit adfc385, which passed all 16 of those checks, and from
+layout of commit adfc385, which passed 16 of those checks, antenna having
+nothing to judge (the kit has no antenna rules), and from
 ``make ECO=engine check-power scan-figures`` on the same layout. The 1.1
 column is the whole sign-off of the 1.1 layout (run record "Whole sign-off
 of the release 1.1 layout") and the same own checks on it.
