@@ -52,3 +52,4 @@ eco_function,2026-12-21,617c2b1,signoff,-,-,-,-,-,-,-,"ECO revision design, benc
 eco_new_nets_repair,2026-12-21,617c2b1,eco,44.2,0.0,12.3,-,0,-,-,"repair on the patch's own nets only: sign-off setup at SS +44.2 ps (worst u_pack.buffer_read[1] to body_position[8]); equiv, frozen, parasitics, slack passed, rtl, crossings, structure, gatesim passed; check-floorplan failed chain balance (clk chains 2300 to 2306)"
 eco_shared_scan_buffer,2026-12-21,ad6beff,eco,-,-,-,-,-,-,-,"chains balanced and rewired nets repaired: equiv failed on 43 u_tx registers and one macro pin, workload failed on the final netlist; a scan output's path ran through repair buffers shared with functional logic; fixed in adfc385"
 eco_record,2026-12-21,adfc385,signoff,51.4,0.0,12.3,-,0,11661,71368,"ECO revision, 16 checks with --record passed (equiv, frozen, placement, routing, slack, power, ir among them); 197 cells added, 13 removed, none moved, 451 nets rerouted; IR 2.40% VDD and 2.00% VSS; power 111.4 mW; own checks, check-views and report-paths passed"
+eco_rest,2026-12-21,8b84dfe,signoff,-,-,-,-,0,-,-,"ECO revision, the checks that the record run left out, on the layout of adfc385: rebuilt, structure, crossings, grid, lvs, macros, corners, gatesim (24 of 24), rtl, drc passed; levels not applicable; with the faults check (10 of 10) run alone before it"
