@@ -654,8 +654,8 @@ ci-checks:
 POWER_DIR ?= $(BUILD)/power
 POWER_REPORT_DIR ?= $(POWER_DIR)
 POWER_FINAL = $(PNR_DIR)/6_final
-POWER_ROUTED = $(and $(wildcard $(POWER_FINAL).v),$(wildcard $(POWER_FINAL).spef))
-POWER_NETLIST = $(if $(POWER_ROUTED),$(POWER_FINAL).v,$(PNR_DIR)/3_place.v)
+POWER_ROUTED ?= $(and $(wildcard $(POWER_FINAL).v),$(wildcard $(POWER_FINAL).spef))
+POWER_NETLIST ?= $(if $(POWER_ROUTED),$(POWER_FINAL).v,$(PNR_DIR)/3_place.v)
 POWER_FULL_ACTIVITY ?= $(POWER_DIR)/full.saif
 POWER_IDLE_ACTIVITY ?= $(POWER_DIR)/idle.saif
 POWER_RUN = openroad -exit -no_init -no_splash -threads 4

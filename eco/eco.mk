@@ -46,6 +46,13 @@ PLACED_DEF = $(ECO_PNR)/eco_place.def
 FLOORPLAN_DEF = $(BASE_PNR)/2_1_floorplan.def
 FLOORPLAN_CHAINS = $(ECO_PNR)/scan_chains_cts.txt
 
+# POWER
+# The ECO layout has no placed stage of its own, so power always measures the final netlist with its SPEF. Make
+# decides the netlist when it reads this file, before a clean build has written the final step's files, and
+# the placed netlist of the base revision's rules has no rule here.
+POWER_ROUTED = final
+POWER_NETLIST = $(ECO_PNR)/6_final.v
+
 # Read as a makefile, so that make brings the patched copy up to date and starts again before it reads any
 # source list.
 include $(ECO_BUILD)/src.mk
@@ -106,4 +113,8 @@ $(ECO_PNR)/6_final.sha256: $(ECO_PNR)/eco_route.odb FORCE
 $(ECO_PNR)/6_final.odb: $(ECO_PNR)/6_final.sha256
 	IN_DB=$(ECO_PNR)/eco_route.odb OUT_DB=$@ OUT_DEF=$(ECO_PNR)/6_final.def \
 	  $(call LAYOUT_STEP,$(ECO_PNR)/6_final.log,flow/final.tcl)
+
+# The final step writes the netlist and the SPEF beside the database.
+$(ECO_PNR)/6_final.v $(ECO_PNR)/6_final.spef: $(ECO_PNR)/6_final.odb
+	@test -s $@ || { echo "FAIL: the final step wrote no $@"; exit 1; }
 endif
