@@ -399,7 +399,9 @@ Findings of the review of the engine number
        had run: lock, macros, drc, corners, levels and goals had not run on
        the ECO layout, and the record counted 16 checks in a list of 17.
      - minor
-     - The README and the record say which checks ran where, and the
-       release run gives the whole sign-off of both revisions.
+     - The README and the record say which checks ran where. The release
+       run gives the whole sign-off of both revisions, in two parts: the
+       1.1 half at 509195d and the ECO half at 0f2548a, after a fix of the
+       ECO mode's power check that the first run found.
      - release record of 1.2
 

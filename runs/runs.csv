@@ -53,3 +53,6 @@ eco_new_nets_repair,2026-12-21,617c2b1,eco,44.2,0.0,12.3,-,0,-,-,"repair on the 
 eco_shared_scan_buffer,2026-12-21,ad6beff,eco,-,-,-,-,-,-,-,"chains balanced and rewired nets repaired: equiv failed on 43 u_tx registers and one macro pin, workload failed on the final netlist; a scan output's path ran through repair buffers shared with functional logic; fixed in adfc385"
 eco_record,2026-12-21,adfc385,signoff,51.4,0.0,12.3,-,0,11661,71368,"ECO revision, 16 checks with --record passed (equiv, frozen, placement, routing, slack, power, ir among them); 197 cells added, 13 removed, none moved, 451 nets rerouted; IR 2.40% VDD and 2.00% VSS; power 111.4 mW; own checks, check-views and report-paths passed"
 eco_rest,2026-12-21,8b84dfe,signoff,-,-,-,-,0,-,-,"ECO revision, the checks that the record run left out, on the layout of adfc385: rebuilt, structure, crossings, grid, lvs, macros, corners, gatesim (24 of 24), rtl, drc passed; levels not applicable; with the faults check (10 of 10) run alone before it"
+release_1_2_first,2026-12-21,509195d,signoff,51.4,0.0,12.3,-,0,11661,71368,"release 1.2 run 1: make signoff with the release bars from a clean clone; 1.1 half SIGNOFF PASS (29 checks) with own checks and report-paths passed; ECO half SIGNOFF FAIL on faults (power fault's clean run: make ECO=engine check-power had no rule for a placed netlist on a clean build), 30 other checks passed; 209.5 minutes; fixed in 0f2548a"
+release_1_2_eco,2026-12-21,0f2548a,signoff,51.4,0.0,12.3,-,0,11661,71368,"release 1.2 run 2: make ECO=engine signoff-one with the release bars in the same build folder; SIGNOFF PASS (31 checks, faults 10 of 10, frozen, goals, rebuilt, record 17 of 17); own checks and report-paths passed; no layout step rerun; 100.9 minutes"
+ci_1_2,2026-12-21,509195d,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 4 threads, beside the release run: 7 passed in 26.4 minutes"
