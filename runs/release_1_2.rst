@@ -93,7 +93,11 @@ whose tables equal ``runs/reports/worst_paths_1_2.rst``.
 environment and 4 threads beside the first run, passed its seven steps in
 26.4 minutes: function checks 6.1 minutes, the ECO revision's bench,
 coverage and mutants 5.9, the random start 0.2, placement 2.9, equivalence
-0.4, the early sign-off 6.1 and the own checks 4.8. @@CI_ALONE@@
+0.4, the early sign-off 6.1 and the own checks 4.8. ``make ci`` from a clean clone of 0f2548a, run the same way with nothing
+beside it, passed its seven steps in 26.3 minutes (function checks 6.4, the
+ECO revision's bench, coverage and mutants 7.0, the early sign-off 5.9, placement 2.9, the own
+checks 3.6). Both are over the 20 minutes or so that CI was meant to take;
+the ECO revision's step adds about six minutes to the 1.1 CI.
 
 The check lists of all three sign-off runs are in
 ``runs/reports/release_1_2.txt``.

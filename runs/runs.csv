@@ -56,3 +56,4 @@ eco_rest,2026-12-21,8b84dfe,signoff,-,-,-,-,0,-,-,"ECO revision, the checks that
 release_1_2_first,2026-12-21,509195d,signoff,51.4,0.0,12.3,-,0,11661,71368,"release 1.2 run 1: make signoff with the release bars from a clean clone; 1.1 half SIGNOFF PASS (29 checks) with own checks and report-paths passed; ECO half SIGNOFF FAIL on faults (power fault's clean run: make ECO=engine check-power had no rule for a placed netlist on a clean build), 30 other checks passed; 209.5 minutes; fixed in 0f2548a"
 release_1_2_eco,2026-12-21,0f2548a,signoff,51.4,0.0,12.3,-,0,11661,71368,"release 1.2 run 2: make ECO=engine signoff-one with the release bars in the same build folder; SIGNOFF PASS (31 checks, faults 10 of 10, frozen, goals, rebuilt, record 17 of 17); own checks and report-paths passed; no layout step rerun; 100.9 minutes"
 ci_1_2,2026-12-21,509195d,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 4 threads, beside the release run: 7 passed in 26.4 minutes"
+ci_1_2_alone,2026-12-21,0f2548a,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 4 threads, nothing beside it: 7 passed in 26.3 minutes (ECO bench, coverage and mutants 7.0 of them)"
