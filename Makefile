@@ -537,12 +537,17 @@ check-refill:
 	@echo "BENCH PASS"
 
 # CONTINUOUS INTEGRATION
-# Seven steps in order: the function checks of sign-off, the same and the random start on the ECO revision's
-# patched sources, the testbench from random initial values, the flow through placement, equivalence of the placed netlist with the RTL,
-# the early sign-off run on the placed DEF, and the project's own checks. Each step is a target of its own with its
-# log in CI_DIR. The first failure stops the run, and the last line counts the steps.
+# Seven steps in two lanes that share no build folder and run side by side, each with THREADS threads. The
+# function lane: the function checks of sign-off, the same and the random start on the ECO revision's patched
+# sources, and the testbench from random initial values. The layout lane: the flow through placement,
+# equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the project's own
+# checks. Each step is a target of its own with its log in CI_DIR; a lane's steps run in order and its first
+# failure stops that lane. Each lane's output is printed when both have ended, and the last line counts the
+# steps.
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-function ci-eco ci-random ci-place ci-equiv ci-early ci-checks
+CI_FUNCTION_LANE = ci-function ci-eco ci-random
+CI_LAYOUT_LANE = ci-place ci-equiv ci-early ci-checks
+CI_STEPS = $(CI_FUNCTION_LANE) $(CI_LAYOUT_LANE)
 CI_TOOLS = $(SYNTH) $(LAYOUT) $(SIM) $(EQUIV) $(SIGNOFF) verilator openroad
 SIGNOFF = signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
@@ -554,17 +559,26 @@ ci:
 	@for tool in $(CI_TOOLS); do \
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; echo "ci: 0 passed, 1 failed"; exit 1; }; \
 	done
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
-	  else failed=$$((failed + 1)); result=failed; fi; \
-	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
-	  [ $$result = passed ] || break; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@rm -f $(CI_DIR)/steps.txt $(CI_DIR)/lane_function.log $(CI_DIR)/lane_layout.log; \
+	lane() { log=$$1; shift; \
+	  for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    echo "ci: $$step" >> $$log; \
+	    if $(MAKE) --no-print-directory $$step >> $$log 2>&1; then result=passed; else result=failed; fi; \
+	    echo "ci: $$step $$result in $$(($$(date +%s) - start)) s" >> $$log; \
+	    echo "$$step $$result" >> $(CI_DIR)/steps.txt; \
+	    [ $$result = passed ] || return 1; \
+	  done; }; \
+	start=$$(date +%s); \
+	lane $(CI_DIR)/lane_function.log $(CI_FUNCTION_LANE) & function_lane=$$!; \
+	lane $(CI_DIR)/lane_layout.log $(CI_LAYOUT_LANE) & layout_lane=$$!; \
+	wait $$function_lane; wait $$layout_lane; \
+	echo "ci: function lane"; cat $(CI_DIR)/lane_function.log; \
+	echo "ci: layout lane"; cat $(CI_DIR)/lane_layout.log; \
+	passed=$$(grep -c " passed$$" $(CI_DIR)/steps.txt); failed=$$(grep -c " failed$$" $(CI_DIR)/steps.txt); \
+	echo "ci: both lanes ended in $$(($$(date +%s) - start)) s"; \
+	echo "ci: $$passed passed, $$failed failed, $$(( $(words $(CI_STEPS)) - passed - failed )) not run"; \
+	[ $$passed -eq $(words $(CI_STEPS)) ]
 
 # A sign-off run passes on exit 0 with one of the given verdicts on its last line:
 # $(call signoff_step,ARGUMENTS,NAME,VERDICTS).
