@@ -537,7 +537,7 @@ check-refill:
 	@echo "BENCH PASS"
 
 # CONTINUOUS INTEGRATION
-# Seven steps in two lanes that share no build folder and run side by side, each with THREADS threads. The
+# Seven steps in two lanes that share no build folder and run side by side, each with half of THREADS. The
 # function lane: the function checks of sign-off, the same and the random start on the ECO revision's patched
 # sources, and the testbench from random initial values. The layout lane: the flow through placement,
 # equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the project's own
@@ -548,6 +548,7 @@ CI_DIR = $(BUILD)/ci
 CI_FUNCTION_LANE = ci-function ci-eco ci-random
 CI_LAYOUT_LANE = ci-place ci-equiv ci-early ci-checks
 CI_STEPS = $(CI_FUNCTION_LANE) $(CI_LAYOUT_LANE)
+CI_LANE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 CI_TOOLS = $(SYNTH) $(LAYOUT) $(SIM) $(EQUIV) $(SIGNOFF) verilator openroad
 SIGNOFF = signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
@@ -564,7 +565,7 @@ ci:
 	  for step in "$$@"; do \
 	    start=$$(date +%s); \
 	    echo "ci: $$step" >> $$log; \
-	    if $(MAKE) --no-print-directory $$step >> $$log 2>&1; then result=passed; else result=failed; fi; \
+	    if $(MAKE) --no-print-directory $$step THREADS=$(CI_LANE_THREADS) >> $$log 2>&1; then result=passed; else result=failed; fi; \
 	    echo "ci: $$step $$result in $$(($$(date +%s) - start)) s" >> $$log; \
 	    echo "$$step $$result" >> $(CI_DIR)/steps.txt; \
 	    [ $$result = passed ] || return 1; \
