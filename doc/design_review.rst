@@ -400,8 +400,9 @@ Findings of the review of the engine number
        the ECO layout, and the record counted 16 checks in a list of 17.
      - minor
      - The README and the record say which checks ran where. The release
-       run gives the whole sign-off of both revisions, in two parts: the
-       1.1 half at 509195d and the ECO half at 0f2548a, after a fix of the
-       ECO mode's power check that the first run found.
+       run of ea4031c, one ``make signoff`` from a clean clone, gives the
+       whole sign-off of both revisions, both ``SIGNOFF PASS``. A first run
+       at 509195d found a fault in the ECO mode's power check, fixed at
+       0f2548a.
      - release record of 1.2
 
