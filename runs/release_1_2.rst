@@ -89,7 +89,11 @@ sign-off's exceptions check of the release run, it passed 7 of 7 in 16.7
 minutes: the function lane in 15.7 (function checks 7.3, the ECO revision's
 bench, coverage and mutants 8.1, the random start 0.3) and the layout lane
 in 16.7 (placement 3.7, equivalence 0.4, the early sign-off 7.3, the own
-checks 5.4). A clean clone of f0eb505 with 2 threads a lane, beside the
+checks 5.4). From a clean clone of 0b18a47, run the same way with
+nothing beside it, it passed 7 of 7 in 14.7 minutes: the function lane in
+14.6 (function checks 7.5, ECO 6.9, random start 0.2) and the layout lane
+in 14.7 (placement 3.6, equivalence 0.4, the early sign-off 6.5, the own
+checks 4.2). A clean clone of f0eb505 with 2 threads a lane, beside the
 start of the release run, passed 7 of 7 in 25.4 minutes. Run one step
 after another, as before, ``make ci`` took 26.4 minutes at 509195d beside
 the first run and 26.3 minutes at 0f2548a alone, both with 4 threads.

@@ -59,3 +59,4 @@ ci_1_2,2026-12-21,509195d,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clon
 ci_1_2_alone,2026-12-21,0f2548a,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 4 threads, nothing beside it: 7 passed in 26.3 minutes (ECO bench, coverage and mutants 7.0 of them)"
 ci_1_2_lanes,2026-12-21,b6ec710,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 8 threads, in two lanes of 4, beside the single-threaded exceptions check of the release run: 7 passed in 16.7 minutes (function lane 15.7: function 7.3, ECO 8.1, random 0.3; layout lane 16.7: place 3.7, equiv 0.4, early 7.3, checks 5.4)"
 release_1_2,2026-12-21,ea4031c,signoff,51.4,0.0,12.3,-,0,11661,71368,"release 1.2: make signoff SIGNOFF_FLAGS=--release THREADS=8 from a clean clone with an empty build folder; 1.1 layout SIGNOFF PASS (29 checks, record 17 of 17, faults 10 of 10) and ECO revision SIGNOFF PASS (31 checks, frozen, goals, rebuilt, record 17 of 17, faults 10 of 10); own checks and report-paths passed on both layouts; 233.6 minutes"
+ci_1_2_lanes_alone,2026-12-21,0b18a47,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 8 threads, in two lanes of 4, nothing beside it: 7 passed in 14.7 minutes (function lane 14.6: function 7.5, ECO 6.9, random 0.2; layout lane 14.7: place 3.6, equiv 0.4, early 6.5, checks 4.2)"
