@@ -7,7 +7,11 @@ THREADS ?= 8
 BUILD = build
 RTL = $(sort $(wildcard rtl/*.sv))
 SDC = constraints/flow.sdc
+# The sign-off constraints of each mode
+SDC_func ?= constraints/func.sdc
+SDC_shift ?= constraints/shift.sdc
 include eco/eco.mk
+include grade/grade.mk
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
@@ -39,12 +43,12 @@ help:
 # CONTENT CHECKPOINTS
 # A stage's output depends on a file of sha256 sums of its inputs, with the tool's version and settings. That
 # file is written anew on every call but replaced only when it differs, so make sees a new date only then.
-# Thread counts are left out, since they do not change the results.
+# Thread counts are left out, since they do not change the results. Each call writes a file of its own first,
+# so that makes side by side that check the same stage don't write into one file.
 define checkpoint
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@echo "words: $(2)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(1) > $$new && echo "words: $(2)" >> $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # SLOW CORNER VIEWS
@@ -115,7 +119,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 # flow/*.mk, flow/lib/*.tcl, the SDC or the files in STEP_INPUTS_<step> changes, or a setting does.
 PNR_DIR = $(BUILD)/pnr
 NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
-FLOW_SETTINGS = $(wildcard flow/*.mk)
+FLOW_SETTINGS = $(wildcard flow/*.mk) $(GRADE_SETTINGS)
 FLOW_COMMON = $(FLOW_SETTINGS) $(wildcard flow/lib/*.tcl) $(SDC)
 STEP_INPUTS_2_1_floorplan = $(NETLIST) $(wildcard flow/scan_swap.tcl)
 STEP_INPUTS_3_place = $(wildcard flow/scan_stitch.tcl)
@@ -197,7 +201,7 @@ REFERENCE_SCRIPTS = flow/extract.tcl scripts/timing_session.tcl scripts/referenc
 
 $(BUILD)/views/views.sha256: $(PNR_DIR)/6_final.odb FORCE
 	$(call checkpoint,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef flow/views.tcl flow/handoff_sdc.tcl \
-	  $(REFERENCE_SCRIPTS) $(SIGNOFF_CONFIG) signoff/$(DESIGN_NAME).limits.toml $(addprefix constraints/,$(addsuffix .sdc,$(HANDOFF_MODES))) $(SDC) $(FLOW_SETTINGS),$(LAYOUT_VERSION) $(CONFIG_WORDS))
+	  $(REFERENCE_SCRIPTS) $(SIGNOFF_CONFIG) signoff/$(DESIGN_NAME).limits.toml $(foreach mode,$(HANDOFF_MODES),$(SDC_$(mode))) $(SDC) $(FLOW_SETTINGS),$(LAYOUT_VERSION) $(CONFIG_WORDS))
 
 # REFERENCE REGISTERS OF THE PORT BUDGETS
 # Sign-off's extraction of the final DEF (open tools), then one timer session a mode and corner, as sign-off
@@ -212,7 +216,7 @@ $(REFERENCE_DIR)/extracted.spef: $(BUILD)/views/views.sha256
 $(REFERENCE_DIR)/arrivals_%.txt: $(REFERENCE_DIR)/extracted.spef
 	PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) PATHS_CLOCKS="clk ring_clk" \
 	  PATHS_LIBS="$(PATHS_LIBS_$(word 2,$(subst _, ,$*)))" PATHS_LEFS="$(CHECK_LEFS)" PATHS_DEF=$(PNR_DIR)/6_final.def \
-	  PATHS_SPEF=$< PATHS_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc PATHS_OUT=$(@D) \
+	  PATHS_SPEF=$< PATHS_SDC=$(SDC_$(word 1,$(subst _, ,$*))) PATHS_OUT=$(@D) \
 	  openroad -exit -no_init -no_splash -threads 1 scripts/reference_pins.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 	@grep -q "^REFERENCE DONE" $(@D)/$*.log
@@ -229,7 +233,7 @@ PATHS_LIBS_TT = $(TYPICAL_LIB_FILES)
 
 $(REFERENCE_DIR)/port_slack_func_%.txt: $(REFERENCE_DIR)/extracted.spef
 	PATHS_MODE=func PATHS_CORNER=$* PATHS_CLOCKS="clk ring_clk" PATHS_LIBS="$(PATHS_LIBS_$*)" PATHS_LEFS="$(CHECK_LEFS)" \
-	  PATHS_DEF=$(PNR_DIR)/6_final.def PATHS_SPEF=$< PATHS_SDC=constraints/func.sdc PATHS_OUT=$(@D) \
+	  PATHS_DEF=$(PNR_DIR)/6_final.def PATHS_SPEF=$< PATHS_SDC=$(SDC_func) PATHS_OUT=$(@D) \
 	  openroad -exit -no_init -no_splash -threads 1 scripts/port_slack.tcl > $(@D)/port_slack_$*.log 2>&1 \
 	  || { tail -20 $(@D)/port_slack_$*.log; exit 1; }
 	@grep -q "^PORT SLACK DONE" $(@D)/port_slack_$*.log
@@ -240,7 +244,7 @@ $(BUILD)/views/views.done: $(BUILD)/views/views.sha256
 	$(MAKE) --no-print-directory -j4 $(foreach mode,$(HANDOFF_MODES),$(REFERENCE_DIR)/references_$(mode).txt) \
 	  $(foreach corner,SS TT FF,$(REFERENCE_DIR)/port_slack_func_$(corner).txt)
 	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_MODE=$$mode VIEWS_DIR=$(BUILD)/views IN_DB=$(PNR_DIR)/6_final.odb HANDOFF_REFERENCES=$(REFERENCE_DIR)/references_$$mode.txt \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC_func=$(SDC_func) HANDOFF_SDC_shift=$(SDC_shift) VIEWS_DIR=$(BUILD)/views IN_DB=$(PNR_DIR)/6_final.odb HANDOFF_REFERENCES=$(REFERENCE_DIR)/references_$$mode.txt \
 	    $(call LAYOUT_STEP,$(BUILD)/views/sdc_$$mode.log,flow/handoff_sdc.tcl) || exit 1; \
 	done
 	rm -rf $(MODELS_DIR)
@@ -420,7 +424,7 @@ SCAN_FIGURES_SPEF ?= $(if $(filter %6_final.odb,$(SCAN_FIGURES_DB)),$(PNR_DIR)/6
 
 scan-figures:
 	@mkdir -p $(CHECK_DIR)/scan
-	IN_DB=$(SCAN_FIGURES_DB) SPEF=$(SCAN_FIGURES_SPEF) SCAN_CHAINS=$(SCAN_CHAINS) FIGURES_SDC=constraints/func.sdc \
+	IN_DB=$(SCAN_FIGURES_DB) SPEF=$(SCAN_FIGURES_SPEF) SCAN_CHAINS=$(SCAN_CHAINS) FIGURES_SDC=$(SDC_func) \
 	  OUT_REPORT=$(CHECK_DIR)/scan/figures.txt $(call LAYOUT_STEP,$(CHECK_DIR)/scan/figures.log,scripts/scan_figures.tcl) > /dev/null
 	@cat $(CHECK_DIR)/scan/figures.txt
 
@@ -537,17 +541,21 @@ check-refill:
 	@echo "BENCH PASS"
 
 # CONTINUOUS INTEGRATION
-# Seven steps in two lanes that share no build folder and run side by side, each with half of THREADS. The
+# Ten steps in three lanes that share no build folder and run side by side, each with half of THREADS. The
 # function lane: the function checks of sign-off, the same and the random start on the ECO revision's patched
 # sources, and the testbench from random initial values. The layout lane: the flow through placement,
 # equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the project's own
-# checks. Each step is a target of its own with its log in CI_DIR; a lane's steps run in order and its first
-# failure stops that lane. Each lane's output is printed when both have ended, and the last line counts the
-# steps.
+# checks. The grade lane: the speed grade's flow through placement, equivalence of its placed netlist with the
+# release 1.2 RTL, and its early sign-off run; the grade's function is that of the ECO revision's sources, which
+# the function lane checks. The patched copy of the sources is written once before the lanes start. Each step
+# is a target of its own with its log in CI_DIR; a lane's steps run in order and its first failure stops that
+# lane. Each lane's output is printed when all have ended, and the last line counts the steps.
 CI_DIR = $(BUILD)/ci
 CI_FUNCTION_LANE = ci-function ci-eco ci-random
 CI_LAYOUT_LANE = ci-place ci-equiv ci-early ci-checks
-CI_STEPS = $(CI_FUNCTION_LANE) $(CI_LAYOUT_LANE)
+CI_GRADE_LANE = ci-grade-place ci-grade-equiv ci-grade-early
+CI_LANES = function layout grade
+CI_STEPS = $(CI_FUNCTION_LANE) $(CI_LAYOUT_LANE) $(CI_GRADE_LANE)
 CI_LANE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 CI_TOOLS = $(SYNTH) $(LAYOUT) $(SIM) $(EQUIV) $(SIGNOFF) verilator openroad
 SIGNOFF = signoff
@@ -560,8 +568,10 @@ ci:
 	@for tool in $(CI_TOOLS); do \
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; echo "ci: 0 passed, 1 failed"; exit 1; }; \
 	done
-	@rm -f $(CI_DIR)/steps.txt $(CI_DIR)/lane_function.log $(CI_DIR)/lane_layout.log; \
-	lane() { log=$$1; shift; \
+	@rm -f $(CI_DIR)/steps.txt $(foreach lane,$(CI_LANES),$(CI_DIR)/lane_$(lane).log)
+	@$(MAKE) --no-print-directory eco-src > $(CI_DIR)/eco_src.log 2>&1 \
+	  || { cat $(CI_DIR)/eco_src.log; echo "ci: 0 passed, 0 failed, $(words $(CI_STEPS)) not run"; exit 1; }
+	@lane() { log=$$1; shift; \
 	  for step in "$$@"; do \
 	    start=$$(date +%s); \
 	    echo "ci: $$step" >> $$log; \
@@ -573,13 +583,17 @@ ci:
 	start=$$(date +%s); \
 	lane $(CI_DIR)/lane_function.log $(CI_FUNCTION_LANE) & function_lane=$$!; \
 	lane $(CI_DIR)/lane_layout.log $(CI_LAYOUT_LANE) & layout_lane=$$!; \
-	wait $$function_lane; wait $$layout_lane; \
-	echo "ci: function lane"; cat $(CI_DIR)/lane_function.log; \
-	echo "ci: layout lane"; cat $(CI_DIR)/lane_layout.log; \
+	lane $(CI_DIR)/lane_grade.log $(CI_GRADE_LANE) & grade_lane=$$!; \
+	wait $$function_lane; wait $$layout_lane; wait $$grade_lane; \
+	for lane in $(CI_LANES); do echo "ci: $$lane lane"; cat $(CI_DIR)/lane_$$lane.log; done; \
 	passed=$$(grep -c " passed$$" $(CI_DIR)/steps.txt); failed=$$(grep -c " failed$$" $(CI_DIR)/steps.txt); \
-	echo "ci: both lanes ended in $$(($$(date +%s) - start)) s"; \
+	echo "ci: all lanes ended in $$(($$(date +%s) - start)) s"; \
 	echo "ci: $$passed passed, $$failed failed, $$(( $(words $(CI_STEPS)) - passed - failed )) not run"; \
 	[ $$passed -eq $(words $(CI_STEPS)) ]
+
+# The grade lane's steps: the layout lane's steps of the same name on the grade's build.
+$(CI_GRADE_LANE): ci-grade-%:
+	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) ci-$*
 
 # A sign-off run passes on exit 0 with one of the given verdicts on its last line:
 # $(call signoff_step,ARGUMENTS,NAME,VERDICTS).
@@ -676,6 +690,8 @@ POWER_IDLE_ACTIVITY ?= $(POWER_DIR)/idle.saif
 POWER_RUN = openroad -exit -no_init -no_splash -threads 4
 POWER_FULL_BENCH ?= tb/sortpack_tb.sv tests/power/workload_top.sv
 POWER_IDLE_BENCH ?= tests/power/idle_tb.sv
+# plusargs of both activity runs; a speed grade sets the clock period here
+POWER_PERIOD_ARGS ?=
 
 .PHONY: check-power power-activity power-measure check-power-fault
 
@@ -698,10 +714,10 @@ power-activity: $(POWER_NETLIST)
 	printf '%s\n' $(POWER_DIR)/cells.v $(MACRO_MODELS) $(POWER_DIR)/netlist.v $(POWER_FULL_BENCH) > $(POWER_DIR)/full.f
 	printf '%s\n' $(POWER_DIR)/cells.v $(MACRO_MODELS) $(POWER_DIR)/netlist.v $(POWER_IDLE_BENCH) > $(POWER_DIR)/idle.f
 	$(call SIM_ACTIVITY,$(POWER_DIR)/full.f,workload_top,$(POWER_FULL_ACTIVITY),workload_top.bench.dut,$(call power_window_start_ps,$(POWER_FULL_WINDOW))) \
-	  +test=workload $(call power_window_args,$(POWER_FULL_WINDOW)) > $(POWER_DIR)/full.log 2>&1 || { tail -20 $(POWER_DIR)/full.log; exit 1; }
+	  +test=workload $(call power_window_args,$(POWER_FULL_WINDOW)) $(POWER_PERIOD_ARGS) > $(POWER_DIR)/full.log 2>&1 || { tail -20 $(POWER_DIR)/full.log; exit 1; }
 	@grep -qx "WORKLOAD WINDOW PASS" $(POWER_DIR)/full.log || { tail -5 $(POWER_DIR)/full.log; echo "POWER FAIL: workload window"; exit 1; }
 	$(call SIM_ACTIVITY,$(POWER_DIR)/idle.f,idle_tb,$(POWER_IDLE_ACTIVITY),idle_tb.dut,$(call power_window_start_ps,$(POWER_IDLE_WINDOW))) \
-	  $(call power_window_args,$(POWER_IDLE_WINDOW)) > $(POWER_DIR)/idle.log 2>&1 || { tail -20 $(POWER_DIR)/idle.log; exit 1; }
+	  $(call power_window_args,$(POWER_IDLE_WINDOW)) $(POWER_PERIOD_ARGS) > $(POWER_DIR)/idle.log 2>&1 || { tail -20 $(POWER_DIR)/idle.log; exit 1; }
 	@grep -qx "IDLE BENCH PASS" $(POWER_DIR)/idle.log || { tail -5 $(POWER_DIR)/idle.log; echo "POWER FAIL: idle window"; exit 1; }
 	@grep -h "WINDOW" $(POWER_DIR)/full.log $(POWER_DIR)/idle.log
 
@@ -709,7 +725,7 @@ power-activity: $(POWER_NETLIST)
 power-measure:
 	@mkdir -p $(POWER_REPORT_DIR)
 	@POWER_NETLIST=$(POWER_DIR)/netlist.v POWER_SPEF=$(if $(POWER_ROUTED),$(POWER_FINAL).spef) POWER_DEF=$(PLACED_DEF) \
-	  POWER_SDC=constraints/func.sdc POWER_RESULT=$(POWER_REPORT_DIR)/result.txt \
+	  POWER_SDC=$(SDC_func) POWER_RESULT=$(POWER_REPORT_DIR)/result.txt \
 	  POWER_FULL_ACTIVITY=$(POWER_FULL_ACTIVITY) POWER_FULL_SCOPE=workload_top/bench/dut \
 	  POWER_IDLE_ACTIVITY=$(POWER_IDLE_ACTIVITY) POWER_IDLE_SCOPE=idle_tb/dut \
 	  POWER_LIMIT_PCT=18 POWER_UNANNOTATED_LIMIT_PCT=5 \
@@ -729,20 +745,42 @@ check-power-fault:
 # Every result from a clean checkout to GDS, the hand-off views and the power activity, then the whole sign-off
 # run, the project's own checks (the readback of the views against that run among them) and the worst paths.
 # The power fault of the sign-off reads the activity of check-power, so that runs first. Each part runs even
-# when an earlier one fails, and the target fails if any did. The plain make signs off this revision, then the
-# ECO revision on its own layout, with the same sequence in ECO mode.
+# when an earlier one fails, and the target fails if any did. The plain make signs off three layouts: this
+# revision, the ECO revision on its layout, and the speed grade. The base and the grade's layouts are built side
+# by side first; then two lanes run side by side, the base sign-off followed by the ECO revision's, and the
+# grade's, each with half of THREADS and its output in a log under build/signoff that is printed at its end.
+# The grade's sign-off reads the base layout's final DEF, which is why both layouts come first.
 SIGNOFF_DIR ?= $(BUILD)/signoff/$(DESIGN_NAME)
 # --release for a release run
 SIGNOFF_FLAGS ?=
+SIGNOFF_LANE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+SIGNOFF_LOGS = $(BUILD)/signoff
 .PHONY: signoff signoff-one
 
-ifdef ECO
+ifneq ($(ECO)$(GRADE),)
 signoff: signoff-one
 else
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-one || status=1; \
-	$(MAKE) --no-print-directory ECO=$(ECO_NAME) signoff-one || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-src || status=1; \
+	$(MAKE) --no-print-directory final THREADS=$(SIGNOFF_LANE_THREADS) > $(SIGNOFF_LOGS)/layout_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) final THREADS=$(SIGNOFF_LANE_THREADS) \
+	  > $(SIGNOFF_LOGS)/layout_grade.log 2>&1 & grade=$$!; \
+	wait $$base || { tail -20 $(SIGNOFF_LOGS)/layout_base.log; status=1; }; \
+	wait $$grade || { tail -20 $(SIGNOFF_LOGS)/layout_grade.log; status=1; }; \
+	echo "signoff: both layouts built in $$(($$(date +%s) - start)) s"; \
+	{ lane=0; \
+	  $(MAKE) --no-print-directory signoff-one THREADS=$(SIGNOFF_LANE_THREADS) || lane=1; \
+	  $(MAKE) --no-print-directory ECO=$(ECO_NAME) signoff-one THREADS=$(SIGNOFF_LANE_THREADS) || lane=1; \
+	  exit $$lane; } > $(SIGNOFF_LOGS)/lane_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) signoff-one THREADS=$(SIGNOFF_LANE_THREADS) \
+	  > $(SIGNOFF_LOGS)/lane_grade.log 2>&1 & grade=$$!; \
+	wait $$base; base_status=$$?; wait $$grade; grade_status=$$?; \
+	echo "signoff: base and ECO revision"; cat $(SIGNOFF_LOGS)/lane_base.log; \
+	echo "signoff: speed grade $(GRADE_NAME)"; cat $(SIGNOFF_LOGS)/lane_grade.log; \
+	[ $$base_status -eq 0 ] || status=1; [ $$grade_status -eq 0 ] || status=1; \
+	echo "signoff: base lane exit $$base_status, grade lane exit $$grade_status, $$(($$(date +%s) - start)) s in all"; \
 	exit $$status
 endif
 
@@ -755,6 +793,22 @@ signoff-one:
 	done; \
 	$(MAKE) --no-print-directory -j3 report-paths || status=1; \
 	exit $$status
+
+# TIMING CLASSES OF A STAGE
+# The worst setup path at SS of each timing class that the speed grade's closure follows (prefetch run ends, the
+# merge-node loop, SRAM input pins, transmit outputs, host inputs), on one stage's database with wires estimated
+# from the placement: make class-paths CLASS_STAGE=3_place. Stages from the tree on are timed with propagated
+# clocks.
+CLASS_STAGE ?= 3_place
+.PHONY: class-paths
+
+class-paths: $(PNR_DIR)/$(CLASS_STAGE).odb
+	@mkdir -p $(BUILD)/reports
+	IN_DB=$< CLASS_REPORT=$(BUILD)/reports/classes_$(CLASS_STAGE).txt \
+	  CLASS_PROPAGATED=$(if $(filter 2_% 3_%,$(CLASS_STAGE)),0,1) \
+	  $(call LAYOUT_STEP,$(BUILD)/reports/classes_$(CLASS_STAGE).log,scripts/class_paths.tcl) > /dev/null
+	@grep -q "^CLASS PATHS DONE" $(BUILD)/reports/classes_$(CLASS_STAGE).log
+	@cat $(BUILD)/reports/classes_$(CLASS_STAGE).txt
 
 # WORST PATHS AND CLOCK BRANCHES
 # The final layout timed as sign-off times it: the parasitics that its run extracted, the mode's SDC, one
@@ -780,7 +834,7 @@ $(REPORT_DIR)/paths/%.done: $(PNR_DIR)/6_final.def scripts/worst_paths.tcl FORCE
 	  PATHS_SETUP_COUNT=$(or $(PATHS_SETUP_$*),0) PATHS_HOLD_COUNT=5 PATHS_RISKS=$(or $(PATHS_RISKS_$*),0) \
 	  PATHS_LIBS="$(PATHS_LIBS_$(word 2,$(subst _, ,$*)))" PATHS_LEFS="$(CHECK_LEFS)" PATHS_DEF=$(PNR_DIR)/6_final.def \
 	  PATHS_SPEF=$(SIGNOFF_RUN)/parasitics/$(word 2,$(subst _, ,$*)).spef \
-	  PATHS_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc PATHS_OUT=$(@D) \
+	  PATHS_SDC=$(SDC_$(word 1,$(subst _, ,$*))) PATHS_OUT=$(@D) \
 	  openroad -exit -no_init -no_splash -threads 1 scripts/worst_paths.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 	@grep -q "^PATHS DONE" $(@D)/$*.log

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 909 [get_ports clk]
+set clk_period_ps [expr {[info exists clk_period_ps] ? $clk_period_ps : 909}] ;# unless a speed grade's SDC set it
+create_clock -name clk -period $clk_period_ps [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -69,7 +70,7 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 # rst_n is asserted asynchronously. It must reach its synchronizer, the port gating of host_tready and
 # tx_tvalid, and through the shift bypass every core flop, within one clk period from the clock source. The
 # same bound covers its second synchronizer, on ring_clk, which holds the ring side of the transfers.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 909
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period_ps
 # Asynchronous input, so no hold relation exists. The bound above still holds the path.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -85,10 +86,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # CLOCK CROSSINGS
 # clk and ring_clk are asynchronous. Every crossing is a synchronized toggle or data that it qualifies, so
 # each path is bounded by one clk period, the shorter one, and the bits land before the capture opens.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $clk_period_ps
 # Asynchronous clocks, so no hold relation exists. The bound above still holds the path.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound from the ring side.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period_ps
 # Asynchronous clocks, so no hold relation exists. The bound above still holds the path.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -14,14 +14,11 @@ BASE_PNR = build/pnr
 ECO_ORIGINALS = $(shell find rtl model tb doc tests -type f ! -path '*/__pycache__/*' ! -path '*/obj_dir/*' \
   ! -name '*.pyc' | LC_ALL=C sort) design.json
 
-ifdef ECO
-$(if $(ECO_PATCHES),,$(error ECO=$(ECO): eco/$(ECO)/ holds no patch))
-
-# BUILD AND SOURCES
-BUILD = $(ECO_BUILD)
+# SOURCES
+# The ECO revision and the speed grades of release 1.2 (grade/grade.mk) read the patched copy.
+ifneq ($(ECO)$(GRADE),)
 RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 RTL_DIR = $(ECO_SRC)/rtl
-DESIGN_JSON = $(ECO_DESIGN)
 MACRO_MODELS = $(wildcard $(ECO_SRC)/tb/models/fakeram7_*.sv)
 RANDOM_BENCH = $(ECO_SRC)/tb/sortpack_tb.sv
 RANDOM_FAULT_SOURCE = $(ECO_SRC)/rtl/tx_stage.sv
@@ -31,6 +28,19 @@ REFILL_DESIGN_FILES = $(ECO_SRC)/tests/refill/clock_gate_model.sv $(MACRO_MODELS
   $(ECO_SRC)/tests/refill/refill_top.sv
 POWER_FULL_BENCH = $(ECO_SRC)/tb/sortpack_tb.sv $(ECO_SRC)/tests/power/workload_top.sv
 POWER_IDLE_BENCH = $(ECO_SRC)/tests/power/idle_tb.sv
+
+# Read as a makefile, so that make brings the patched copy up to date and starts again before it reads any
+# source list.
+include $(ECO_BUILD)/src.mk
+endif
+
+ifdef ECO
+$(if $(ECO_PATCHES),,$(error ECO=$(ECO): eco/$(ECO)/ holds no patch))
+$(if $(GRADE),$(error ECO and GRADE build different layouts: give one of them))
+
+# BUILD
+BUILD = $(ECO_BUILD)
+DESIGN_JSON = $(ECO_DESIGN)
 
 # SIGN-OFF
 VIEWS_REVISION = the ECO revision $(ECO) of the release 1.1 layout, release 1.2, ID 0x53500002
@@ -52,10 +62,6 @@ FLOORPLAN_CHAINS = $(ECO_PNR)/scan_chains_cts.txt
 # the placed netlist of the base revision's rules has no rule here.
 POWER_ROUTED = final
 POWER_NETLIST = $(ECO_PNR)/6_final.v
-
-# Read as a makefile, so that make brings the patched copy up to date and starts again before it reads any
-# source list.
-include $(ECO_BUILD)/src.mk
 endif
 
 # PATCHED SOURCES

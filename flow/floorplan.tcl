@@ -54,6 +54,9 @@ set b [expr {2.0 * $margin_y * $aspect - 2.0 * $margin_x}]
 set c [expr {-$core_target}]
 set core_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 set rows [expr {round($core_height / $row_height)}]
+# A speed grade keeps the outline of the base layout: FLOORPLAN_ROWS, when set, gives the core's rows in place
+# of the utilization, and the die follows from them as above.
+set rows [env_or FLOORPLAN_ROWS $rows]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set die_width [expr {round($die_height * $aspect * $dbu) / double($dbu)}]
