@@ -1,4 +1,13 @@
 # The layout constraints of the 1.2 GHz grade: the base constraints with the core clock at 833 ps. The one
-# clk period bounds of the reset and the crossings follow it; everything else is the base file's.
+# clk period bounds of the reset and the crossings follow it; everything else is the base file's, but for the
+# scan enable below.
 set clk_period_ps 833
 source constraints/flow.sdc
+
+# SCAN ENABLE INTO THE RING DOMAIN
+# The layout times scan_en only so that it gets a tree and hold repair on the shift paths: both sign-off modes
+# hold it constant (0 in func, 1 in shift, where both clocks are the 10 ns tester clock). Into the ring domain
+# it falls under the crossing bound, which counts its input budget from the mean clk arrival (about 370 ps
+# after the tree) and so left its branch to the ring registers at the north edge 140 ps from the pin at the
+# south edge at 833 ps. That branch keeps the base layout's bound of 909 ps.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk] 909

@@ -368,6 +368,50 @@ if {[file exists $flow_dir/scan_reorder.tcl]} {
   flush $report
 }
 
+# USEFUL SKEW
+# CLOCK_EARLY_REGISTERS lists pairs of a register name pattern and a time in ps. Each register that a pattern
+# matches takes its clock from the net of its own branch, upstream of its leaf through buffers alone, whose
+# driver's output comes nearest to that time before the register's own arrival at the slow corner. The list is
+# empty in the base layout.
+set early_registers {}
+foreach {pattern early} [env_or CLOCK_EARLY_REGISTERS ""] {
+  set matched [lmap cell [get_cells -quiet $pattern] { if {![get_property $cell is_sequential]} continue; set cell }]
+  if {![llength $matched]} { error "cts: CLOCK_EARLY_REGISTERS names $pattern, which matches no register" }
+  foreach cell $matched { lappend early_registers [get_full_name $cell] $early }
+}
+if {[llength $early_registers]} {
+  estimate_parasitics -placement
+  puts $report "\nregisters clocked earlier for setup"
+  foreach {name early} $early_registers {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set arrival [clock_arrival [get_pins $name/CLK] slow]
+    set target [expr {$arrival - $early}]
+    set net [$clock_pin getNet]
+    set best $net
+    set best_arrival $arrival
+    while 1 {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {[$net getFirstOutput] eq "NULL"} break
+      set up [clock_arrival [driver_pin $net] slow]
+      if {abs($up - $target) < abs($best_arrival - $target)} {
+        set best $net
+        set best_arrival $up
+      }
+    }
+    if {$best ne [$clock_pin getNet]} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+    }
+    estimate_parasitics -placement
+    puts $report [format "  %-40s %7.1f ps -> %7.1f ps at SS, on %s" $name $arrival \
+      [clock_arrival [get_pins $name/CLK] slow] [$best getName]]
+  }
+  flush $report
+}
+
 # CONSTRAINTS AGAIN
 # Port budgets follow the tree once it is built, so the flow constraints are read afresh.
 read_constraints
@@ -377,6 +421,11 @@ set_propagated_clock [all_clocks]
 # arrival comes HOST_HOLD_MARGIN earlier than the budget allows.
 set host_hold_margin [env_or HOST_HOLD_MARGIN 0]
 set_input_delay {*}$::outside -min [expr {-$host_hold_margin}] $::host_inputs
+# The scan inputs of the clk chains likewise by SCAN_HOLD_MARGIN, where it is set (not in the base layout).
+set scan_hold_margin [env_or SCAN_HOLD_MARGIN ""]
+if {$scan_hold_margin ne ""} {
+  set_input_delay {*}$::outside -min [expr {-$scan_hold_margin}] $::core_scan_in
+}
 estimate_parasitics -placement
 puts $report "\nafter the tree, before repair"
 puts $report [slack_line slow]

@@ -34,13 +34,16 @@ if {![llength $run_ends] || ![llength $merge] || ![llength $macro_inputs]} {
   error "class paths: a class has no registers or pins (run ends [llength $run_ends], merge [llength $merge], SRAM inputs [llength $macro_inputs])"
 }
 
-# The classes of the speed grade's closure, then the worst path of all.
+# The classes of the speed grade's closure, the scan enable (timed in the layout constraints alone), the worst
+# path between registers, then the worst path of all.
 set classes [list \
   "prefetch run-end registers" [list -to [data_pins $run_ends]] \
   "merge-node loop" [list -from $merge -to [data_pins $merge]] \
   "SRAM input pins" [list -to $macro_inputs] \
   "transmit outputs" [list -to [get_ports tx_t* -filter "direction == output"]] \
   "host inputs" [list -from [get_ports host_t* -filter "direction == input"]] \
+  "scan enable tree" [list -from [get_ports scan_en]] \
+  "register to register" [list -from $registers -to [all_registers -data_pins]] \
   "all" {}]
 
 set out [open $::env(CLASS_REPORT) w]

@@ -9,3 +9,22 @@ export FLOORPLAN_ROWS = 577
 # POWER GRID
 # Each macro at 2.75 mW, its power at 1.1 GHz scaled with the access rate, for the placed IR drop check.
 export MACRO_POWER_MW = 2.75
+
+# GLOBAL ROUTE
+# The grade's global routes overflowed by 26 to 53 tracks of the capacity kept back for detailed routing, one
+# track an edge, all horizontal, at the east edge of the bank channel and in the staging channel, with no edge
+# short of real tracks; the route from 31 tracks ended with no router violation.
+export GRT_OVERFLOW_LIMIT = 80
+
+# CLOCK TREE
+# The core reset synchronizer's output gates all 260 transmit outputs, and the tree builder balanced this lone
+# register on the ungated root to the gated branches, nine buffers deep; its paths to the transmit outputs
+# missed by 6 ps after routing in the second run. It takes its clock about 100 ps earlier, from the root, and
+# the hold repair after the tree sees to its other loads.
+export CLOCK_EARLY_REGISTERS = u_core_reset.u_sync.q* 100
+# Hold at FF read 8.0 ps in sign-off after the second run, on the scan inputs of the clk chains (8.0 to 10.9 ps),
+# a host input (11.5 ps) and one transmit register (11.7 ps), against the release bar of 12 ps. Sign-off counts
+# the inputs' hold from the reference register's early clock, so the scan inputs get a margin of their own as
+# the host inputs do, and every end 2 ps more.
+export HOLD_SLACK_MARGIN = 14
+export SCAN_HOLD_MARGIN = 6
