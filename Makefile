@@ -10,6 +10,8 @@ SDC = constraints/flow.sdc
 # The sign-off constraints of each mode
 SDC_func ?= constraints/func.sdc
 SDC_shift ?= constraints/shift.sdc
+# The locked limits that the sign-off configuration includes
+SIGNOFF_LIMITS ?= signoff/$(DESIGN_NAME).limits.toml
 include eco/eco.mk
 include grade/grade.mk
 
@@ -201,7 +203,7 @@ REFERENCE_SCRIPTS = flow/extract.tcl scripts/timing_session.tcl scripts/referenc
 
 $(BUILD)/views/views.sha256: $(PNR_DIR)/6_final.odb FORCE
 	$(call checkpoint,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef flow/views.tcl flow/handoff_sdc.tcl \
-	  $(REFERENCE_SCRIPTS) $(SIGNOFF_CONFIG) signoff/$(DESIGN_NAME).limits.toml $(foreach mode,$(HANDOFF_MODES),$(SDC_$(mode))) $(SDC) $(FLOW_SETTINGS),$(LAYOUT_VERSION) $(CONFIG_WORDS))
+	  $(REFERENCE_SCRIPTS) $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) $(foreach mode,$(HANDOFF_MODES),$(SDC_$(mode))) $(SDC) $(FLOW_SETTINGS),$(LAYOUT_VERSION) $(CONFIG_WORDS))
 
 # REFERENCE REGISTERS OF THE PORT BUDGETS
 # Sign-off's extraction of the final DEF (open tools), then one timer session a mode and corner, as sign-off
@@ -259,7 +261,7 @@ $(BUILD)/views/views.done: $(BUILD)/views/views.sha256
 	touch $@
 
 # $(call MODEL_ARCS,VIEW_CORNER,CORNER): the hand-off model of one corner from the writer's model.
-MODEL_BUDGETS = $(SIGNOFF_CONFIG) signoff/$(DESIGN_NAME).limits.toml
+MODEL_BUDGETS = $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS)
 MODEL_LIBS_SS = $(SLOW_LIB_FILES)
 MODEL_LIBS_TT = $(TYPICAL_LIB_FILES)
 MODEL_LIBS_FF = $(FAST_LIB_FILES)
@@ -290,7 +292,7 @@ VIEWS_REVISION ?= release 1.1, ID 0x53500001
 
 views-commit: views pin-order
 	python3 scripts/commit_views.py --built $(BUILD)/views --out $(VIEWS_COMMITTED) --commit $(LAYOUT_COMMIT) \
-	  --make "make$(if $(ECO), ECO=$(ECO))" --revision "$(VIEWS_REVISION)" $(VIEWS_COPIED) --keep pin_order.csv
+	  --make "make$(if $(ECO), ECO=$(ECO))$(if $(GRADE), GRADE=$(GRADE))" --revision "$(VIEWS_REVISION)" $(VIEWS_COPIED) --keep pin_order.csv
 
 # HAND-OFF READBACK
 # Each hand-off SDC is read in a clean timer session with the hand-off netlist and the kit's and macros' Liberty
@@ -348,7 +350,7 @@ check-views-lef:
 # Each model in the timer, with the func budgets on its ports against the mean clock arrival of the sign-off run.
 # Every budget must be met, and no port group may read more setup or hold slack than in the flat sign-off
 # timing of the same corner, beyond CHECK_VIEWS_TOLERANCE_PS.
-CHECK_VIEWS_CONFIG ?= $(SIGNOFF_CONFIG) signoff/$(DESIGN_NAME).limits.toml
+CHECK_VIEWS_CONFIG ?= $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS)
 CHECK_VIEWS_MODELS ?= $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
 check-views-models:

@@ -238,6 +238,15 @@ set pack_band [expr {$free_width - $west_band}]
 
 set x_run_west [snap [expr {$core_x0 + $west_band}] $core_x0 $site_width]
 set x_run_east [snap [expr {$x_run_west + $small_width + $bank_channel}] $core_x0 $site_width]
+# A speed grade keeps the macros of the base layout, and with them its supply straps: RUN_COLUMNS_X, when set,
+# gives the lower-left x in um of the west and east run columns, and the payload and staging columns and the
+# channels follow from them and the core as above.
+set run_columns [env_or RUN_COLUMNS_X ""]
+if {[llength $run_columns] == 2} {
+  lassign $run_columns x_run_west x_run_east
+} elseif {[llength $run_columns]} {
+  error "floorplan: RUN_COLUMNS_X is \"$run_columns\", not two x values in um"
+}
 set x_stage_east [snap [expr {$core_x1 - $tx_band - $large_width}] $core_x0 $site_width]
 
 set core_mid_y [expr {($core_y0 + $core_y1) / 2.0}]

@@ -5,6 +5,10 @@
 # FLOORPLAN
 # The outline of the base layout: its 577 rows give the 253.125 x 168.750 um die, and the pins follow from it.
 export FLOORPLAN_ROWS = 577
+# The run columns of the base layout. From the grade's own netlist the floorplan put the west run column
+# 0.864 um further west (the bank channel 0.864 um wider), which moved the M8 straps over it; with the base
+# layout's columns every macro, region and supply strap is where release 1.2 has it.
+export RUN_COLUMNS_X = 38.880 104.004
 
 # POWER GRID
 # Each macro at 2.75 mW, its power at 1.1 GHz scaled with the access rate, for the placed IR drop check.
@@ -24,7 +28,10 @@ export GRT_OVERFLOW_LIMIT = 80
 export CLOCK_EARLY_REGISTERS = u_core_reset.u_sync.q* 100
 # Hold at FF read 8.0 ps in sign-off after the second run, on the scan inputs of the clk chains (8.0 to 10.9 ps),
 # a host input (11.5 ps) and one transmit register (11.7 ps), against the release bar of 12 ps. Sign-off counts
-# the inputs' hold from the reference register's early clock, so the scan inputs get a margin of their own as
-# the host inputs do, and every end 2 ps more.
+# an input's hold from the reference register's early clock, which the repair does not see, so the scan inputs
+# get a margin of their own as the host inputs do, and every end 2 ps more. With 6 ps on the scan inputs and the
+# base's 4 on the host inputs, sign-off read 6.2 to 11.8 ps at five host inputs after the fourth run, and with
+# 10 on the host inputs 11.3 ps at scan_in[4] after the fifth, each the only ends under 12 ps.
 export HOLD_SLACK_MARGIN = 14
-export SCAN_HOLD_MARGIN = 6
+export SCAN_HOLD_MARGIN = 10
+export HOST_HOLD_MARGIN = 10
