@@ -11,3 +11,12 @@ source constraints/flow.sdc
 # after the tree) and so left its branch to the ring registers at the north edge 140 ps from the pin at the
 # south edge at 833 ps. That branch keeps the base layout's bound of 909 ps.
 set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk] 909
+
+# INPUT HOLD MARGINS
+# Sign-off counts an input's hold from the reference register's early clock, which the layout's repairs do not
+# see. With margins on these inputs in the tree step alone, later repairs rebuffered a scan input path and
+# sign-off read 10.3 ps of hold at FF on it, against 12 ps for a release. Every repair of the grade therefore
+# takes the scan inputs of the clk chains and the host inputs as arriving up to 10 ps earlier than their budget
+# allows. This is stricter than sign-off, and their setup is not touched.
+set_input_delay {*}$outside -min -10 $core_scan_in
+set_input_delay {*}$outside -min -10 $host_inputs

@@ -31,7 +31,8 @@ export CLOCK_EARLY_REGISTERS = u_core_reset.u_sync.q* 100
 # an input's hold from the reference register's early clock, which the repair does not see, so the scan inputs
 # get a margin of their own as the host inputs do, and every end 2 ps more. With 6 ps on the scan inputs and the
 # base's 4 on the host inputs, sign-off read 6.2 to 11.8 ps at five host inputs after the fourth run, and with
-# 10 on the host inputs 11.3 ps at scan_in[4] after the fifth, each the only ends under 12 ps.
+# 10 on the host inputs 11.3 ps at scan_in[4] after the fifth, each the only ends under 12 ps. The tree step's
+# margins equal those that constraints/flow_1200.sdc gives every repair of the grade.
 export HOLD_SLACK_MARGIN = 14
 export SCAN_HOLD_MARGIN = 10
 export HOST_HOLD_MARGIN = 10
