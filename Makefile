@@ -154,7 +154,12 @@ $(eval $(call layout_step,3_place,$(PNR_DIR)/2_2_pdn.odb))
 $(eval $(call layout_step,4_cts,$(PNR_DIR)/3_place.odb))
 $(eval $(call layout_step,5_1_groute,$(PNR_DIR)/4_cts.odb))
 $(eval $(call layout_step,5_2_route,$(PNR_DIR)/5_1_groute.odb))
-$(eval $(call layout_step,6_final,$(PNR_DIR)/5_2_route.odb))
+# Where ROUTED_ECO is set (a speed grade's settings), the scripted timing ECO runs on the routed database
+# before the final step, as 5_3_eco, so that the final database holds its repairs.
+ifdef ROUTED_ECO
+$(eval $(call layout_step,5_3_eco,$(PNR_DIR)/5_2_route.odb))
+endif
+$(eval $(call layout_step,6_final,$(PNR_DIR)/$(if $(ROUTED_ECO),5_3_eco,5_2_route).odb))
 $(eval $(call layout_step,7_eco,$(PNR_DIR)/6_final.odb))
 endif
 

@@ -93,7 +93,11 @@ global_connect
 check_placement -verbose
 
 # REPORT
-set removed [expr {[dict size $cells] - ([llength [$block getInsts]] - $added)}]
+# Cells of the start that are gone, fillers left out, since the fill is placed anew.
+set removed 0
+dict for {name entry} $cells {
+  if {![string match FILLER* [lindex $entry 0]] && [$block findInst $name] eq "NULL"} { incr removed }
+}
 puts $report "\ncells added $added, resized or moved $changed, removed $removed; nets routed again [dict size $touched]"
 puts $report "router violations: $violations"
 write_db [file rootname $::env(OUT_DB)].odb.part

@@ -36,3 +36,10 @@ export CLOCK_EARLY_REGISTERS = u_core_reset.u_sync.q* 100
 export HOLD_SLACK_MARGIN = 14
 export SCAN_HOLD_MARGIN = 10
 export HOST_HOLD_MARGIN = 10
+
+# ROUTING
+# After the seventh run sign-off read hold 11.5 ps at FF on one scan hop in the staging unit, the only end under
+# 12 ps, where the layout's own extraction read 12.8 ps after routing: the router took that end below the
+# repair's margin. The scripted timing ECO (flow/eco.tcl) runs on the routed database before the final step and
+# repairs such ends on the routed layout's extraction.
+export ROUTED_ECO = 1
