@@ -50,7 +50,8 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# ECO_HOLD_MARGIN, where set (not in the base layout), replaces the hold margin for this repair alone.
+repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

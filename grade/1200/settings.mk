@@ -43,3 +43,7 @@ export HOST_HOLD_MARGIN = 10
 # repair's margin. The scripted timing ECO (flow/eco.tcl) runs on the routed database before the final step and
 # repairs such ends on the routed layout's extraction.
 export ROUTED_ECO = 1
+# The ECO took the layout's hold at FF to 14.2 ps, but sign-off still read 11.5 ps on that scan hop, which the
+# layout's extraction reads at 14.7 ps: sign-off's extraction puts 3.6 ps more on the capture branch. The ECO's
+# hold repair therefore aims at 17 ps.
+export ECO_HOLD_MARGIN = 17
