@@ -284,7 +284,7 @@ endef
 # and the pin order of the stream ports from the final DEF beside them. LAYOUT_COMMIT is the commit whose
 # layout is in the build, HEAD unless given.
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
-VIEWS_COMMITTED = views
+VIEWS_COMMITTED ?= views
 VIEWS_COPIED = $(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN_NAME)_$(mode).sdc)
 .PHONY: pin-order views-commit

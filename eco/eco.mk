@@ -10,9 +10,11 @@ ECO_SRC = $(ECO_BUILD)/src
 ECO_DESIGN = $(ECO_BUILD)/design.json
 BASE_PNR = build/pnr
 
-# Python caches and simulator folders are left out of the copy and of its checkpoint.
-ECO_ORIGINALS = $(shell find rtl model tb doc tests -type f ! -path '*/__pycache__/*' ! -path '*/obj_dir/*' \
-  ! -name '*.pyc' | LC_ALL=C sort) design.json
+# Python caches and simulator folders are left out of the copy and of its checkpoint. Of the documents only the
+# interface specification is copied, the one that a patch and the design description name, so that editing
+# the notes does not write the copy anew under a running build.
+ECO_ORIGINALS = $(shell find rtl model tb tests -type f ! -path '*/__pycache__/*' ! -path '*/obj_dir/*' \
+  ! -name '*.pyc' | LC_ALL=C sort) doc/interface.rst design.json
 
 # SOURCES
 # The ECO revision and the speed grades of release 1.2 (grade/grade.mk) read the patched copy.
