@@ -185,8 +185,9 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/place.sha256
 	IN_DEF=$(PNR_DIR)/3_place.def OUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
 # The README's picture of the routed layout, M4 to M7 shown; committed with this rule as its generator.
+DOC_PICTURE ?= doc/images/sortpack_final.png
 doc-picture: $(PNR_DIR)/6_final.odb
-	IN_DEF=$(PNR_DIR)/6_final.def OUT_PNG=doc/images/sortpack_final.png PICTURE_WIDTH=720 \
+	IN_DEF=$(PNR_DIR)/6_final.def OUT_PNG=$(DOC_PICTURE) PICTURE_WIDTH=720 \
 	  PICTURE_HIDDEN_LAYERS="M1 M2 M3 M8 M9 V1 V2 V3 V7 V8" QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
 $(PNR_DIR)/6_final_gds.sha256: $(PNR_DIR)/6_final.odb FORCE

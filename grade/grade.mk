@@ -24,6 +24,7 @@ SDC_func = constraints/func_$(GRADE).sdc
 # SIGN-OFF
 VIEWS_REVISION = the $(GRADE) MHz speed grade of release 1.2, ID 0x53500002, core clock $(GRADE_CLOCK_$(GRADE)) ns
 VIEWS_COMMITTED = views_$(GRADE)
+DOC_PICTURE = doc/images/sortpack_$(GRADE)_final.png
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_$(GRADE).toml
 SIGNOFF_LIMITS = signoff/$(DESIGN_NAME)_$(GRADE).limits.toml
 SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN_NAME)_$(GRADE)
