@@ -762,6 +762,9 @@ SIGNOFF_DIR ?= $(BUILD)/signoff/$(DESIGN_NAME)
 # --release for a release run
 SIGNOFF_FLAGS ?=
 SIGNOFF_LANE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+# Tools that one sign-off run starts side by side; its own default where empty. The lanes of make signoff each
+# take half of THREADS, which also bounds the memory of two runs side by side.
+SIGNOFF_JOBS ?=
 SIGNOFF_LOGS = $(BUILD)/signoff
 .PHONY: signoff signoff-one
 
@@ -779,11 +782,11 @@ signoff:
 	wait $$grade || { tail -20 $(SIGNOFF_LOGS)/layout_grade.log; status=1; }; \
 	echo "signoff: both layouts built in $$(($$(date +%s) - start)) s"; \
 	{ lane=0; \
-	  $(MAKE) --no-print-directory signoff-one THREADS=$(SIGNOFF_LANE_THREADS) || lane=1; \
-	  $(MAKE) --no-print-directory ECO=$(ECO_NAME) signoff-one THREADS=$(SIGNOFF_LANE_THREADS) || lane=1; \
+	  $(MAKE) --no-print-directory signoff-one THREADS=$(SIGNOFF_LANE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_LANE_THREADS) || lane=1; \
+	  $(MAKE) --no-print-directory ECO=$(ECO_NAME) signoff-one THREADS=$(SIGNOFF_LANE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_LANE_THREADS) || lane=1; \
 	  exit $$lane; } > $(SIGNOFF_LOGS)/lane_base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) signoff-one THREADS=$(SIGNOFF_LANE_THREADS) \
-	  > $(SIGNOFF_LOGS)/lane_grade.log 2>&1 & grade=$$!; \
+	  SIGNOFF_JOBS=$(SIGNOFF_LANE_THREADS) > $(SIGNOFF_LOGS)/lane_grade.log 2>&1 & grade=$$!; \
 	wait $$base; base_status=$$?; wait $$grade; grade_status=$$?; \
 	echo "signoff: base and ECO revision"; cat $(SIGNOFF_LOGS)/lane_base.log; \
 	echo "signoff: speed grade $(GRADE_NAME)"; cat $(SIGNOFF_LOGS)/lane_grade.log; \
@@ -795,7 +798,7 @@ endif
 signoff-one:
 	@status=0; \
 	$(MAKE) --no-print-directory gds views check-power || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_DIR) || status=1; \
 	for check in check-dft check-refill check-views; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
