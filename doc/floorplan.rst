@@ -87,3 +87,53 @@ an idle window in which the ring runs with another engine's frames and no
 vector arrives. On the layout of 1eb1a52, standard-cell power is 0.89 mW idle
 against 34.0 mW at full load, 2.60% against the limit of 18%. Macro power is
 left out of both.
+
+The 1.2 GHz grade
+-----------------
+
+The grade (``make GRADE=1200``, settings ``grade/1200/settings.mk``) is the
+release 1.2 function synthesized with ``clk`` at 833 ps and laid out anew,
+in this floorplan. What changed from the base layout, and why:
+
+* Outline and pins. The floorplan takes the base layout's 577 rows
+  (``FLOORPLAN_ROWS``) instead of sizing the core from the netlist, so the
+  die, core, pins and pin order are those of release 1.2. The grade's netlist
+  (65,889 cells against 63,383 for release 1.2) fills it to 54.6% at the
+  start.
+* Macros. From the grade's netlist the columns came out 0.864 um apart from
+  the base's (a wider bank channel), which moved the M8 straps over the west
+  run column. The grade gives the base's run columns (``RUN_COLUMNS_X``), so
+  every macro, both placement regions and the M8 and M9 straps stand where
+  they stand in release 1.2; the bank channel is 48.4 um wide again.
+* Clock tree. The core reset synchronizer, whose output gates all 260
+  transmit outputs, takes its clock from the root of the tree rather than
+  nine buffers down (``CLOCK_EARLY_REGISTERS``, 339 to 245 ps at SS). No gate
+  is crossed, so the gated branches and the SRAM clock lead are the base's.
+* Hold. Repairs aim at 14 ps (12 in the base), the clk chains' scan inputs
+  and the host inputs are taken as arriving 10 ps early in every repair, and
+  the scripted timing ECO runs on the routed database before the final step
+  with an aim of 17 ps, since sign-off's extraction reads a few ps more on
+  some capture branches than the layout's.
+* Scan enable. The layout constraints keep the base's 909 ps bound for
+  ``scan_en`` into the ring domain; sign-off holds ``scan_en`` constant in
+  both modes.
+
+Vt shares, from ``scripts/check_slvt.py`` on the layout of 9f014f9 (tap
+and fill cells left out): the synthesized netlist has 5.65% SLVT (3,719 of
+65,873 cells, 18.3% LVT), the placed design 11.45% (8,437 of 73,686), the
+routed design 10.51% (8,167 of 77,716, 13.1% LVT, 76.4% RVT), against 5.7%
+routed in release 1.2 and the limit of 32%. The repairs swap Vt by slack, so
+the SLVT cells lie on the paths that need them.
+
+Clock tree, from the final step's report on the same layout: ``clk``
+insertion delay 197.5 to 369.9 ps at SS and 113.2 to 228.9 ps at FF (the
+earliest register is the core reset synchronizer), ``ring_clk`` 78.0 to
+95.0 ps at SS. The SRAM branches lead their launching registers by 76 to
+96 ps at SS and 49 to 67 ps at FF. The hold repair after the tree added 573
+buffers (539 in release 1.1), the global route's repair 1,499 cells, and the
+routed ECO 411. The scan chains hop between clock leaves 1,003 times after
+the tree step's reordering (4,937 before).
+
+The closure runs, with the worst paths of each class before and after each
+step, are in the run record "1.2 GHz grade: first placement and closure at
+833 ps".

@@ -46,6 +46,32 @@ Ports, pins, pin order, outline, placement, clock tree and the M8 and M9
 supply straps are those of release 1.1, which sign-off's frozen check
 confirms on the release 1.2 layout.
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is the release 1.2 function laid out anew for ``clk`` at
+833 ps at SS (``make GRADE=1200``, signed off by
+``signoff/sortpack_1200.toml``), so that the NIC can take either part in the
+same place. Its hand-off views are in ``views_1200/``. For the chip:
+
+* ``clk`` runs at up to 1.2 GHz (833 ps at SS with 5% OCV and 27 ps of setup
+  uncertainty). ``ring_clk``, the port budgets of both ports and the ring,
+  and the scan timing are those of release 1.2: the neighbours' delays are
+  absolute, so the host port still has 365 ps and the transmit port 455 ps,
+  now of an 833 ps cycle.
+* The LEF footprint, signal pins, pin layers and pin order are those of
+  release 1.2, and so are the M8 and M9 supply straps (27 for each rail on
+  M9): sign-off's frozen check compares the grade's final DEF with the
+  release 1.1 layout, which release 1.2 keeps, and the grade's LEF
+  (``views_1200/sortpack.lef``) is byte for byte the release 1.2 LEF
+  (``views/sortpack.lef``).
+* Function, registers, ``ID`` (``0x53500002``), reset rules and scan chain
+  lengths (2,303 flops on each of chains 0 to 6, 217 on chain 7) are those of
+  release 1.2.
+* Power rises with the clock: the figures of the grade are in its own rows
+  below. Each macro is taken at 2.75 mW for IR drop, its 2.5 mW at 1.1 GHz
+  scaled with the access rate.
+
 Block figures
 -------------
 

@@ -60,3 +60,15 @@ ci_1_2_alone,2026-12-21,0f2548a,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clea
 ci_1_2_lanes,2026-12-21,b6ec710,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 8 threads, in two lanes of 4, beside the single-threaded exceptions check of the release run: 7 passed in 16.7 minutes (function lane 15.7: function 7.3, ECO 8.1, random 0.3; layout lane 16.7: place 3.7, equiv 0.4, early 7.3, checks 5.4)"
 release_1_2,2026-12-21,ea4031c,signoff,51.4,0.0,12.3,-,0,11661,71368,"release 1.2: make signoff SIGNOFF_FLAGS=--release THREADS=8 from a clean clone with an empty build folder; 1.1 layout SIGNOFF PASS (29 checks, record 17 of 17, faults 10 of 10) and ECO revision SIGNOFF PASS (31 checks, frozen, goals, rebuilt, record 17 of 17, faults 10 of 10); own checks and report-paths passed on both layouts; 233.6 minutes"
 ci_1_2_lanes_alone,2026-12-21,0b18a47,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 8 threads, in two lanes of 4, nothing beside it: 7 passed in 14.7 minutes (function lane 14.6: function 7.5, ECO 6.9, random 0.2; layout lane 14.7: place 3.6, equiv 0.4, early 6.5, checks 4.2)"
+grade1200_synth,2026-12-21,122b759,synth,-,-,-,-,-,20069.5,65889,the release 1.2 sources synthesized with clk at 833 ps; 5.6% SLVT; worst slack -186 ps by ideal clocks before repair; proved equal to the release 1.2 RTL
+grade1200_run1,2026-12-21,122b759,5_1_groute,-40.7,-,12.2,26,-,22756,-,"first placement of the 1.2 GHz grade in the release outline: placed -7.8 ps (ideal clocks); after the tree -40.0 ps on scan_en into the ring domain, transmit outputs -11.4, run ends -0.4; global route stopped on 26 tracks of overflow (limit 20)"
+grade1200_run2,2026-12-21,-,6_final,-6.3,-104.3,9.8,31,0,22740,-,"scan_en into the ring domain under the 909 ps bound in the grade's layout constraints, overflow limit 40; sign-off --only slack: setup +16.6 ps (transmit outputs from the core reset synchronizer), hold +8.0 ps (scan_in[3])"
+grade1200_run3,2026-12-21,-,5_1_groute,-26.8,-2279.6,12.0,36,-,-,-,core reset synchronizer clocked 107 ps earlier from the root; transmit outputs +33.0 ps after the tree; not routed
+grade1200_run4,2026-12-21,ee4e878,6_final,9.1,0.0,11.2,53,0,22775,-,"hold aim 14 ps, scan inputs 6 ps more; global route stopped at 53 tracks with limit 40, routed with limit 80; sign-off --only slack: setup +24.7 ps, hold +6.2 ps (host_tuser[0])"
+grade1200_run5,2026-12-21,9aff93c,6_final,17.4,0.0,12.3,20,0,22732,-,"the base layout's run columns: macros, regions and M8/M9 straps as release 1.2; host hold margin 10; sign-off --only slack: setup +33.1 ps, hold +11.3 ps (scan_in[4])"
+grade1200_run6,2026-12-21,-,6_final,24.3,0.0,11.8,12,0,22730,-,"scan input margin 10 ps in the tree step; sign-off --only slack: setup +38.1 ps, hold +10.3 ps (scan_in[4], rebuffered by the global route's repair)"
+grade1200_run7,2026-12-21,2f1ba82,6_final,31.3,0.0,12.8,13,0,22872,-,"scan and host input hold margins of 10 ps in the grade's layout constraints for every repair; sign-off --only slack: setup +22.2 ps, hold +11.5 ps (scan hop u_tx.skid_word[516] to [458])"
+grade1200_run8,2026-12-21,70b8806,6_final,31.3,0.0,14.2,13,0,-,-,"scripted timing ECO on the routed database before the final step: 135 cells added, 280 nets rerouted; sign-off --only slack: setup +22.4 ps, hold +11.5 ps on the same hop (layout reads it at 14.7)"
+grade1200_run9,2026-12-21,9f014f9,6_final,31.2,0.0,17.1,13,0,-,-,"ECO hold aim 17 ps: 411 cells added, 9 resized or moved, 837 nets rerouted, no router violation; sign-off --only slack: setup +22.4 ps (tx_tready into u_tx.skid_word[203]), hold +16.3 ps, both modes"
+ci_1200_lanes,2026-12-21,9aff93c,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 6 threads, in three lanes of 3, beside the grade's sign-off slack check and view build: 10 passed in 16.6 minutes (function lane 15.8, layout lane 16.6, grade lane 11.1: place 3.0, equiv 0.4, early 7.7)"
+ci_1200_lanes_2,2026-12-21,8c63c83,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 6 threads, in three lanes of 3, beside the grade's whole sign-off: 10 passed in 17.1 minutes (function lane 16.5, layout lane 17.1, grade lane 12.8: place 4.5, equiv 0.6, early 7.7)"

@@ -22,10 +22,12 @@ export GRT_OVERFLOW_LIMIT = 80
 
 # CLOCK TREE
 # The core reset synchronizer's output gates all 260 transmit outputs, and the tree builder balanced this lone
-# register on the ungated root to the gated branches, nine buffers deep; its paths to the transmit outputs
-# missed by 6 ps after routing in the second run. It takes its clock about 100 ps earlier, from the root, and
-# the hold repair after the tree sees to its other loads.
-export CLOCK_EARLY_REGISTERS = u_core_reset.u_sync.q* 100
+# register on the ungated root to the gated branches, nine buffers deep, about 20 ps after the mean arrival;
+# its paths to the transmit outputs missed by 6 ps after routing in the second run. It is a port register, so
+# sign-off holds its clock within 5% of the period (41.65 ps) of the mean arrival: taken 94 ps earlier it failed
+# that rule by 65 ps at SS. It takes its clock from the tap of its branch nearest 30 ps earlier, which keeps it
+# at about the mean.
+export CLOCK_EARLY_REGISTERS = u_core_reset.u_sync.q* 30
 # Hold at FF read 8.0 ps in sign-off after the second run, on the scan inputs of the clk chains (8.0 to 10.9 ps),
 # a host input (11.5 ps) and one transmit register (11.7 ps), against the release bar of 12 ps. Sign-off counts
 # an input's hold from the reference register's early clock, which the repair does not see, so the scan inputs

@@ -1,0 +1,262 @@
+1.2 GHz grade: first placement and closure at 833 ps
+====================================================
+
+The 1.2 GHz grade is the release 1.2 function (the sources that ``make eco-src``
+writes) synthesized with ``clk`` at 833 ps and laid out from an empty floorplan
+in the outline of release 1.2 (``make GRADE=1200``, build folder
+``build/grade_1200``, settings ``grade/1200/settings.mk``, layout constraints
+``constraints/flow_1200.sdc``). Each run below was one ``make GRADE=1200`` to
+global route or to the final step, 8 threads, and differs from the run before
+by what its section names. A run with a commit ran on that commit's settings
+and constraints; runs 2, 3 and 6 ran on settings that were changed again
+before the next commit, and their sections give them in full. Slacks in the class tables come from
+``make GRADE=1200 class-paths`` (``scripts/class_paths.tcl``): the worst setup
+path of each timing class at SS with 5% derates and 27 ps of setup
+uncertainty, wires estimated from the placement, ideal clocks on the placed
+stage and propagated clocks from the tree on. These are the layout's own
+estimates; the sign-off figures at the end of each routed run come from
+``signoff run signoff/sortpack_1200.toml --only slack``, sign-off's own
+extraction and timing of ``func`` and ``shift``.
+
+Synthesis
+---------
+
+65,889 cells (the release 1.2 sources at 909 ps gave 63,383), 5.6% SLVT, and
+equivalence with the release 1.2 RTL passed (``make GRADE=1200 equiv``). By
+ideal clocks and fan-out wires, before any repair, the worst slack is -186 ps
+and the layout estimate of synthesis reads -96 ps on the transmit outputs from
+the core reset synchronizer. The floorplan in the release outline (577 rows,
+253.125 x 168.750 um) holds the netlist at 54.6% starting utilization.
+
+Run 1: first placement at 833 ps (commit 122b759)
+-------------------------------------------------
+
+Scan flops, the unit clock gates, the 5% derates and the uncertainty are in.
+Only the outline and the macro power (2.75 mW) differ from the base settings.
+
+.. list-table:: Worst setup path by class, run 1
+   :header-rows: 1
+
+   * - class
+     - placed, ideal clocks (ps)
+     - after the tree and its repair (ps)
+   * - prefetch run-end registers
+     - +22.7
+     - -0.4
+   * - merge-node loop
+     - +83.1
+     - +58.6
+   * - SRAM input pins
+     - +90.3
+     - +45.9
+   * - transmit outputs
+     - +28.0
+     - -11.4
+   * - host inputs
+     - +96.7
+     - +109.0
+   * - scan enable tree
+     - (not read)
+     - -38.0
+   * - worst of all
+     - -7.8 (``u_pack.buffer_read[1]`` to ``u_pack.word[188]``)
+     - -38.0 (``scan_en`` to ``u_cfg.snap_packets[13]/SE``)
+
+After the tree the repair stopped at -40.0 ps (TNS -7,552 ps), with 404 hold
+buffers and hold +12.2 ps at FF. Global routing then overflowed by 26 tracks
+of the capacity kept back for detailed routing (limit 20), on 26 gcell edges,
+all horizontal and none short of real tracks, at the east edge of the bank
+channel and in the staging channel; setup stayed at -40.7 ps and the step
+stopped.
+
+Three causes, read from the paths:
+
+- ``scan_en`` into the ring domain. The layout constraints time ``scan_en`` on
+  ``clk`` only to give it a tree and hold repair; both sign-off modes hold it
+  constant. Into ``ring_clk`` registers it falls under the crossing bound of
+  one ``clk`` period, which counts its 270 ps input budget from the mean
+  ``clk`` arrival (366 ps after the tree). At 833 ps that left its branch from
+  the south edge pin to the ring registers at the north edge 139 ps, and the
+  repair, which goes by the worst end, spent itself there.
+- Transmit outputs from the core reset synchronizer. Its output gates all 260
+  transmit outputs. The tree builder balanced this lone register on the
+  ungated root to the gated branches, nine buffers deep (357 ps), 54 ps after
+  the mean arrival, and hold buffers on the transmit outputs (their registers'
+  branch comes about 47 ps before the mean at FF) lie on the same nets.
+- The overflow: one track an edge over the kept-back capacity.
+
+Run 2: scan enable bound and overflow limit
+-------------------------------------------
+
+``constraints/flow_1200.sdc`` keeps the base layout's bound of 909 ps for
+``scan_en`` into the ring domain (layout constraints only; sign-off's
+``func_1200.sdc`` is the base ``func`` file with the 833 ps clock), and global
+routing may pass 40 tracks of overflow where no edge is short of real tracks.
+
+.. list-table:: Worst setup path by class after the tree, runs 2 to 3
+   :header-rows: 1
+
+   * - class
+     - run 2 (ps)
+     - run 3 (ps)
+   * - prefetch run-end registers
+     - +18.1
+     - +17.6
+   * - merge-node loop
+     - +44.6
+     - +68.5
+   * - SRAM input pins
+     - +29.5
+     - +36.4
+   * - transmit outputs
+     - +21.9 (from the reset synchronizer)
+     - +33.0 (from ``rst_n``)
+   * - host inputs
+     - +72.0
+     - +74.3
+   * - scan enable tree
+     - +6.2
+     - -2.4
+   * - register to register
+     - +17.4
+     - +17.6
+
+Run 2 placed at -3.7 ps, repaired to +9.5 ps after the tree (321 hold
+buffers, hold +12.0 ps at FF), routed globally with 31 tracks of overflow and
++4.2 ps after repair, and detailed routing ended with no violation. The final
+step's own timing read -6.3 ps at SS, on ten transmit outputs from the reset
+synchronizer, where two hold buffers (75 ps at SS) sat behind the output gate.
+Sign-off read setup +16.6 ps at SS (the same transmit outputs, 16.6 to 23 ps
+on about forty of them; the next class, prefetch run ends, +25.3 ps) and hold
++8.0 ps at FF, on the scan inputs of the clk chains (8.0 to 10.9 ps), a host
+input (11.5 ps) and one transmit register (11.7 ps). Slack passed; both
+release bars (setup +17 ps, hold +12 ps) did not.
+
+Run 3: the reset synchronizer clocked earlier
+---------------------------------------------
+
+The tree step learned ``CLOCK_EARLY_REGISTERS``: a named register takes its
+clock from the net of its own branch, upstream through buffers alone, that
+comes nearest to the time asked for before its own arrival. No gate is
+crossed, so the gated branches and the SRAM clock lead of the floorplan note
+are untouched, and the port budgets still count from the mean arrival, which
+one register does not move. ``u_core_reset.u_sync.q`` went from 342.9 to
+236.1 ps at SS. After the tree the transmit outputs rose from +21.9 to
++33.0 ps, now limited by the ``rst_n`` input path; the hold repair after the
+tree added 335 buffers (321 in run 2). Global routing overflowed by 36 tracks
+and its repair ended at -26.8 ps, on ``tx_tready`` into ``u_tx.stage_busy``
+and on ``scan_en`` gating checks; settings for the hold bar came in before
+this run was routed.
+
+Run 4: hold margins (commit ee4e878)
+------------------------------------
+
+Hold repair aims at 14 ps (base 12), and the scan inputs of the clk chains get
+6 ps more, as the host inputs have 4 ps: sign-off counts an input's hold from
+the reference register's early clock, which the layout's repair does not see.
+After the tree: setup +5.0 ps, hold +14.0 ps at FF, 394 hold buffers. Global
+routing overflowed by 53 tracks, again one track an edge with free tracks left
+(+1.8 ps setup and +14.0 ps hold after repair), and stopped at the limit of
+40. With the limit at 80 the same layout routed with no violation; the final
+step read +9.1 ps setup at SS and +11.2 ps hold at FF, and sign-off:
+
+.. list-table:: Sign-off slack, runs 2 and 4
+   :header-rows: 1
+
+   * - figure
+     - run 2
+     - run 4
+   * - setup, SS
+     - +16.6 ps (transmit outputs from the reset synchronizer)
+     - +24.7 ps (``u_prefetch.g_leaf[3].pop_end[6]``, a run end)
+   * - transmit outputs, SS
+     - +16.6 ps
+     - +29.2 ps
+   * - hold, FF, ``func`` and ``shift``
+     - +8.0 ps (``scan_in[3]``)
+     - +6.2 ps (``host_tuser[0]``)
+
+The scan inputs left the list of ends under 12 ps, and five host inputs
+(6.2 to 11.8 ps) took their place.
+
+Run 5: the base layout's macro columns (commit 9aff93c)
+-------------------------------------------------------
+
+From the grade's own netlist the floorplan had put the west run column
+0.864 um further west than release 1.2 (the bank channel 0.864 um wider), so
+the M8 straps over that column moved with it. The floorplan learned
+``RUN_COLUMNS_X``, and the grade gives it the base layout's columns (38.880
+and 104.004 um): every macro, region and M8, V8 and M9 shape of the power-grid
+stage then equals the base's. The host inputs' hold margin went from 4 to
+10 ps. Global routing overflowed by 20 tracks, the tree's repair reached
++17.0 ps and the global route's +16.0 ps, and the final step read +17.4 ps
+setup and +12.3 ps hold. Sign-off: setup +33.1 ps at SS (``tx_tready`` into
+``u_tx.stage_busy``; transmit outputs +50.6 ps), hold +11.3 ps at FF on
+``scan_in[4]``, the only end under 12 ps.
+
+Run 6: scan input margin 10 ps
+------------------------------
+
+The scan inputs' margin in the tree step went from 6 to 10 ps. Overflow 12
+tracks, +15.6 ps after the global route's repair, final step +24.3 ps setup
+and +11.8 ps hold. Sign-off: setup +38.1 ps (a prefetch run end), hold
++10.3 ps at FF on the same ``scan_in[4]`` path. The tree step's margin had
+been spent: the global route's setup repair had rebuffered that path
+(two INVx1 in place of its hold cells), and that repair sees only the plain
+hold margin.
+
+Run 7: input hold margins in the layout constraints (commit 2f1ba82)
+--------------------------------------------------------------------
+
+``constraints/flow_1200.sdc`` now takes the clk chains' scan inputs and the
+host inputs as arriving up to 10 ps earlier than their budget, for every
+repair of the grade (stricter than sign-off; setup untouched). The tree's
+repair added 573 hold buffers (371 in run 6) and reached +7.7 ps setup and
++14.0 ps hold; global routing overflowed by 13 tracks and its repair reached
++20.1 ps; detailed routing ended with no violation, and the final step read
++31.3 ps setup at SS and +12.8 ps hold at FF.
+Sign-off: setup +22.2 ps at SS (``tx_tready`` into ``u_tx.skid_word[203]``),
+hold +11.5 ps at FF on one scan hop in the staging unit
+(``u_tx.skid_word[516]`` to ``skid_word[458]/SI``, a bare ``QN`` to ``SI``
+wire between two leaves of the pack branch), the only end under 12 ps; the
+layout's own extraction had read the whole layout at +12.8 ps.
+
+Run 8: the scripted ECO on the routed database (commit 70b8806)
+---------------------------------------------------------------
+
+The grade runs ``flow/eco.tcl``, the project's timing ECO stage, on the routed
+database as step ``5_3_eco`` before the final step (``ROUTED_ECO``): the
+routed layout is extracted, setup and hold are repaired at their margins with
+every unchanged cell locked, and only the nets of new, resized or moved cells
+are routed again. It added 135 hold cells, resized or moved 6, rerouted 280
+nets with no router violation, and took the layout's hold at FF from 12.8 to
+14.2 ps with setup unchanged (+31.3 ps). Sign-off read the same +22.4 ps setup,
+and hold +11.5 ps on the same scan hop; the next end rose from 12.2 to
+13.6 ps. The layout's extraction reads that hop at 14.7 ps: sign-off's puts
+3.6 ps more on its capture branch (200.9 against 197.3 ps at FF), and the
+ECO, aiming at 14 ps, had left it alone.
+
+Run 9: ECO hold aim 17 ps (commit 9f014f9)
+------------------------------------------
+
+The ECO's hold repair aims at 17 ps (``ECO_HOLD_MARGIN``), 3 ps over the
+layout's margin for the difference between the two extractions. It added 411
+cells, resized or moved 9 and rerouted 837 nets with no router violation; the
+layout read +31.2 ps setup at SS and +17.1 ps hold at FF.
+
+Whole sign-off of run 9 (commit 257414d): the port-register skew rule
+---------------------------------------------------------------------
+
+``signoff run signoff/sortpack_1200.toml --record`` on the layout of run 9
+passed every check it reached but one: lock, rebuilt (the committed
+``views_1200``), placement, size, bench (539.2 cycles a vector at 833 ps),
+structure, design, mutants (the three survivors of release 1.1), coverage,
+frozen (ports, pins, pin order, outline, M8, V8, M9), grid, gatesim,
+crossings, macros, lvs, electrical, parasitics, corners, slack (setup
++22.4 ps, hold +16.3 ps), power, equiv, routing, drc, ir (2.62% VDD, 2.67%
+VSS at 2.75 mW a macro), rtl, constrained, exceptions, sdc and goals. It
+failed ``clocks``: the core reset synchronizer is a port register, and
+sign-off holds a port register's clock within 5% of the period (41.65 ps) of
+the mean arrival. Clocked 94 ps earlier it stood 107 ps before the mean at SS
+(215 against 322 ps), 80 ps at TT and 65 ps at FF. This is the port-register
+skew rule that the useful skew had to keep, and run 3's move broke it.
