@@ -31,6 +31,8 @@ help:
 	@echo "make eco        the ECO step on the final database"
 	@echo "make eco-src    the sources of the ECO revision: a copy with the patches of eco/engine applied"
 	@echo "make ECO=engine TARGET  TARGET for the ECO revision, built under build/eco from the final database in build/pnr"
+	@echo "make GRADE=1200 TARGET  TARGET for the 1.2 GHz grade, built under build/grade_1200 from an empty floorplan"
+	@echo "make class-paths  worst setup path of each timing class on one stage (CLASS_STAGE, default 3_place)"
 	@echo "make picture    a picture of the placed design"
 	@echo "make gds        the GDS of the final database"
 	@echo "make views      the hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC of func and shift)"
@@ -38,8 +40,8 @@ help:
 	@echo "make check-views   read the hand-off views back and compare them with the layout and the sign-off run"
 	@echo "make report-paths  worst paths and clock branches as sign-off times them (make -j3, SIGNOFF_RUN=run folder)"
 	@echo "make bench-random  every testbench run from random initial values of the design (RANDOM_START_SEED)"
-	@echo "make ci         the test command: function checks, random start, flow through placement, equivalence, early sign-off, own checks"
-	@echo "make signoff    everything to GDS and views, the whole sign-off run and the own checks"
+	@echo "make ci         the test command in three lanes: function checks, random start; flow through placement, equivalence, early sign-off, own checks; the same for the 1.2 GHz grade"
+	@echo "make signoff    for the 1.1 layout, the ECO revision and the 1.2 GHz grade: GDS, views, whole sign-off and own checks"
 	@echo "A stage reruns only when the content of its inputs changes (see the .sha256 file beside each output)."
 
 # CONTENT CHECKPOINTS

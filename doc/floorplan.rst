@@ -106,9 +106,12 @@ in this floorplan. What changed from the base layout, and why:
   every macro, both placement regions and the M8 and M9 straps stand where
   they stand in release 1.2; the bank channel is 48.4 um wide again.
 * Clock tree. The core reset synchronizer, whose output gates all 260
-  transmit outputs, takes its clock from the root of the tree rather than
-  nine buffers down (``CLOCK_EARLY_REGISTERS``, 339 to 245 ps at SS). No gate
-  is crossed, so the gated branches and the SRAM clock lead are the base's.
+  transmit outputs, takes its clock from a tap of its branch about 25 ps
+  earlier (``CLOCK_EARLY_REGISTERS``, 338.7 to 313.2 ps at SS after the tree,
+  against a mean arrival of about 322 ps). It is a port register, so sign-off
+  holds it within 41.65 ps of the mean; taken 94 ps earlier in run 9 it
+  failed that rule. No gate is crossed, so the gated branches and the SRAM
+  clock lead are the base's.
 * Hold. Repairs aim at 14 ps (12 in the base), the clk chains' scan inputs
   and the host inputs are taken as arriving 10 ps early in every repair, and
   the scripted timing ECO runs on the routed database before the final step
@@ -118,21 +121,21 @@ in this floorplan. What changed from the base layout, and why:
   ``scan_en`` into the ring domain; sign-off holds ``scan_en`` constant in
   both modes.
 
-Vt shares, from ``scripts/check_slvt.py`` on the layout of 9f014f9 (tap
+Vt shares, from ``scripts/check_slvt.py`` on the layout of 13d9aa3 (tap
 and fill cells left out): the synthesized netlist has 5.65% SLVT (3,719 of
 65,873 cells, 18.3% LVT), the placed design 11.45% (8,437 of 73,686), the
-routed design 10.51% (8,167 of 77,716, 13.1% LVT, 76.4% RVT), against 5.7%
+routed design 7.84% (6,076 of 77,503, 13.7% LVT, 78.5% RVT), against 5.7%
 routed in release 1.2 and the limit of 32%. The repairs swap Vt by slack, so
 the SLVT cells lie on the paths that need them.
 
 Clock tree, from the final step's report on the same layout: ``clk``
-insertion delay 197.5 to 369.9 ps at SS and 113.2 to 228.9 ps at FF (the
-earliest register is the core reset synchronizer), ``ring_clk`` 78.0 to
-95.0 ps at SS. The SRAM branches lead their launching registers by 76 to
-96 ps at SS and 49 to 67 ps at FF. The hold repair after the tree added 573
-buffers (539 in release 1.1), the global route's repair 1,499 cells, and the
-routed ECO 411. The scan chains hop between clock leaves 1,003 times after
-the tree step's reordering (4,937 before).
+insertion delay 206.6 to 366.7 ps at SS and 113.6 to 223.5 ps at FF (the
+earliest sinks are SRAM clock pins), ``ring_clk`` 78.0 to 95.0 ps at SS.
+The SRAM branches lead their launching registers by 74 to 94 ps at SS and
+50 to 66 ps at FF. The hold repair after the tree added 571 buffers (539 in
+release 1.1), the global route's repair 1,527 cells, and the routed ECO 426.
+The scan chains hop between clock leaves 1,003 times after the tree step's
+reordering (4,937 before).
 
 The closure runs, with the worst paths of each class before and after each
 step, are in the run record "1.2 GHz grade: first placement and closure at

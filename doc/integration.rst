@@ -68,9 +68,37 @@ same place. Its hand-off views are in ``views_1200/``. For the chip:
 * Function, registers, ``ID`` (``0x53500002``), reset rules and scan chain
   lengths (2,303 flops on each of chains 0 to 6, 217 on chain 7) are those of
   release 1.2.
-* Power rises with the clock: the figures of the grade are in its own rows
-  below. Each macro is taken at 2.75 mW for IR drop, its 2.5 mW at 1.1 GHz
-  scaled with the access rate.
+* Power rises with the clock. Each macro is taken at 2.75 mW for IR drop,
+  its 2.5 mW at 1.1 GHz scaled with the access rate.
+
+.. list-table:: Figures of the 1.2 GHz grade, layout of commit 13d9aa3
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - setup at SS, hold at FF
+     - +18.7 ps, +16.5 ps (both modes)
+     - grade sign-off, commit 71b53cf
+   * - ``clk`` insertion delay at SS, at FF
+     - 206.6 to 366.7 ps, 113.6 to 223.5 ps
+     - final report, commit 13d9aa3
+   * - ``ring_clk`` insertion delay at SS
+     - 78.0 to 95.0 ps
+     - final report, commit 13d9aa3
+   * - static IR drop from the M9 straps, 2.75 mW a macro
+     - {IR} (limit 3%)
+     - grade sign-off, commit 71b53cf
+   * - power at TT, ``test=workload`` at 833 ps
+     - {PWR}
+     - grade sign-off, commit 71b53cf
+   * - standard-cell power at TT in the full-load and idle windows at 833 ps
+     - 40.5 mW and 1.00 mW, macros left out (47.8 mW and 2.1 mW in the same
+       windows)
+     - ``make GRADE=1200 check-power`` on the routed netlist, commit 13d9aa3
+   * - idle over full-load standard-cell power at TT
+     - 2.48% (limit 18%)
+     - ``make GRADE=1200 check-power``, commit 13d9aa3
 
 Block figures
 -------------

@@ -260,3 +260,71 @@ sign-off holds a port register's clock within 5% of the period (41.65 ps) of
 the mean arrival. Clocked 94 ps earlier it stood 107 ps before the mean at SS
 (215 against 322 ps), 80 ps at TT and 65 ps at FF. This is the port-register
 skew rule that the useful skew had to keep, and run 3's move broke it.
+
+Run 10: the reset synchronizer at the mean arrival (commit 13d9aa3)
+-------------------------------------------------------------------
+
+The synchronizer takes its clock from the tap of its branch nearest 30 ps
+earlier: 338.7 to 313.2 ps at SS after the tree, against a mean of about
+322 ps. The tree's repair added 571 hold buffers and reached +11.8 ps setup
+and +14.0 ps hold; global routing overflowed by 18 tracks and its repair
+added 1,527 cells (+24.5 ps, +13.4 ps); the routed ECO added 426 cells,
+resized or moved 5 and rerouted 861 nets with no router violation, and the
+final step read +29.9 ps setup at SS and +17.1 ps hold at FF. Sign-off
+(``--only slack``): setup +18.7 ps at SS (``tx_tready`` into
+``u_tx.stage_busy``), the transmit outputs from the synchronizer +94.9 ps,
+hold +16.5 ps at FF in both modes.
+
+.. list-table:: Sign-off slack of the routed runs
+   :header-rows: 1
+
+   * - run
+     - setup at SS (ps)
+     - worst setup end
+     - hold at FF (ps)
+     - worst hold end
+   * - 2
+     - +16.6
+     - ``tx_tdata[225]`` from the reset synchronizer
+     - +8.0
+     - ``scan_in[3]``
+   * - 4
+     - +24.7
+     - prefetch run end ``pop_end[6]``
+     - +6.2
+     - ``host_tuser[0]``
+   * - 5
+     - +33.1
+     - ``tx_tready`` into ``u_tx.stage_busy``
+     - +11.3
+     - ``scan_in[4]``
+   * - 6
+     - +38.1
+     - prefetch run end ``pop_end[5]``
+     - +10.3
+     - ``scan_in[4]``
+   * - 7
+     - +22.2
+     - ``tx_tready`` into ``u_tx.skid_word[203]``
+     - +11.5
+     - scan hop ``u_tx.skid_word[516]`` to ``[458]``
+   * - 8
+     - +22.4
+     - the same
+     - +11.5
+     - the same hop
+   * - 9
+     - +22.4
+     - the same
+     - +16.3
+     - scan hop in ``u_xbar``
+   * - 10
+     - +18.7
+     - ``tx_tready`` into ``u_tx.stage_busy``
+     - +16.5
+     - scan hop in ``u_prefetch``
+
+What limits the grade now is the transmit port's ``tx_tready`` input: its
+455 ps budget leaves 378 ps of the 833 ps cycle, 351 ps after the setup
+uncertainty, counted from the mean clock arrival, for the fan-out of
+``tx_tready`` into the staging unit's skid buffer and busy register.
