@@ -87,7 +87,7 @@ same place. Its hand-off views are in ``views_1200/``. For the chip:
      - 78.0 to 95.0 ps
      - final report, commit 13d9aa3
    * - static IR drop from the M9 straps, 2.75 mW a macro
-     - {IR} (limit 3%)
+     - 2.80% VDD, 3.18% VSS (limit 3%: VSS over it, a pending row)
      - grade sign-off, commit 71b53cf
    * - power at TT, ``test=workload`` at 833 ps
      - {PWR}

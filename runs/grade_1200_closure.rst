@@ -328,3 +328,31 @@ What limits the grade now is the transmit port's ``tx_tready`` input: its
 455 ps budget leaves 378 ps of the 833 ps cycle, 351 ps after the setup
 uncertainty, counted from the mean clock arrival, for the fan-out of
 ``tx_tready`` into the staging unit's skid buffer and busy register.
+
+Whole sign-off of run 10 (commit 71b53cf)
+-----------------------------------------
+
+``signoff run signoff/sortpack_1200.toml --record`` on the layout of run 10
+passed every check but one: lock, rebuilt (``views_1200`` of this layout),
+placement, size, bench (539.2 cycles a vector at 833 ps), structure, design,
+mutants, coverage, frozen, grid, gatesim, crossings, macros, lvs,
+electrical, parasitics, corners, slack (setup +18.7 ps at SS, hold +16.5 ps
+at FF in both modes), power, equiv, routing, drc, rtl, constrained,
+exceptions, clocks (the port-register skew rule now holds), sdc and goals
+{FAULTS}. It failed ``ir``: 3.18% drop on VSS against the limit of 3% (VDD
+2.80%), at the clock leaf buffer ``clkbuf_leaf_107__3224_`` at (40.23,
+83.16) um, in the short rows between two stacked run banks of the west
+column. That spot has been the worst point of the grid since release 1.1
+(the run record "Power grid: M8 and M9 mesh" names it for VDD); run 9's layout read 2.67% VSS there.
+The miss stands as a pending row of the grade's configuration.
+
+Run 11: no rows between stacked macros (not kept)
+-------------------------------------------------
+
+Rows stopped 1.08 um above and below each macro (0.54 um in the base), which
+left no row in the gaps between stacked banks. A placement blockage over the
+gaps had failed at once, since the taps of those rows lay under it. Without
+the rows the placement changed: the tree's repair ended at -51.2 ps with 831
+hold buffers, and global routing overflowed by 95 tracks with setup at
+-20.9 ps after its repair, so the step stopped. The settings went back to
+run 10's, whose layout stands as the grade's best routed database.
