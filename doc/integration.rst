@@ -90,7 +90,7 @@ same place. Its hand-off views are in ``views_1200/``. For the chip:
      - 2.80% VDD, 3.18% VSS (limit 3%: VSS over it, a pending row)
      - grade sign-off, commit 71b53cf
    * - power at TT, ``test=workload`` at 833 ps
-     - {PWR}
+     - 124.9 mW
      - grade sign-off, commit 71b53cf
    * - standard-cell power at TT in the full-load and idle windows at 833 ps
      - 40.5 mW and 1.00 mW, macros left out (47.8 mW and 2.1 mW in the same

@@ -338,8 +338,8 @@ placement, size, bench (539.2 cycles a vector at 833 ps), structure, design,
 mutants, coverage, frozen, grid, gatesim, crossings, macros, lvs,
 electrical, parasitics, corners, slack (setup +18.7 ps at SS, hold +16.5 ps
 at FF in both modes), power, equiv, routing, drc, rtl, constrained,
-exceptions, clocks (the port-register skew rule now holds), sdc and goals
-{FAULTS}. It failed ``ir``: 3.18% drop on VSS against the limit of 3% (VDD
+exceptions, clocks (the port-register skew rule now holds), sdc, goals and
+faults (10 of 10). It failed ``ir``: 3.18% drop on VSS against the limit of 3% (VDD
 2.80%), at the clock leaf buffer ``clkbuf_leaf_107__3224_`` at (40.23,
 83.16) um, in the short rows between two stacked run banks of the west
 column. That spot has been the worst point of the grid since release 1.1
