@@ -137,6 +137,16 @@ release 1.1), the global route's repair 1,527 cells, and the routed ECO 426.
 The scan chains hop between clock leaves 1,003 times after the tree step's
 reordering (4,937 before).
 
+Worst paths, from ``make GRADE=1200 report-paths`` on the grade's whole
+sign-off (commit 71b53cf, layout of 13d9aa3), which agree with sign-off's
+worst slacks to the femtosecond: setup at SS is +18.7 ps from ``tx_tready``
+into ``u_tx.stage_busy`` (six of the ten worst ends start at ``tx_tready``),
++29.8 ps at the host inputs, +34.4 ps at the prefetch run ends, +64.4 ps at
+the SRAM inputs, +92.5 ps in the merge-node compare, +94.9 ps at the
+transmit outputs and +133.4 ps on the crossbar return; hold at FF is
++16.5 ps at scan hops between clock leaves and +20.2 ps at the SRAM inputs.
+The tables are in ``runs/reports/worst_paths_1200.rst``.
+
 The closure runs, with the worst paths of each class before and after each
 step, are in the run record "1.2 GHz grade: first placement and closure at
 833 ps".

@@ -356,3 +356,24 @@ the rows the placement changed: the tree's repair ended at -51.2 ps with 831
 hold buffers, and global routing overflowed by 95 tracks with setup at
 -20.9 ps after its repair, so the step stopped. The settings went back to
 run 10's, whose layout stands as the grade's best routed database.
+
+Own checks on the run 10 layout
+-------------------------------
+
+On the layout of 13d9aa3, each a ``make GRADE=1200`` target at commit 71b53cf
+or later with no layout step rerun:
+
+- ``check-dft``: scan shift through all eight chains (2,303 flops on each of
+  chains 0 to 6, 217 on chain 7, no wrong bit), the floorplan and scan
+  targets (27 of 27), SLVT 5.65% synthesized and 11.45% placed, and the
+  four-state reset simulation.
+- ``check-refill``: 4 cycles on every leaf and bank pair, and
+  ``FIGURE refill_max_cycles 4`` over 512 lone requests on the whole design.
+- ``check-power`` at 833 ps: standard-cell power 1.00 mW idle against
+  40.5 mW at full load, 2.48% against 18%.
+- ``check-views`` on ``views_1200`` against the whole sign-off: every SDC
+  session within 1 ps of sign-off (func SS setup 18.52 against 18.72 ps),
+  the LEF's pins on the final DEF, and the models no kinder than flat
+  sign-off.
+- ``report-paths``: the worst slacks equal sign-off's (setup +18.719 ps,
+  hold +16.509 ps); the tables are ``runs/reports/worst_paths_1200.rst``.
