@@ -72,3 +72,8 @@ grade1200_run8,2026-12-21,70b8806,6_final,31.3,0.0,14.2,13,0,-,-,"scripted timin
 grade1200_run9,2026-12-21,9f014f9,6_final,31.2,0.0,17.1,13,0,-,-,"ECO hold aim 17 ps: 411 cells added, 9 resized or moved, 837 nets rerouted, no router violation; sign-off --only slack: setup +22.4 ps (tx_tready into u_tx.skid_word[203]), hold +16.3 ps, both modes"
 ci_1200_lanes,2026-12-21,9aff93c,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 6 threads, in three lanes of 3, beside the grade's sign-off slack check and view build: 10 passed in 16.6 minutes (function lane 15.8, layout lane 16.6, grade lane 11.1: place 3.0, equiv 0.4, early 7.7)"
 ci_1200_lanes_2,2026-12-21,8c63c83,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 6 threads, in three lanes of 3, beside the grade's whole sign-off: 10 passed in 17.1 minutes (function lane 16.5, layout lane 17.1, grade lane 12.8: place 4.5, equiv 0.6, early 7.7)"
+grade1200_run10,2026-12-21,13d9aa3,6_final,29.9,0.0,17.1,18,0,-,-,"core reset synchronizer clocked 25 ps earlier, at about the mean arrival; routed ECO 426 cells added, 861 nets rerouted; sign-off --only slack: setup +18.7 ps (tx_tready into u_tx.stage_busy), hold +16.5 ps, both modes"
+grade1200_signoff_run9,2026-12-21,257414d,signoff,22.4,0.0,16.3,-,0,12187.6,-,"whole sign-off of the grade with --record on the run 9 layout: SIGNOFF FAIL, 30 passed, clocks failed (port_skew: core reset synchronizer 107 ps before the mean at SS); faults 10 of 10; IR 2.62% VDD, 2.67% VSS; power 125.1 mW"
+grade1200_signoff_run10,2026-12-21,71b53cf,signoff,18.7,0.0,16.5,-,0,12168.7,77503,"whole sign-off of the grade with --record on the run 10 layout: SIGNOFF FAIL, 30 passed, ir failed (VSS 3.18% at a clock leaf buffer between stacked run banks; VDD 2.80%), now a pending row; clocks, faults 10 of 10, frozen, rebuilt passed; power 124.9 mW; own checks, check-views and report-paths passed"
+grade1200_run11,2026-12-22,-,5_1_groute,-20.9,-1432.6,13.9,95,-,22885,-,rows 1.08 um above and below macros (no rows between stacked banks) for the IR miss: after the tree -51.2 ps with 831 hold buffers; global route stopped on 95 tracks of overflow; not kept
+ci_1200_lanes_3,2026-12-22,8c9ab82,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 6 threads, in three lanes of 3, beside the grade's whole sign-off: 10 passed in 16.4 minutes (function lane 15.9, layout lane 16.4, grade lane 10.9)"
