@@ -377,3 +377,18 @@ or later with no layout step rerun:
   sign-off.
 - ``report-paths``: the worst slacks equal sign-off's (setup +18.719 ps,
   hold +16.509 ps); the tables are ``runs/reports/worst_paths_1200.rst``.
+
+Run 12: two rows left in each gap (trial, not kept)
+---------------------------------------------------
+
+In a clone of commit 99b2df2 with rows stopping 0.81 um above and below a
+macro (two rows left in each gap between stacked run banks), the layout
+routed with +20.7 ps setup and +15.0 ps hold in its own timing and 44 tracks
+of overflow. Sign-off (``--only power,ir,slack``): setup +26.3 ps, hold
++14.5 ps, VSS drop 1.88%, but VDD 4.19% at another clock leaf buffer
+(``clkbuf_leaf_48__3224_`` at (37.21, 89.91) um), just west of the west run
+column. The drop follows the clock leaf buffers that the tree puts at the
+edges of the stacked run banks, where the grid is thinnest; keeping those
+buffers off the macro edges, rather than taking rows away, is the next thing
+to try. Sign-off also named the pending row, since nothing failed under it
+on that layout.

@@ -77,3 +77,4 @@ grade1200_signoff_run9,2026-12-21,257414d,signoff,22.4,0.0,16.3,-,0,12187.6,-,"w
 grade1200_signoff_run10,2026-12-21,71b53cf,signoff,18.7,0.0,16.5,-,0,12168.7,77503,"whole sign-off of the grade with --record on the run 10 layout: SIGNOFF FAIL, 30 passed, ir failed (VSS 3.18% at a clock leaf buffer between stacked run banks; VDD 2.80%), now a pending row; clocks, faults 10 of 10, frozen, rebuilt passed; power 124.9 mW; own checks, check-views and report-paths passed"
 grade1200_run11,2026-12-22,-,5_1_groute,-20.9,-1432.6,13.9,95,-,22885,-,rows 1.08 um above and below macros (no rows between stacked banks) for the IR miss: after the tree -51.2 ps with 831 hold buffers; global route stopped on 95 tracks of overflow; not kept
 ci_1200_lanes_3,2026-12-22,8c9ab82,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 6 threads, in three lanes of 3, beside the grade's whole sign-off: 10 passed in 16.4 minutes (function lane 15.9, layout lane 16.4, grade lane 10.9)"
+grade1200_run12,2026-12-22,-,6_final,20.7,0.0,15.0,44,0,-,-,"trial for the IR miss, in a clone of 99b2df2 with rows 0.81 um above and below macros (two rows left in each 2.16 um gap): routed; sign-off --only power,ir,slack: setup +26.3 ps, hold +14.5 ps, power 126.6 mW, IR VDD 4.19% at clock leaf buffer clkbuf_leaf_48 just west of the west run column, VSS 1.88%; not kept"
