@@ -127,7 +127,7 @@ FLOW_SETTINGS = $(wildcard flow/*.mk) $(GRADE_SETTINGS)
 FLOW_COMMON = $(FLOW_SETTINGS) $(wildcard flow/lib/*.tcl) $(SDC)
 STEP_INPUTS_2_1_floorplan = $(NETLIST) $(wildcard flow/scan_swap.tcl)
 STEP_INPUTS_3_place = $(wildcard flow/scan_stitch.tcl)
-STEP_INPUTS_4_cts = $(wildcard flow/scan_reorder.tcl)
+STEP_INPUTS_4_cts = $(wildcard flow/scan_reorder.tcl flow/clock_ir.tcl)
 export DESIGN_NAME NETLIST SDC PLATFORM_DIR THREADS
 
 floorplan: $(PNR_DIR)/2_2_pdn.odb

@@ -412,6 +412,14 @@ if {[llength $early_registers]} {
   flush $report
 }
 
+# CLOCK CELLS AND THE SUPPLY RAILS
+# Where CLOCK_CELL_RAIL_REACH is set (not in the base layout), clock cells leave the far ends of rails and
+# packs of them spread (flow/clock_ir.tcl).
+if {[env_or CLOCK_CELL_RAIL_REACH ""] ne ""} {
+  source $flow_dir/clock_ir.tcl
+  relieve_clock_cells $report
+}
+
 # CONSTRAINTS AGAIN
 # Port budgets follow the tree once it is built, so the flow constraints are read afresh.
 read_constraints

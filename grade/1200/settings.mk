@@ -49,3 +49,21 @@ export ROUTED_ECO = 1
 # layout's extraction reads at 14.7 ps: sign-off's extraction puts 3.6 ps more on the capture branch. The ECO's
 # hold repair therefore aims at 17 ps.
 export ECO_HOLD_MARGIN = 17
+
+# CLOCK CELLS AND THE SUPPLY RAILS
+# Sign-off read the grade's worst static drop at clock buffers. After the tenth run, VSS 3.18% in the four rows
+# between two stacked run banks, where the legalizer had packed 45 clock buffers, 29 of them leaves of one gated
+# branch, whose middles fell on the macros. After the twelfth, with two rows left there, VDD 4.19% at five leaf
+# buffers side by side at the ends of rows west of the west run column, 11.9 um of rail from the last VDD stack.
+# The M8 and M9 straps are those of release 1.2, so the tree's buffers move instead (flow/clock_ir.tcl), each
+# into free row space, no other cell moving: none stays farther than 4 um from the last stack of a rail that
+# ends, and none has more than 6 um of tree buffers (six BUFx12f) in its row and the two beside it within 4 um
+# of its sides. With a limit of 3 um, 447 buffers moved and setup fell to +15.2 ps after the ECO; with 6 um,
+# 356 moved (10 um on average).
+export CLOCK_CELL_RAIL_REACH = 4
+export CLOCK_CELL_WINDOW = 4
+export CLOCK_CELL_PACK = 6
+# The moves cost the layout 8 ps of setup (+20.1 ps after the ECO, against +27.8 ps with none; +15.7 ps with the
+# clock gates and SRAM branches kept in place), and sign-off has read the grade's setup about 11 ps under the
+# layout's own timing. Every setup repair of the grade therefore aims at 30 ps.
+export SETUP_SLACK_MARGIN = 30
