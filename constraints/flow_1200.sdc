@@ -20,3 +20,11 @@ set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ri
 # allows. This is stricter than sign-off, and their setup is not touched.
 set_input_delay {*}$outside -min -10 $core_scan_in
 set_input_delay {*}$outside -min -10 $host_inputs
+
+# TRANSMIT READY, SETUP
+# Sign-off counts an input's setup from the reference register's late clock: after the tree buffers moved, its
+# worst paths were tx_tready into the staging unit's skid buffer at +17.5 ps, from a reference clock at 368 ps
+# against a mean port-register arrival of 339 ps, while the layout's own timing, from the mean, read the same
+# paths about 16 ps better. Every repair of the grade therefore takes tx_tready as arriving 25 ps later than
+# its budget; this is stricter than sign-off, and its hold is not touched.
+set_input_delay {*}$outside -max 480 [get_ports tx_tready]

@@ -27,7 +27,11 @@ export GRT_OVERFLOW_LIMIT = 80
 # sign-off holds its clock within 5% of the period (41.65 ps) of the mean arrival: taken 94 ps earlier it failed
 # that rule by 65 ps at SS. It takes its clock from the tap of its branch nearest 30 ps earlier, which keeps it
 # at about the mean.
-export CLOCK_EARLY_REGISTERS = u_core_reset.u_sync.q* 30
+# After the tree buffers moved off far rail ends and out of packs (below), sign-off read the port registers'
+# mean arrival at 339.1 ps at SS and this register, on the tap 25 ps earlier, at 291.4 ps: 47.7 ps early, over
+# the rule. The taps of its branch are about 25 ps apart, so there is nothing in between; it keeps its own leaf,
+# and the setup repair's higher aim (below) takes the transmit paths that the earlier clock had eased.
+export CLOCK_EARLY_REGISTERS =
 # Hold at FF read 8.0 ps in sign-off after the second run, on the scan inputs of the clk chains (8.0 to 10.9 ps),
 # a host input (11.5 ps) and one transmit register (11.7 ps), against the release bar of 12 ps. Sign-off counts
 # an input's hold from the reference register's early clock, which the repair does not see, so the scan inputs
