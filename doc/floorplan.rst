@@ -112,6 +112,18 @@ in this floorplan. What changed from the base layout, and why:
   holds it within 41.65 ps of the mean; taken 94 ps earlier in run 9 it
   failed that rule. No gate is crossed, so the gated branches and the SRAM
   clock lead are the base's.
+* Clock buffers and the supply rails. After the tree, a tree buffer farther
+  than 4 um from the last stack of a rail that ends at a macro, or with more
+  than 6 um of tree buffers in its row and the rows beside it within 4 um of
+  its sides, moves to the nearest free row space without that fault
+  (``flow/clock_ir.tcl``; no other cell moves). The tree had packed 45
+  buffers into the four rows between two stacked run banks and put leaf
+  buffers at rail ends 11.9 um from the last VDD stack, where sign-off read
+  3.18% VSS and 4.19% VDD in runs 10 and 12; the grid is release 1.2's, so
+  the buffers move. About 345 move, 10 um on average.
+* Setup. Every setup repair aims at 30 ps (15 in the base): the buffer moves
+  cost the layout about 8 ps, and sign-off reads the grade's setup about
+  11 ps under the layout's own timing.
 * Hold. Repairs aim at 14 ps (12 in the base), the clk chains' scan inputs
   and the host inputs are taken as arriving 10 ps early in every repair, and
   the scripted timing ECO runs on the routed database before the final step

@@ -392,3 +392,125 @@ edges of the stacked run banks, where the grid is thinnest; keeping those
 buffers off the macro edges, rather than taking rows away, is the next thing
 to try. Sign-off also named the pending row, since nothing failed under it
 on that layout.
+
+Runs 13 to 21: tree buffers off far rail ends and out of packs
+--------------------------------------------------------------
+
+Runs 10 and 12 put the worst drop at clock buffers, which draw far more
+than other cells: in run 12's sign-off power the median tree buffer drew
+12.3 uW and the median other cell 0.034 uW, and the 1,082 tree buffers
+14.0 mW of the cells' 37.7 mW. Reading run 10's final DEF: 45 clock buffers,
+29 of them leaves of one gated branch, stood in the four rows between run
+banks 1 and 2 of the west column (x 36 to 50 um, y 82.6 to 83.7 um), where
+the tree had put the middles of their loads on the macros and the legalizer
+had packed them into the nearest rows. Reading run 12's sign-off voltages
+along the rows west of that column: a VDD rail there ends at the macro at
+x = 37.8 um, and its last VDD stack is at x = 25.93 um (the M9 straps of the
+logic band are 16.2 um apart by net); the drop rose from 2 to 5 mV at the
+stack to 10 to 27 mV at the rail's end, and the five leaf buffers at that
+end brought it to 29.3 mV. The M8 and M9 straps are release 1.2's and
+frozen, so the buffers had to move.
+
+To judge runs before a sign-off, a scratch probe outside the repository
+solved each net's static drop on a final DEF with the open tools, with the
+per-instance powers of run 12's sign-off (cells that run did not have, about
+8,000 per layout, mostly repair buffers, at zero) and the M9 pins as
+sources. On run 12's own DEF it read what sign-off read (VDD 4.19%, VSS
+1.88%); on run 14 it read VDD 2.99% where sign-off read 3.38%, so it reads
+low by a few tenths near the worst point.
+
+- Run 13 (main working tree, stopped after the tree): a clock cell whose drop
+  in the flow's own solve (default activity, SRAMs at 2.75 mW) was over
+  1.5% moved to a place under 1.0%. That solve read VDD 6.09% at logic cells
+  at the same rail end, with default activity on every net; 425 clock
+  cells moved and its worst drop did not fall (VDD 6.10%, VSS 3.95%). The
+  flow's solve does not rank places as sign-off's does, so the rule went
+  over to the rails' geometry. Stopped.
+- Run 14 (main working tree): tree cells legalized with 9 sites free on
+  each side, and a clock cell farther than 4 um from the last stack of a
+  rail that ends moved to the origin of a logic cell without that fault. 78
+  moved, but the legalizer pushed 51 back. Routed: layout setup +27.8 ps,
+  hold at FF +16.7 ps, 14 tracks of overflow. Sign-off (``--only
+  power,ir``): VDD 3.38% at ``clkbuf_leaf_1_clk`` (36.94, 82.35) um, at
+  such a rail end; VSS 2.07%; power 125.0 mW.
+- Run 15 (clone): as run 14, but a clock cell traded places with a logic
+  cell at least as wide, so nothing pushed it back: 98 traded, none left
+  at a far rail end. Setup +19.2 ps. The probe read VDD 3.24% at the two
+  root buffers of gated branches, now in the rows west of the gap, where
+  the traded cells had gathered; VSS 2.88% at a pack in the upper gap.
+- Run 16 (clone): trades, and a second fault, a pack: more than 3 um of
+  clock cells in the cell's row and the rows above and below within 4 um
+  of its sides. 557 cells had a fault; the trades moved logic cells,
+  flops among them, up to 30 um, and setup fell to +14.9 ps after the ECO.
+  Probe VDD 2.22%, VSS 1.22%.
+- Run 17 (clone): the cell moves into free row space instead, and no other
+  cell moves; pack limit 3 um. 447 moved; setup +15.2 ps; probe VDD 1.47%,
+  VSS 1.70%.
+- Run 18 (clone): pack limit 6 um. 356 moved, 10 um on average; setup
+  +20.1 ps; probe VDD 1.30%, VSS 1.45%.
+- Run 19 (clone): only the tree's buffers and inverters move (the clock
+  gates and the SRAM clock branches, placed by the tree step for timing,
+  stay), and every setup repair of the grade aims at 30 ps (was 15): sign-off
+  has read the grade's setup about 11 ps under the layout's own. 345 moved;
+  global route overflow 15 tracks; layout setup +34.1 ps, hold at FF
+  +16.8 ps after the ECO. Probe VDD 1.94%, VSS 1.33%.
+- Run 20 (main working tree, to tell the two changes of run 19 apart): as
+  run 19 with setup repair at 15 ps: setup +15.7 ps; probe VDD 1.66%, VSS
+  1.93%. The repair aim, not keeping the gates in place, is what recovered
+  setup.
+- Run 21: run 19's settings committed (d07b9f5) and rebuilt in the main
+  tree at 8 threads: its final DEF equals run 19's byte for byte. The base
+  layout's tree and final DEF, rebuilt after ``flow/cts.tcl`` learned the
+  step, equal release 1.2's byte for byte.
+
+Sign-off check of run 21 (commit 99fb3da)
+-----------------------------------------
+
+``signoff run signoff/sortpack_1200.toml --only
+power,ir,slack,clocks,placement,routing --record`` on run 21's layout:
+placement, slack (setup +17.49 ps at SS, hold +16.25 ps at FF, both modes),
+power (125.15 mW) and routing passed; ``ir`` passed both drops, VDD 2.06%
+(14.4 mV at a logic cell at the rail end west of the west run column, at
+(35.67, 82.35) um) and VSS 1.49% (at a root buffer of a gated branch), and
+failed only on the pending row, under which nothing failed any more, so the
+row was removed. ``clocks`` failed one of 16 items: the port-register skew
+rule, ``u_core_reset.u_sync.q`` at 291.4 ps against a mean of 339.1 ps at SS,
+47.7 ps early against at most 41.65 ps. The moves had put the mean about
+17 ps later, and the register was on the tap 25 ps before its own leaf
+(``CLOCK_EARLY_REGISTERS``). The record kept 8 figures of these checks in
+``runs/signoff.csv``. The sign-off's setup, 16.6 ps under the layout's own
++34.1 ps, is 0.5 ps over the release bar.
+
+Run 22: the core reset synchronizer on its own leaf
+---------------------------------------------------
+
+The taps of that register's branch are about 25 ps apart, so no tap lies
+between its own leaf (about 22 ps before the mean at sign-off, by the step
+it took) and the one it had. ``CLOCK_EARLY_REGISTERS`` is empty for the
+grade now, and the setup repair's 30 ps aim has to take the transmit paths
+that the earlier clock had eased in run 10.
+
+Run 22 routed with layout setup +30.6 ps and hold +16.8 ps at FF after the
+ECO: 3.5 ps less setup than run 21, whose sign-off setup had been only
+0.5 ps over the release bar.
+
+Run 23: transmit ready taken 25 ps later in the layout
+------------------------------------------------------
+
+Sign-off's worst setup ends in run 21 were all ``tx_tready`` into
+``u_tx.skid_word`` (+17.5 to +20.3 ps): sign-off counts the input's budget of
+455 ps from the reference register's late clock, 368 ps at SS on that
+layout, while the layout's constraints count it from the mean arrival
+(``at_mean_arrival``), so the layout read those paths about 16 ps better. Two
+hold buffers of 110 ps sat on the path (the input's hold at FF). The grade's
+layout constraints now take ``tx_tready`` as arriving 25 ps later than its
+budget in every repair (``constraints/flow_1200.sdc``), which is stricter
+than sign-off and leaves its hold alone. Routed: 21 tracks of overflow,
+layout setup +31.1 ps and hold +16.9 ps at FF after the ECO; the scratch
+probe read VDD 1.57% and VSS 1.24%.
+
+Sign-off (``--only slack``) on run 23's layout: setup +40.0 ps at SS, hold
++15.7 ps at FF, both modes. Its layout is the grade's release candidate
+(commit 6e9101b); ``views_1200`` was written from it, and ``--only
+slack,placement,routing,power --record`` renewed the grade's figures in
+``runs/signoff.csv`` (the routed wire length had moved 2.9% from run 21's).

@@ -78,3 +78,16 @@ grade1200_signoff_run10,2026-12-21,71b53cf,signoff,18.7,0.0,16.5,-,0,12168.7,775
 grade1200_run11,2026-12-22,-,5_1_groute,-20.9,-1432.6,13.9,95,-,22885,-,rows 1.08 um above and below macros (no rows between stacked banks) for the IR miss: after the tree -51.2 ps with 831 hold buffers; global route stopped on 95 tracks of overflow; not kept
 ci_1200_lanes_3,2026-12-22,8c9ab82,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 6 threads, in three lanes of 3, beside the grade's whole sign-off: 10 passed in 16.4 minutes (function lane 15.9, layout lane 16.4, grade lane 10.9)"
 grade1200_run12,2026-12-22,-,6_final,20.7,0.0,15.0,44,0,-,-,"trial for the IR miss, in a clone of 99b2df2 with rows 0.81 um above and below macros (two rows left in each 2.16 um gap): routed; sign-off --only power,ir,slack: setup +26.3 ps, hold +14.5 ps, power 126.6 mW, IR VDD 4.19% at clock leaf buffer clkbuf_leaf_48 just west of the west run column, VSS 1.88%; not kept"
+grade1200_run13,2026-12-22,-,4_cts,-,-,-,-,-,-,-,"clock cells moved where the flow's own static drop solve (default activity) read over 1.5%: 425 moved and that solve's worst drop did not fall (VDD 6.10%, VSS 3.95%); stopped after the tree"
+grade1200_run14,2026-12-22,-,6_final,27.8,0.0,16.7,14,0,-,-,"tree cells legalized with 9 free sites a side, clock cells farther than 4 um from the last stack of a rail end moved (78, 51 pushed back by the legalizer); sign-off --only power,ir: VDD 3.38% at clkbuf_leaf_1_clk (36.94, 82.35), VSS 2.07%, power 125.0 mW"
+grade1200_run15,2026-12-22,-,6_final,19.2,0.0,17.0,5,0,-,-,"as run 14 with trades of places with logic cells (98 traded, none left at a far rail end); scratch probe VDD 3.24%, VSS 2.88% (traded buffers gathered west of the gap)"
+grade1200_run16,2026-12-22,-,6_final,14.9,0.0,16.4,15,0,-,-,"trades, and a pack fault (over 3 um of clock cells within 4 um in three rows): logic cells moved by the trades; scratch probe VDD 2.22%, VSS 1.22%"
+grade1200_run17,2026-12-22,-,6_final,15.2,0.0,17.0,21,0,-,-,"clock cells into free row space, no other cell moving, pack limit 3 um: 447 moved; scratch probe VDD 1.47%, VSS 1.70%"
+grade1200_run18,2026-12-22,-,6_final,20.1,0.0,17.1,22,0,-,-,"pack limit 6 um: 356 moved, 10 um on average; scratch probe VDD 1.30%, VSS 1.45%"
+grade1200_run19,2026-12-22,-,6_final,34.1,0.0,16.8,15,0,-,-,"tree buffers and inverters only (clock gates and SRAM branches stay), setup repair aim 30 ps: 345 moved; scratch probe VDD 1.94%, VSS 1.33%"
+grade1200_run20,2026-12-22,-,6_final,15.7,0.0,-,7,0,-,-,"run 19 with setup repair aim 15 ps, to tell its two changes apart: scratch probe VDD 1.66%, VSS 1.93%"
+grade1200_run21,2026-12-22,d07b9f5,6_final,34.1,0.0,16.8,15,0,-,-,"run 19's settings committed and rebuilt in the main tree: final DEF equal to run 19's byte for byte; base tree and final DEF equal to release 1.2's"
+grade1200_signoff_run21,2026-12-22,99fb3da,signoff,17.5,0.0,16.2,-,0,12188,-,"signoff --only power,ir,slack,clocks,placement,routing --record on run 21: IR VDD 2.06%, VSS 1.49% (the pending row failed as nothing failed under it, and was removed); clocks failed the port-register skew rule (u_core_reset.u_sync.q 47.7 ps before the mean of 339.1 ps at SS); setup +17.49 ps (tx_tready into u_tx.skid_word), hold +16.25 ps, power 125.15 mW"
+grade1200_run22,2026-12-22,-,6_final,30.6,0.0,16.8,29,0,-,-,"core reset synchronizer on its own leaf (CLOCK_EARLY_REGISTERS empty)"
+grade1200_run23,2026-12-22,-,6_final,31.1,0.0,16.9,21,0,-,-,"tx_tready taken 25 ps later than its budget in the grade's layout constraints (sign-off counts it from the reference register's late clock); scratch probe VDD 1.57%, VSS 1.24%"
+grade1200_signoff_run23,2026-12-22,6e9101b,signoff,40.0,0.0,15.7,-,0,11844,-,"signoff --only slack,placement,routing,power --record on run 23 (the release candidate): setup +40.0 ps, hold +15.7 ps both modes, power 122.23 mW, wire 665,060 um; 8 figures renewed in runs/signoff.csv"
