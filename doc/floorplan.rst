@@ -106,12 +106,16 @@ in this floorplan. What changed from the base layout, and why:
   every macro, both placement regions and the M8 and M9 straps stand where
   they stand in release 1.2; the bank channel is 48.4 um wide again.
 * Clock tree. The core reset synchronizer, whose output gates all 260
-  transmit outputs, takes its clock from a tap of its branch about 25 ps
-  earlier (``CLOCK_EARLY_REGISTERS``, 338.7 to 313.2 ps at SS after the tree,
-  against a mean arrival of about 322 ps). It is a port register, so sign-off
-  holds it within 41.65 ps of the mean; taken 94 ps earlier in run 9 it
-  failed that rule. No gate is crossed, so the gated branches and the SRAM
-  clock lead are the base's.
+  transmit outputs, took its clock from a tap of its branch about 25 ps
+  earlier in runs 10 to 21 (``CLOCK_EARLY_REGISTERS``). It is a port
+  register, so sign-off holds it within 41.65 ps of the mean arrival; once
+  the buffer moves below had put the mean about 17 ps later, it stood 47.7 ps
+  early (run 21), and its branch has no tap in between, so it keeps its own
+  leaf again. No gate is crossed, so the gated branches and the SRAM clock
+  lead are the base's.
+* Transmit ready. The layout takes ``tx_tready`` 25 ps later than its
+  455 ps budget in every repair, since sign-off counts an input's setup from
+  the reference register's late clock and the layout from the mean arrival.
 * Clock buffers and the supply rails. After the tree, a tree buffer farther
   than 4 um from the last stack of a rail that ends at a macro, or with more
   than 6 um of tree buffers in its row and the rows beside it within 4 um of
@@ -120,7 +124,9 @@ in this floorplan. What changed from the base layout, and why:
   buffers into the four rows between two stacked run banks and put leaf
   buffers at rail ends 11.9 um from the last VDD stack, where sign-off read
   3.18% VSS and 4.19% VDD in runs 10 and 12; the grid is release 1.2's, so
-  the buffers move. About 345 move, 10 um on average.
+  the buffers move. In the layout of release 1.3 (run 23) 189 moved, 8.0 um
+  on average: 50 from far rail ends and 139 out of packs; after legalizing,
+  32 stood in a pack again.
 * Setup. Every setup repair aims at 30 ps (15 in the base): the buffer moves
   cost the layout about 8 ps, and sign-off reads the grade's setup about
   11 ps under the layout's own timing.

@@ -505,9 +505,12 @@ layout, while the layout's constraints count it from the mean arrival
 hold buffers of 110 ps sat on the path (the input's hold at FF). The grade's
 layout constraints now take ``tx_tready`` as arriving 25 ps later than its
 budget in every repair (``constraints/flow_1200.sdc``), which is stricter
-than sign-off and leaves its hold alone. Routed: 21 tracks of overflow,
-layout setup +31.1 ps and hold +16.9 ps at FF after the ECO; the scratch
-probe read VDD 1.57% and VSS 1.24%.
+than sign-off and leaves its hold alone. The timing-driven placement
+changed with it, and so did the tree: 189 tree buffers had a fault and moved,
+8.0 um on average (50 from far rail ends, 139 out of packs; after legalizing
+32 stood in a pack again). Routed: 21 tracks of overflow, layout setup
++31.1 ps and hold +16.9 ps at FF after the ECO; the scratch probe read VDD
+1.57% and VSS 1.24%.
 
 Sign-off (``--only slack``) on run 23's layout: setup +40.0 ps at SS, hold
 +15.7 ps at FF, both modes. Its layout is the grade's release candidate
