@@ -757,20 +757,17 @@ check-power-fault:
 # The power fault of the sign-off reads the activity of check-power, so that runs first. Each part runs even
 # when an earlier one fails, and the target fails if any did. The plain make signs off three layouts: this
 # revision, the ECO revision on its layout, and the speed grade. The base and the grade's layouts are built side
-# by side first, each with half of THREADS; then three lanes run side by side, each with a third of THREADS and
-# its output in a log under build/signoff that is printed at its end: the base sign-off, the ECO revision's
-# (whose layout starts from the base layout's final database), and the grade's. The grade's sign-off reads the
-# base layout's final DEF, which is why both layouts come first.
+# by side first; then two lanes run side by side, the base sign-off followed by the ECO revision's, and the
+# grade's, each with half of THREADS and its output in a log under build/signoff that is printed at its end.
+# The grade's sign-off reads the base layout's final DEF, which is why both layouts come first.
 SIGNOFF_DIR ?= $(BUILD)/signoff/$(DESIGN_NAME)
 # --release for a release run
 SIGNOFF_FLAGS ?=
-SIGNOFF_LAYOUT_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-SIGNOFF_LANE_THREADS = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+SIGNOFF_LANE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 # Tools that one sign-off run starts side by side; its own default where empty. The lanes of make signoff each
-# take a third of THREADS, which also bounds the memory of three runs side by side.
+# take half of THREADS, which also bounds the memory of two runs side by side.
 SIGNOFF_JOBS ?=
 SIGNOFF_LOGS = $(BUILD)/signoff
-SIGNOFF_LANES = base eco grade
 .PHONY: signoff signoff-one
 
 ifneq ($(ECO)$(GRADE),)
@@ -780,23 +777,23 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco-src || status=1; \
-	$(MAKE) --no-print-directory final THREADS=$(SIGNOFF_LAYOUT_THREADS) > $(SIGNOFF_LOGS)/layout_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) final THREADS=$(SIGNOFF_LAYOUT_THREADS) \
+	$(MAKE) --no-print-directory final THREADS=$(SIGNOFF_LANE_THREADS) > $(SIGNOFF_LOGS)/layout_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) final THREADS=$(SIGNOFF_LANE_THREADS) \
 	  > $(SIGNOFF_LOGS)/layout_grade.log 2>&1 & grade=$$!; \
 	wait $$base || { tail -20 $(SIGNOFF_LOGS)/layout_base.log; status=1; }; \
 	wait $$grade || { tail -20 $(SIGNOFF_LOGS)/layout_grade.log; status=1; }; \
 	echo "signoff: both layouts built in $$(($$(date +%s) - start)) s"; \
-	lane() { name=$$1; shift; lane_start=$$(date +%s); \
-	  $(MAKE) --no-print-directory "$$@" signoff-one THREADS=$(SIGNOFF_LANE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_LANE_THREADS) \
-	    > $(SIGNOFF_LOGS)/lane_$$name.log 2>&1; lane_status=$$?; \
-	  echo "signoff: $$name lane exit $$lane_status after $$(($$(date +%s) - lane_start)) s" >> $(SIGNOFF_LOGS)/lane_$$name.log; \
-	  return $$lane_status; }; \
-	lane base & base=$$!; \
-	lane eco ECO=$(ECO_NAME) & eco=$$!; \
-	lane grade GRADE=$(GRADE_NAME) & grade=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; \
-	for name in $(SIGNOFF_LANES); do echo "signoff: $$name lane"; cat $(SIGNOFF_LOGS)/lane_$$name.log; done; \
-	echo "signoff: exit $$status, $$(($$(date +%s) - start)) s in all"; \
+	{ lane=0; \
+	  $(MAKE) --no-print-directory signoff-one THREADS=$(SIGNOFF_LANE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_LANE_THREADS) || lane=1; \
+	  $(MAKE) --no-print-directory ECO=$(ECO_NAME) signoff-one THREADS=$(SIGNOFF_LANE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_LANE_THREADS) || lane=1; \
+	  exit $$lane; } > $(SIGNOFF_LOGS)/lane_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) signoff-one THREADS=$(SIGNOFF_LANE_THREADS) \
+	  SIGNOFF_JOBS=$(SIGNOFF_LANE_THREADS) > $(SIGNOFF_LOGS)/lane_grade.log 2>&1 & grade=$$!; \
+	wait $$base; base_status=$$?; wait $$grade; grade_status=$$?; \
+	echo "signoff: base and ECO revision"; cat $(SIGNOFF_LOGS)/lane_base.log; \
+	echo "signoff: speed grade $(GRADE_NAME)"; cat $(SIGNOFF_LOGS)/lane_grade.log; \
+	[ $$base_status -eq 0 ] || status=1; [ $$grade_status -eq 0 ] || status=1; \
+	echo "signoff: base lane exit $$base_status, grade lane exit $$grade_status, $$(($$(date +%s) - start)) s in all"; \
 	exit $$status
 endif
 
