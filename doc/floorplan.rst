@@ -139,31 +139,28 @@ in this floorplan. What changed from the base layout, and why:
   ``scan_en`` into the ring domain; sign-off holds ``scan_en`` constant in
   both modes.
 
-Vt shares, from ``scripts/check_slvt.py`` on the layout of 13d9aa3 (tap
-and fill cells left out): the synthesized netlist has 5.65% SLVT (3,719 of
-65,873 cells, 18.3% LVT), the placed design 11.45% (8,437 of 73,686), the
-routed design 7.84% (6,076 of 77,503, 13.7% LVT, 78.5% RVT), against 5.7%
-routed in release 1.2 and the limit of 32%. The repairs swap Vt by slack, so
-the SLVT cells lie on the paths that need them.
+Vt shares on the layout of 6e9101b (tap and fill cells left out): the
+synthesized netlist has 5.17% SLVT and the placed design 11.12%
+(``make GRADE=1200 check-dft`` in the release 1.3 attempt's clean clone),
+the routed design 9.85% (7,315 of 74,257, 15.0% LVT, 75.2% RVT;
+``scripts/check_slvt.py`` on the final DEF), against 5.7% routed in release
+1.2 and the limit of 32%. The repairs swap Vt by slack, so the SLVT cells
+lie on the paths that need them.
 
 Clock tree, from the final step's report on the same layout: ``clk``
-insertion delay 206.6 to 366.7 ps at SS and 113.6 to 223.5 ps at FF (the
-earliest sinks are SRAM clock pins), ``ring_clk`` 78.0 to 95.0 ps at SS.
-The SRAM branches lead their launching registers by 74 to 94 ps at SS and
-50 to 66 ps at FF. The hold repair after the tree added 571 buffers (539 in
-release 1.1), the global route's repair 1,527 cells, and the routed ECO 426.
-The scan chains hop between clock leaves 1,003 times after the tree step's
-reordering (4,937 before).
+insertion delay 196.7 to 341.5 ps at SS and 106.3 to 207.9 ps at FF,
+``ring_clk`` 77.7 to 96.1 ps at SS. The hold repair after the tree added
+529 buffers, the global route's repair 397 cells, and the routed ECO 356.
+The scan chains hop between clock leaves 726 times after the tree step's
+reordering (4,207 before).
 
-Worst paths, from ``make GRADE=1200 report-paths`` on the grade's whole
-sign-off (commit 71b53cf, layout of 13d9aa3), which agree with sign-off's
-worst slacks to the femtosecond: setup at SS is +18.7 ps from ``tx_tready``
-into ``u_tx.stage_busy`` (six of the ten worst ends start at ``tx_tready``),
-+29.8 ps at the host inputs, +34.4 ps at the prefetch run ends, +64.4 ps at
-the SRAM inputs, +92.5 ps in the merge-node compare, +94.9 ps at the
-transmit outputs and +133.4 ps on the crossbar return; hold at FF is
-+16.5 ps at scan hops between clock leaves and +20.2 ps at the SRAM inputs.
-The tables are in ``runs/reports/worst_paths_1200.rst``.
+Worst paths, from sign-off on the same layout (``--only
+slack,placement,routing,power --record``, run 23): setup at SS is +40.0 ps
+at the prefetch run-end registers (``u_prefetch.group_length`` into
+``g_leaf[1].request_end``), then +40.1 ps in the sort network; hold at FF
+is +15.7 ps, on a hop inside a merge node. The tables of the layout of
+13d9aa3 (run 10) are in ``runs/reports/worst_paths_1200.rst``; the grade's
+own ``make report-paths`` on 6e9101b was not run.
 
 The closure runs, with the worst paths of each class before and after each
 step, are in the run record "1.2 GHz grade: first placement and closure at

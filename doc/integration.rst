@@ -71,34 +71,35 @@ same place. Its hand-off views are in ``views_1200/``. For the chip:
 * Power rises with the clock. Each macro is taken at 2.75 mW for IR drop,
   its 2.5 mW at 1.1 GHz scaled with the access rate.
 
-.. list-table:: Figures of the 1.2 GHz grade, layout of commit 13d9aa3
+.. list-table:: Figures of the 1.2 GHz grade, layout of commit 6e9101b
    :header-rows: 1
 
    * - figure
      - value
      - from
    * - setup at SS, hold at FF
-     - +18.7 ps, +16.5 ps (both modes)
-     - grade sign-off, commit 71b53cf
+     - +40.0 ps, +15.7 ps
+     - grade sign-off with the release bars, release 1.3 attempt's clone
    * - ``clk`` insertion delay at SS, at FF
-     - 206.6 to 366.7 ps, 113.6 to 223.5 ps
-     - final report, commit 13d9aa3
+     - 196.7 to 341.5 ps, 106.3 to 207.9 ps
+     - final report, commit 6e9101b
    * - ``ring_clk`` insertion delay at SS
-     - 78.0 to 95.0 ps
-     - final report, commit 13d9aa3
+     - 77.7 to 96.1 ps
+     - final report, commit 6e9101b
    * - static IR drop from the M9 straps, 2.75 mW a macro
-     - 2.80% VDD, 3.18% VSS (limit 3%: VSS over it, a pending row)
-     - grade sign-off, commit 71b53cf
+     - 1.79% VDD, 1.72% VSS (limit 3%)
+     - grade sign-off with the release bars, release 1.3 attempt's clone
    * - power at TT, ``test=workload`` at 833 ps
-     - 124.9 mW
-     - grade sign-off, commit 71b53cf
+     - 122.2 mW
+     - grade sign-off with the release bars, release 1.3 attempt's clone
    * - standard-cell power at TT in the full-load and idle windows at 833 ps
-     - 40.5 mW and 1.00 mW, macros left out (47.8 mW and 2.1 mW in the same
+     - 37.72 mW and 1.004 mW, macros left out (47.8 mW and 2.1 mW in the same
        windows)
-     - ``make GRADE=1200 check-power`` on the routed netlist, commit 13d9aa3
+     - ``make GRADE=1200 check-power`` on the routed netlist, release 1.3
+       attempt's clone
    * - idle over full-load standard-cell power at TT
-     - 2.48% (limit 18%)
-     - ``make GRADE=1200 check-power``, commit 13d9aa3
+     - 2.66% (limit 18%)
+     - ``make GRADE=1200 check-power``, release 1.3 attempt's clone
 
 Block figures
 -------------

@@ -91,3 +91,6 @@ grade1200_signoff_run21,2026-12-22,99fb3da,signoff,17.5,0.0,16.2,-,0,12188,-,"si
 grade1200_run22,2026-12-22,-,6_final,30.6,0.0,16.8,29,0,-,-,"core reset synchronizer on its own leaf (CLOCK_EARLY_REGISTERS empty)"
 grade1200_run23,2026-12-22,-,6_final,31.1,0.0,16.9,21,0,-,-,"tx_tready taken 25 ps later than its budget in the grade's layout constraints (sign-off counts it from the reference register's late clock); scratch probe VDD 1.57%, VSS 1.24%"
 grade1200_signoff_run23,2026-12-22,6e9101b,signoff,40.0,0.0,15.7,-,0,11844,-,"signoff --only slack,placement,routing,power --record on run 23 (the release candidate): setup +40.0 ps, hold +15.7 ps both modes, power 122.23 mW, wire 665,060 um; 8 figures renewed in runs/signoff.csv"
+ci_1200_lanes_4,2026-12-22,99fb3da,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 6 threads, beside the grade's sign-off check of run 21: 10 passed in 1261 s"
+release_1_3_attempt,2026-12-22,9ea6cc7,release,-,-,-,-,-,-,-,"make signoff SIGNOFF_FLAGS=--release THREADS=15 from a clean clone, three sign-off lanes: both layouts in 367 s (base final DEF equal to release 1.2's); memory 47.6 GB of 48 GB in the 45th minute, the kernel killed the base and grade sign-offs; stopped by hand at 49 minutes (runs/release_1_3.rst)"
+ci_1200_lanes_5,2026-12-22,9ea6cc7,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 4 threads, beside the release 1.3 attempt: 10 passed in 1801 s"
