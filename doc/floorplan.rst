@@ -98,8 +98,9 @@ in this floorplan. What changed from the base layout, and why:
 * Outline and pins. The floorplan takes the base layout's 577 rows
   (``FLOORPLAN_ROWS``) instead of sizing the core from the netlist, so the
   die, core, pins and pin order are those of release 1.2. The grade's netlist
-  (65,889 cells against 63,383 for release 1.2) fills it to 54.6% at the
-  start.
+  (65,889 cells against 63,383 for release 1.2 when first placed; 64,366
+  since its layout constraints take ``tx_tready`` 25 ps late, run 23) fills
+  it to about 54.6% at the start.
 * Macros. From the grade's netlist the columns came out 0.864 um apart from
   the base's (a wider bank channel), which moved the M8 straps over the west
   run column. The grade gives the base's run columns (``RUN_COLUMNS_X``), so

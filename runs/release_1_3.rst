@@ -60,3 +60,34 @@ In the same clone folder, with its layout, GDS, views and power activity
 from the attempt above (no layout step rerun), ``make GRADE=1200
 signoff-one SIGNOFF_FLAGS=--release THREADS=15`` ran the grade's whole
 sign-off alone, then its own checks.
+
+It ended ``SIGNOFF FAIL sortpack_1200``: 30 checks passed and one failed,
+``record``, on two of its 17 figures. Every other check passed with the
+release bars: rebuilt (``views_1200`` equal to the views built from the
+clean clone), bench (539.2 cycles a vector at 833 ps, 538 scattered),
+mutants, coverage, frozen (ports, pins, pin order, outline, M8, V8 and M9
+equal to the release 1.1 layout's), gatesim, parasitics, electrical, grid,
+slack (setup +40.0 ps at SS, hold +15.7 ps at FF, both modes), corners,
+crossings, equiv, placement, lvs, macros, power (122.2 mW), drc, routing,
+ir (1.79% VDD, 1.72% VSS), rtl, exceptions, constrained, clocks (the
+port-register skew rule holds with the reset synchronizer on its own leaf),
+sdc, goals and faults (10 of 10). The two figures: ``synth_cells`` 64,366
+against 65,873 recorded, and ``excepted_endpoints`` 5,482 against 5,480. The
+grade synthesizes with its layout constraints, so taking ``tx_tready`` 25 ps
+late (6e9101b) gave a new netlist, and the record had been renewed only for
+the placement, routing, power and slack checks. ``--only size --record``
+renewed ``synth_cells`` afterwards; ``excepted_endpoints`` comes from the
+exceptions check, about 55 minutes alone, which was not run again, so it
+stands as a pending row (``sortpack_1200:record:excepted_endpoints``).
+
+The own checks then ran on the same clone's grade layout: ``check-dft``
+passed (scan shift through all eight chains of the routed netlist, 2,303
+flops on each ``clk`` chain and 217 on ``ring_clk``, no wrong bit; the
+floorplan and scan items; SLVT 5.17% synthesized and 11.12% placed; the
+four-state reset simulation), ``check-refill`` passed (``FIGURE
+refill_max_cycles 4`` over 512 lone requests, 4 cycles in the unit bench),
+``check-power`` had passed in the attempt above (2.66%), and ``check-views``
+failed one item: the hand-off SDC read back with sign-off's parasitics in
+the func FF session gave a worst setup 1.04 ps away from sign-off's, over
+its tolerance of 1 ps (the other sessions within it). ``make report-paths``
+was still running when this record was written and is not reported here.

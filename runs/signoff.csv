@@ -26,7 +26,7 @@ sortpack_1200,max_delays_ns,15.833
 sortpack_1200,period_ns,0.833
 sortpack_1200,power_mw,122.234
 sortpack_1200,setup_slack_ns,0.040049
-sortpack_1200,synth_cells,65873
+sortpack_1200,synth_cells,64366
 sortpack_1200,timed_endpoints,69714
 sortpack_1200,wire_length_um,665061
 sortpack_engine,bench_scattered_cycles,538
