@@ -35,7 +35,7 @@ the 18th minute.
   committed ``views_1200`` equal to the views just built), size, structure
   and design. Their lanes went on to the own checks, and the ECO lane's
   sign-off had passed rebuilt, size, structure and design when the whole run
-  was stopped by hand in its 49th minute.
+  was stopped (its process group killed) in its 49th minute.
 - Own checks that ended before the stop, on the layouts of this clean
   build: ``check-power`` (idle over full-load standard-cell power at TT: base
   0.886 mW of 34.03 mW, 2.60%; grade at 833 ps 1.004 mW of 37.72 mW, 2.66%;

@@ -92,6 +92,6 @@ grade1200_run22,2026-12-22,-,6_final,30.6,0.0,16.8,29,0,-,-,"core reset synchron
 grade1200_run23,2026-12-22,-,6_final,31.1,0.0,16.9,21,0,-,-,"tx_tready taken 25 ps later than its budget in the grade's layout constraints (sign-off counts it from the reference register's late clock); scratch probe VDD 1.57%, VSS 1.24%"
 grade1200_signoff_run23,2026-12-22,6e9101b,signoff,40.0,0.0,15.7,-,0,11844,-,"signoff --only slack,placement,routing,power --record on run 23 (the release candidate): setup +40.0 ps, hold +15.7 ps both modes, power 122.23 mW, wire 665,060 um; 8 figures renewed in runs/signoff.csv"
 ci_1200_lanes_4,2026-12-22,99fb3da,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 6 threads, beside the grade's sign-off check of run 21: 10 passed in 1261 s"
-release_1_3_attempt,2026-12-22,9ea6cc7,release,-,-,-,-,-,-,-,"make signoff SIGNOFF_FLAGS=--release THREADS=15 from a clean clone, three sign-off lanes: both layouts in 367 s (base final DEF equal to release 1.2's); memory 47.6 GB of 48 GB in the 45th minute, the kernel killed the base and grade sign-offs; stopped by hand at 49 minutes (runs/release_1_3.rst)"
+release_1_3_attempt,2026-12-22,9ea6cc7,release,-,-,-,-,-,-,-,"make signoff SIGNOFF_FLAGS=--release THREADS=15 from a clean clone, three sign-off lanes: both layouts in 367 s (base final DEF equal to release 1.2's); memory 47.6 GB of 48 GB in the 45th minute, the kernel killed the base and grade sign-offs; stopped at 49 minutes by killing its process group (runs/release_1_3.rst)"
 ci_1200_lanes_5,2026-12-22,9ea6cc7,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 4 threads, beside the release 1.3 attempt: 10 passed in 1801 s"
 grade1200_signoff_release_bars,2026-12-22,9ea6cc7,signoff,40.0,0.0,15.7,-,0,11844,74257,"make GRADE=1200 signoff-one SIGNOFF_FLAGS=--release in the clean clone of the release 1.3 attempt (layout of 6e9101b): SIGNOFF FAIL, 30 passed, record failed on synth_cells (64366 vs 65873, renewed after by --only size --record) and excepted_endpoints (5482 vs 5480, a pending row); IR 1.79% VDD, 1.72% VSS; clocks and faults 10/10 passed; own checks: dft, refill passed, check-views failed func FF by 1.04 ps against 1 ps"
