@@ -159,9 +159,9 @@ Worst paths, from sign-off on the same layout (``--only
 slack,placement,routing,power --record``, run 23): setup at SS is +40.0 ps
 at the prefetch run-end registers (``u_prefetch.group_length`` into
 ``g_leaf[1].request_end``), then +40.1 ps in the sort network; hold at FF
-is +15.7 ps, on a hop inside a merge node. The tables of the layout of
-13d9aa3 (run 10) are in ``runs/reports/worst_paths_1200.rst``; the grade's
-own ``make report-paths`` on 6e9101b was not run.
+is +15.7 ps, on a hop inside a merge node. ``make GRADE=1200 report-paths``
+on the same layout agrees with sign-off's worst slacks; its tables are in
+``runs/reports/worst_paths_1200.rst``.
 
 The closure runs, with the worst paths of each class before and after each
 step, are in the run record "1.2 GHz grade: first placement and closure at

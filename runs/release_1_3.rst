@@ -90,4 +90,5 @@ refill_max_cycles 4`` over 512 lone requests, 4 cycles in the unit bench),
 failed one item: the hand-off SDC read back with sign-off's parasitics in
 the func FF session gave a worst setup 1.04 ps away from sign-off's, over
 its tolerance of 1 ps (the other sessions within it). ``make report-paths``
-was still running when this record was written and is not reported here.
+passed, its worst slacks equal to sign-off's (setup +40.049 ps, hold
++15.675 ps); the target exited 2 for the check-views item. 6,299 s in all.
