@@ -342,7 +342,17 @@ proc move_flops {donor donor_end receiver receiver_end count} {
   dict set ::chains $donor $rest
 }
 
-# A move of count flops between neighbours, donor first: the pairing of ends whose flops share a branch.
+# Whether a scan output's path can take a new last flop: 0 where the cells left behind the cut invert.
+proc scan_out_movable {net port} {
+  if {[catch {scan_out_load $net $port} message]} {
+    if {[string match "*inverts behind*" $message]} { return 0 }
+    error $message
+  }
+  return 1
+}
+
+# A move of count flops between neighbours, donor first: the pairing of ends whose flops share a branch and
+# whose rewired scan outputs leave no inverting cells behind.
 proc balance_move {donor receiver count} {
   foreach {donor_end receiver_end} {head tail tail head tail tail head head} {
     set from [dict get $::chains $donor]
@@ -350,12 +360,15 @@ proc balance_move {donor receiver count} {
     set moved [expr {$donor_end eq "head" ? [lrange $from 0 $count-1] : [lrange $from end-[expr {$count - 1}] end]}]
     set joint [expr {$receiver_end eq "tail" ? [lindex $to end] : [lindex $to 0]}]
     set branches [lsort -unique [lmap name $moved { flop_branch $name }]]
-    if {[llength $branches] == 1 && $branches eq [flop_branch $joint]} {
-      move_flops $donor $donor_end $receiver $receiver_end $count
-      return [list $donor $donor_end $receiver $receiver_end $count]
-    }
+    if {[llength $branches] != 1 || $branches ne [flop_branch $joint]} continue
+    if {$donor_end eq "tail" &&
+        ![scan_out_movable [[find_iterm [find_inst [lindex $from end]] QN] getNet] [header_word $donor scan_out]]} continue
+    if {$receiver_end eq "tail" &&
+        ![scan_out_movable [[find_iterm [find_inst [lindex $to end]] QN] getNet] [header_word $receiver scan_out]]} continue
+    move_flops $donor $donor_end $receiver $receiver_end $count
+    return [list $donor $donor_end $receiver $receiver_end $count]
   }
-  error "eco: no end of chain $donor shares a branch with an end of chain $receiver for $count flops"
+  error "eco: no end of chain $donor shares a branch with an end of chain $receiver for $count flops without an inverting scan-out cut"
 }
 
 set balance_moves {}
@@ -499,8 +512,16 @@ puts $report "after the patch, before repair (placement estimates)"
 puts $report [slack_line slow]
 puts $report [slack_line fast]
 
+# The repair legalizes its own buffers and can shift a neighbour by a site, so start cells are locked too.
+set repair_locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend repair_locked $inst
+    }
+  }
 }
 proc repairable {net} {
   if {[$net getSigType] ne "SIGNAL"} { return 0 }
@@ -548,6 +569,7 @@ legalize_new $start_cells
 destroy_wires [dict keys $touched]
 global_route -end_incremental
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach inst $repair_locked { $inst setPlacementStatus PLACED }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 estimate_parasitics -global_routing
 puts $report "\nafter repair (global routes of the patch): [llength $repair_cells] repair cells"
@@ -564,13 +586,17 @@ set route_seconds [expr {[clock seconds] - $route_start}]
 
 # REPORT
 set moved 0
+set moved_names {}
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_cells $name]} continue
   lassign [dict get $start_cells $name] master location orient
   if {$master ne [[$inst getMaster] getName]} { incr resized }
-  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr moved }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
+    lappend moved_names "$name $master $location $orient to [$inst getLocation] [$inst getOrient]"
+  }
 }
 set added 0
 foreach inst [$block getInsts] {
@@ -579,6 +605,7 @@ foreach inst [$block getInsts] {
 puts $report "\ncells added $added (flops [llength $eco_flops], cone cells [llength $eco_cells], repair [llength $repair_cells]), removed [llength $removed], resized $resized, moved $moved"
 puts $report "nets routed again [dict size $touched]"
 puts $report "router violations $violations, detailed route [expr {$route_seconds}] s"
+foreach line $moved_names { puts $report "  moved $line" }
 puts $report "\nremoved gates"
 foreach line $removed { puts $report "  $line" }
 puts $report "\nflops moved between neighbouring chains for balance (from chain and end, to chain and end, flops)"
