@@ -218,6 +218,7 @@ module sortpack_tb;
   int count_discarded_beats = 0;
   int vectors_opened = 0;
   longint last_beat_cycle = -2;
+  longint boundary_cycle = -2;                        // last or first beat taken
   longint vector_end_cycles[$];
 
   task automatic predict_vector();
@@ -480,6 +481,8 @@ module sortpack_tb;
         ingress_beat(host_tuser, host_tlast, host_tdata);
         if (host_tlast)
           last_beat_cycle = cycle;
+        if (host_tlast || host_tuser[2])
+          boundary_cycle = cycle;
       end
       if (tx_taken)
         check_word();
@@ -499,6 +502,33 @@ module sortpack_tb;
     prev_tx_word = {tx_tuser, tx_tlast, tx_tdata};
     prev_in_reset = in_reset;
   end
+
+  // FIRST BEAT THAT MUST WAIT
+  // A test sets ready_guard while the engine is disabled or both slots are busy. From the second cycle after a
+  // last or first beat is taken, host_tready must stay low then. At a falling edge host_tready shows what the
+  // next rising edge samples.
+  bit ready_guard = 1'b0;
+  longint guard_from = 0;
+  string guard_case = "";
+  bit guard_hit = 1'b0;
+  int guard_cases = 0;
+
+  always @(negedge clk) begin
+    if (ready_guard && !guard_hit && boundary_cycle >= guard_from && cycle >= boundary_cycle + 1 &&
+        host_tready === 1'b1) begin
+      guard_hit = 1'b1;
+      fail($sformatf("%s: host_tready is high in cycle n+%0d after a last or first beat taken in cycle n, while a first beat must wait",
+                     guard_case, cycle + 1 - boundary_cycle));
+    end
+  end
+
+  task automatic arm_guard(input string what);
+    guard_case = what;
+    guard_from = cycle + 1;
+    guard_hit = 1'b0;
+    guard_cases++;
+    ready_guard = 1'b1;
+  endtask
 
   // RING DRIVER
   typedef struct packed {
@@ -1886,6 +1916,215 @@ module sortpack_tb;
     check_counters("after the random vectors");
   endtask
 
+  // FIRST BEATS THAT WAIT
+  // Beats pushed since offered are taken back, to be offered later.
+  task automatic hold_back(input int offered, output beat_t beats[$]);
+    beats.delete();
+    while (host_queue.size() > offered)
+      beats.push_front(host_queue.pop_back());
+  endtask
+
+  // Polls just after each rising edge, where cycle already counts that edge.
+  task automatic wait_boundary(input longint since, output longint taken);
+    while (boundary_cycle < since) begin
+      @(posedge clk);
+      #0.1;
+    end
+    taken = boundary_cycle;
+  endtask
+
+  // The first of the beats is on the pins in cycle at, or as soon as the host queue is empty after it.
+  task automatic offer_at(input longint at, input beat_t beats[$]);
+    while (cycle < at - 1) begin
+      @(posedge clk);
+      #0.1;
+    end
+    foreach (beats[i])
+      host_queue.push_back(beats[i]);
+  endtask
+
+  // Vector A of 256 elements on a few pages and vector B directly behind it, so that B's beats arrive while A
+  // is merged. The engine is disabled while B is open, and the first beat of vector C is presented delay cycles
+  // after the beat that ends B (its last beat, or the end of its discard when it is overlong).
+  task automatic wait_disabled(input string what, input int delay, input int length, input int tail, input bit stalls);
+    beat_t later[$];
+    int opened_before;
+    int offered;
+    longint ended;
+    opened_before = vectors_opened;
+    ready_mode = stalls ? 1 : 0;
+    ready_percent = 50;
+    gen_paged(256, 3, 64);
+    push_vector(1'($urandom));
+    gen_paged(length, 3, 64);
+    push_vector(1'($urandom));
+    while (!(vectors_opened - opened_before >= 2 && (sb_open || sb_discarding) && host_queue.size() <= tail))
+      @(negedge clk);
+    host_hold = 1'b1;
+    write_config(8'd1, 32'h0000_0700);
+    write_config(8'd2, 32'h0000_0020);
+    arm_guard($sformatf("%s, delay %0d, B of %0d elements", what, delay, length));
+    offered = host_queue.size();
+    gen_paged(64, 2, 32);
+    push_vector(1'($urandom));
+    hold_back(offered, later);
+    host_hold = 1'b0;
+    wait_boundary(guard_from, ended);
+
+    // From n+2 on C can only be taken after the re-enable, so it must carry max_entries 45, with TAG 0x20.
+    if (delay >= 2)
+      core_max_entries = 6'd45;
+    offer_at(ended + delay, later);
+    wait_cycles(150);
+    ready_guard = 1'b0;
+    core_enable = 1'b1;
+    core_max_entries = 6'd45;
+    ring_write(8'd1, CTRL_DEFAULT);
+    wait_drained();
+    ready_mode = 0;
+  endtask
+
+  // Both slots busy: tx_tready held low, vector A of 256 elements each on its own page, which cannot finish, and
+  // vector B directly behind it. Kinds: 0 B ends with its last beat, 1 B is overlong and ends with its discard,
+  // 2 B has no last beat and C's first beat truncates it, so the wait starts at that beat.
+  task automatic wait_busy(input string what, input int delay, input int length, input int kind);
+    beat_t later[$];
+    int opened_before;
+    int offered;
+    longint ended;
+    opened_before = vectors_opened;
+    ready_mode = 3;
+    tx_tready = 1'b0;
+    gen_scattered(256);
+    push_vector(1'($urandom));
+    gen_paged(length, 3, 64);
+    push_vector(1'($urandom), 1'b1, kind != 2);
+    offered = host_queue.size();
+    gen_paged(40, 2, 32);
+    push_vector(1'($urandom));
+    hold_back(offered, later);
+    if (kind == 2)
+      host_queue.push_back(later.pop_front());
+    while (vectors_opened - opened_before < 2) begin
+      @(posedge clk);
+      #0.1;
+    end
+    arm_guard($sformatf("%s, delay %0d, B of %0d elements", what, delay, length));
+    wait_boundary(guard_from, ended);
+    offer_at(ended + delay, later);
+    wait_cycles(150);
+    ready_guard = 1'b0;
+    ready_mode = 0;
+    wait_drained();
+  endtask
+
+  task automatic test_ready_wait();
+    int cases_before;
+    new_pairs();
+    wait_drained();
+
+    // engine disabled
+    for (int i = 0; i < 25; i++)
+      wait_disabled("engine disabled", 1 + i, 140 + $urandom_range(60), 8 + $urandom_range(40), i % 2);
+    write_config(8'd2, 32'h0);
+
+    // both slots busy
+    for (int i = 0; i < 25; i++)
+      wait_busy("both slots busy", 1 + i, 140 + $urandom_range(116), 0);
+
+    // After an overlong vector's discard. The beat buffer drains in a long discard, so the discard ends within
+    // three beats of element 256, and the engine is disabled early in B so that B's end meets A's merge.
+    for (int i = 0; i < 24; i++)
+      wait_disabled("overlong, engine disabled", 1 + $urandom_range(24), 257 + $urandom_range(5), 20 + $urandom_range(80),
+                    i % 2);
+    write_config(8'd2, 32'h0);
+    for (int i = 0; i < 24; i++)
+      wait_busy("overlong, both slots busy", 1 + $urandom_range(24), 257 + $urandom_range(5), 1);
+
+    // after a first beat that truncates the open vector
+    for (int i = 0; i < 25; i++)
+      wait_busy("truncating first beat, both slots busy", 1 + i, 20 + $urandom_range(236), 2);
+
+    if (guard_cases < 100)
+      fail("bench: too few cases of a first beat that must wait");
+    check_counters("after the first beats that waited");
+  endtask
+
+  // STATUS AFTER A CORE RESET
+  // Two beats without a last beat, then the first beat of a three-element vector.
+  task automatic push_truncating_pair();
+    gen_paged(4, 1, 16);
+    push_vector(1'($urandom), 1'b1, 1'b0);
+    gen_paged(3, 1, 16);
+    push_vector(1'($urandom));
+  endtask
+
+  task automatic test_status_reset();
+    int delays[3] = '{0, 20, 40};
+    new_pairs();
+    wait_drained();
+
+    // Truncated count 1 before and after the reset, the second one counted before the first snapshot. Each
+    // round starts from a core reset and a snapshot of zero, so that the count before the reset is 1.
+    foreach (delays[i]) begin
+      core_reset(4);
+      repeat (SNAPSHOT_WAIT) @(negedge ring_clk);
+      push_truncating_pair();
+      wait_drained();
+      repeat (SNAPSHOT_WAIT) @(negedge ring_clk);
+      expect_register(8'd3, 32'h2, "STATUS after a truncated vector");
+      ring_write(8'd3, 32'h3);
+      expect_register(8'd3, 32'h0, "STATUS after clearing");
+      core_reset(4);
+      wait_cycles(delays[i]);
+      push_truncating_pair();
+      repeat (200) @(negedge ring_clk);
+      expect_register(8'd3, 32'h2, $sformatf("STATUS after a truncated vector presented %0d cycles after a core reset",
+                                             delays[i]));
+      wait_drained();
+      check_counters($sformatf("after a truncated vector %0d cycles after a core reset", delays[i]));
+      ring_write(8'd3, 32'h3);
+    end
+
+    // overlong count 1 before and after the reset
+    foreach (delays[i]) begin
+      core_reset(4);
+      repeat (SNAPSHOT_WAIT) @(negedge ring_clk);
+      gen_paged(258, 8, 64);
+      push_vector(1'($urandom));
+      wait_drained();
+      repeat (SNAPSHOT_WAIT) @(negedge ring_clk);
+      expect_register(8'd3, 32'h1, "STATUS after an overlong vector");
+      ring_write(8'd3, 32'h3);
+      expect_register(8'd3, 32'h0, "STATUS after clearing");
+      core_reset(4);
+      wait_cycles(delays[i]);
+      gen_paged(258, 8, 64);
+      push_vector(1'($urandom));
+      repeat (200) @(negedge ring_clk);
+      expect_register(8'd3, 32'h1, $sformatf("STATUS after an overlong vector presented %0d cycles after a core reset",
+                                             delays[i]));
+      wait_drained();
+      ring_write(8'd3, 32'h3);
+    end
+
+    // both counts 1 before a reset and none after it
+    push_truncating_pair();
+    gen_paged(260, 8, 64);
+    push_vector(1'b1);
+    wait_drained();
+    repeat (SNAPSHOT_WAIT) @(negedge ring_clk);
+    expect_register(8'd3, 32'h3, "STATUS after both errors");
+    ring_write(8'd3, 32'h3);
+    core_reset(4);
+    gen_paged(40, 3, 16);
+    push_vector(1'b0);
+    repeat (200) @(negedge ring_clk);
+    wait_drained();
+    check_counters("after a core reset without an error");
+    expect_register(8'd3, 32'h0, "STATUS after a core reset without an error");
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1905,8 +2144,16 @@ module sortpack_tb;
       "core_reset", "core_reset_ring_held": test_core_reset();
       "ring_reset", "ring_reset_core_held": test_ring_reset();
       "config": test_config();
-      "errors": test_errors();
-      "wake": test_wake();
+      "errors": begin
+        test_errors();
+        test_status_reset();
+      end
+      "wake": begin
+        test_wake();
+        test_ready_wait();
+      end
+      "status_reset": test_status_reset();
+      "ready_wait": test_ready_wait();
       "directed": test_directed();
       "random": test_random();
       default: fail({"unknown test ", test_name});
