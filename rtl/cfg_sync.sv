@@ -61,6 +61,8 @@ module cfg_sync (
   logic [31:0] hold_elements;
   logic [7:0]  hold_overlong;
   logic [7:0]  hold_truncated;
+  logic        hold_after_reset;          // first snapshot since a core reset
+  logic        after_reset;
   logic        snap_ack_synced;
   logic [6:0]  snap_guard;
   logic        snap_load;
@@ -72,6 +74,8 @@ module cfg_sync (
   logic [7:0]  snap_overlong;
   logic [7:0]  snap_truncated;
   logic        snap_capture;
+  logic        overlong_changed;
+  logic        truncated_changed;
 
   // CORE RESET ON THE RING CLOCK
   // The hold lasts one cycle past the synchronizer, so that the toggle
@@ -220,8 +224,21 @@ module cfg_sync (
     end
   end
 
+  // A core reset clears the error counts, which may count again before the
+  // first snapshot, so that snapshot is compared with zero rather than with
+  // the last one before the reset. The flag is kept on the core side, since
+  // the ring side may not see a short core reset.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      after_reset <= 1'b1;
+    end else if (snap_load) begin
+      after_reset <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (snap_load) begin
+      hold_after_reset <= after_reset;
       hold_vectors   <= stat_vectors;
       hold_packets   <= stat_packets;
       hold_elements  <= stat_elements;
@@ -264,13 +281,16 @@ module cfg_sync (
   end
 
   // STATUS EVENTS
+  assign overlong_changed  = hold_after_reset | (hold_overlong != snap_overlong);
+  assign truncated_changed = hold_after_reset | (hold_truncated != snap_truncated);
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       event_overlong  <= 1'b0;
       event_truncated <= 1'b0;
     end else begin
-      event_overlong  <= snap_capture & ~snap_first & (hold_overlong != snap_overlong) & (hold_overlong != 8'd0);
-      event_truncated <= snap_capture & ~snap_first & (hold_truncated != snap_truncated) & (hold_truncated != 8'd0);
+      event_overlong  <= snap_capture & ~snap_first & overlong_changed & (hold_overlong != 8'd0);
+      event_truncated <= snap_capture & ~snap_first & truncated_changed & (hold_truncated != 8'd0);
     end
   end
 

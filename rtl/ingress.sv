@@ -156,6 +156,7 @@ module ingress (
   logic        allow;
   logic        room;
   logic        awake;
+  logic        close_waiting;             // a last or first beat accepted and not yet decoded
 
   // PIN REGISTERS
   // A first beat can wait in the buffer for a slot, so the configuration
@@ -470,8 +471,17 @@ module ingress (
   // beat that the current ready can still bring. It rises at the first
   // clock after a wake-up because the sleeping state already asks for it,
   // and it falls again once the host has stopped.
+  // The vector state is that after the head beat, so beats behind it in the
+  // buffer are not counted in it. While one of them ends the open vector or
+  // starts a new one, ready waits for the enable and a free slot as with no
+  // vector open. The beat on the pins in this cycle is not counted: it is
+  // the one beat that may directly follow a last beat.
+  assign close_waiting = (buffer_push & (pin_beat.last | pin_beat.first)) |
+                         (head_from_buffer & ~buffer_pop & (head.last | head.first)) |
+                         ((buffer_count == 2'd2) & (buffer_beat[~buffer_read].last | buffer_beat[~buffer_read].first));
+
   assign room  = (buffer_count_next == 2'd0) | ((buffer_count_next == 2'd1) & ~ready_reg);
-  assign allow = cfg_valid & ((mode_next != IDLE) | (cfg_enable & (|(slot_free & ~claimed_next))));
+  assign allow = cfg_valid & (((mode_next != IDLE) & ~close_waiting) | (cfg_enable & (|(slot_free & ~claimed_next))));
   assign awake = pin_valid | asleep | (mode_next != IDLE);
 
   assign ready_next = room & allow & awake;

@@ -125,7 +125,7 @@ reason = "the configuration offer is held while its toggle crosses and is captur
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.hold_vectors", "u_cfg.hold_packets", "u_cfg.hold_elements", "u_cfg.hold_overlong", "u_cfg.hold_truncated"]
+from = ["u_cfg.hold_vectors", "u_cfg.hold_packets", "u_cfg.hold_elements", "u_cfg.hold_overlong", "u_cfg.hold_truncated", "u_cfg.hold_after_reset"]
 reason = "the status snapshot is held while its toggle crosses and is captured when the synchronized toggle changes"
 
 # FAULTS
