@@ -31,16 +31,15 @@ For the chip this changes:
   release 1.1 where the table does not say otherwise.
 
 Software that sets the engine number should keep three things in mind.
-The core takes a ring write about 13 ns after the ``ring_clk`` edge that
-takes its fourth flit (11.9 to 12.7 ns in a random bench of 200 seeds, as
-for ``TAG`` since release 1.0), and a vector whose first beat is accepted
-before that carries the old value. A first beat that waits in ingress while
-``CTRL.enable`` is 0 keeps the configuration of the cycle it was accepted
-in, so the vector after a disable may carry the old engine even when the
-write that enables the engine also sets the new number. A ring reset sets
-``CTRL.engine`` to 0 and ``CTRL.enable`` to 1, so the host port of the
-engine numbered 1 should be held after a ring reset until ``CTRL`` is
-written again.
+The core takes a ring write within the bound that the interface
+specification gives under Registers, and a vector whose first beat is
+accepted before that carries the old value. A first beat that waits in
+ingress while ``CTRL.enable`` is 0 keeps the configuration of the cycle it
+was accepted in, so the vector after a disable may carry the old engine
+even when the write that enables the engine also sets the new number. A
+ring reset sets ``CTRL.engine`` to 0 and ``CTRL.enable`` to 1, so the host
+port of the engine numbered 1 should be held after a ring reset until
+``CTRL`` is written again.
 
 Ports, pins, pin order, outline, placement, clock tree and the M8 and M9
 supply straps are those of release 1.1, which sign-off's frozen check
@@ -675,8 +674,10 @@ Scan
 
 ``scan_en`` high shifts every chain and opens every clock gate.
 ``scan_mode`` high bypasses the reset synchronizers, so ``rst_n`` and
-``ring_rst_n`` drive the resets directly. Both are 0 in functional
-operation. The chains invert, because the kit's scan flop has only a QN
+``ring_rst_n`` drive the resets directly. ``host_tready``, ``tx_tvalid`` and
+``ring_out_valid`` then fall as soon as the pin falls, and the flops reset at
+the next edge of their clock. ``scan_en`` and ``scan_mode`` are 0 in
+functional operation. The chains invert, because the kit's scan flop has only a QN
 output, and the chain report gives the number of inversions on each chain,
 which the tester's patterns must follow. Every flop inverts, so a chain of
 odd length inverts from ``scan_in`` to ``scan_out``: every chain in release

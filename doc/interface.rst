@@ -23,7 +23,8 @@ Ports
      - in
      - 1
      -
-     - core clock, 909 ps
+     - core clock, 909 ps. The rules of this specification hold from 833 ps
+       to 5 ns.
    * - ``rst_n``
      - in
      - 1
@@ -33,7 +34,8 @@ Ports
      - in
      - 1
      -
-     - configuration ring clock, 5 ns, asynchronous to ``clk``
+     - configuration ring clock, 5 ns within 1%, asynchronous to ``clk`` in
+       any phase
    * - ``ring_rst_n``
      - in
      - 1
@@ -186,26 +188,41 @@ The element index is the element's position in the vector, 0 to 255. The
 and page offset (bits 20:0).
 
 A vector starts only when the engine is enabled (``CTRL.enable``) and one of
-its two vector slots is free. A first beat is accepted only then, with one
-exception: ``host_tready`` is decided a cycle ahead, so the beat that directly
-follows a vector's last beat can be accepted while the engine is disabled or
-both slots are busy. That beat is then held inside ingress, with the
-configuration of the cycle in which it was accepted, until its vector can
-start, and ``host_tready`` stays low meanwhile. Later beats of an open vector
-are accepted at up to one a cycle.
+its two vector slots is free. A first beat is accepted only then, with two
+exceptions:
+
+* ``host_tready`` is decided a cycle ahead, so the beat that directly follows
+  a beat with ``host_tlast`` can be accepted while the engine is disabled or
+  both slots are busy.
+* A first beat that closes an open vector is accepted like the vector's
+  beats, and so can be the beat after it.
+
+A first beat accepted this way waits inside ingress, with the configuration
+of the cycle in which it was accepted, until its vector can start, and so
+does a beat accepted behind it. While a beat with ``host_tlast`` or a first
+beat that has been accepted still waits inside ingress, ``host_tready``
+requires ``CTRL.enable`` and a free slot, as with no vector open, so any
+later beat waits with ``host_tready`` low. Later beats of an open vector are
+accepted at up to one a cycle.
 
 Errors on the host port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * A beat with ``host_tuser[2]`` low while no vector is open is accepted and
   discarded. This is how the engine finds the next vector after a reset.
+  While the engine is disabled or both slots are busy, such a beat waits
+  with ``host_tready`` low like a first beat.
 * Elements past index 255 are discarded up to the beat with ``host_tlast``.
   The vector is processed with its first 256 elements, and the overlong error
-  count is incremented once.
+  count is incremented once. The vector closes at its 256th element, so its
+  packets can leave before ``host_tlast``. A first beat before ``host_tlast``
+  ends the discard and counts no truncation. A vector whose 256th element
+  comes without ``host_tlast`` and is followed directly by a first beat
+  counts as truncated, not overlong.
 * A beat with ``host_tuser[2]`` high while a vector is open closes the open
   vector, which is processed with the elements received so far, and
   increments the truncated error count. The beat starts the next vector as
-  soon as a slot is free.
+  soon as the engine is enabled and a slot is free.
 
 Sorting and merging
 -------------------
@@ -288,11 +305,12 @@ An entry slot that the packet does not fill is zero.
 Transmit rate
 ~~~~~~~~~~~~~
 
-With ``tx_tready`` held high, the engine sends one word a cycle. A vector
-whose elements all lie on different pages therefore takes two words an
-element, 512 cycles for 256 elements, and the transmit port sets its rate.
-For vectors of a few pages the merge sets the rate, about 540 cycles for a
-256-element vector, and the next vector's arrival overlaps it.
+With ``tx_tready`` held high, the words of a packet leave one a cycle, and
+the merge sets the pace between packets. A vector whose elements all lie on
+different pages takes two words an element, 512 words for 256 elements,
+fewer than the merge's cycles, so the merge sets the rate of every
+256-element vector, about 540 cycles. The next vector's arrival overlaps the
+merge.
 
 Configuration ring
 ------------------
@@ -343,7 +361,8 @@ the command none, passes unchanged. Otherwise:
   replaced by the register's value.
 
 A flit with ``ring_in_sof`` high always starts a new frame. The flits of a
-frame cut short by it have already left unchanged.
+frame cut short by it have already left as described above, and a write
+whose fourth flit has not arrived is not performed.
 
 Registers
 ~~~~~~~~~
@@ -393,28 +412,41 @@ Registers
      - elements taken into vectors
 
 Other register numbers read as zero and ignore writes, and so do the bits not
-listed. A ``max_entries`` of 0 or above 45 acts as 45. Writes to ``ID`` and
-to the counters are ignored.
+listed. A ``max_entries`` of 0 or above 45 acts as 45 and reads back as
+written. Writes to ``ID`` and to the counters are ignored.
 
 ``CTRL`` and ``TAG`` are the configuration. The ring side offers it to the
 core after every register write and after a ring reset, and the core asks for
 it after a core reset. The core takes the whole set at once. A vector uses the
 configuration that the core holds when the vector's first beat is accepted, so
 a ring write that arrives while a vector is open takes effect from the next
-vector on.
+vector on. The core holds a write's configuration at most 4 ``ring_clk``
+cycles plus 8 ``clk`` cycles after the ``ring_clk`` edge that takes its
+fourth flit.
 
 The counters and the error counts live in the core and count from a core
-reset. The core sends them to the ring side as one snapshot at a time, so a
-read returns a value at most 64 ``ring_clk`` cycles old. A ``STATUS`` bit is
-set when a snapshot shows its error count changed from the previous snapshot
-and not zero. The first snapshot after a ring reset sets no bit.
+reset. The core sends them to the ring side as one snapshot at a time.
+Except from the start of a core reset until the first snapshot after it,
+which arrives within 68 ``clk`` plus 4 ``ring_clk`` cycles of ``rst_n``
+rising, a read returns a value at most 64 ``ring_clk`` cycles old. After a
+ring reset the counters read 0 until the first snapshot, which arrives within
+5 ``clk`` plus 4 ``ring_clk`` cycles of ``ring_rst_n`` rising. A ``STATUS``
+bit is set when a snapshot shows its error count changed from the previous
+snapshot, or from zero for the first snapshot after a core reset, and not
+zero. The first snapshot after a ring reset sets no bit.
 
 Resets
 ------
 
 Each reset is asserted asynchronously at its pin and taken into its own clock
 domain through a two-flop synchronizer, so that the logic and the ports of
-the domain enter and leave reset on clock edges of their own clock.
+the domain enter and leave reset on clock edges of their own clock. Each
+domain leaves reset at the second edge of its own clock after its pin rises.
+A ring frame whose ``ring_in_sof`` arrives at the first or second
+``ring_clk`` edge after ``ring_rst_n`` rises is dropped, and one from the
+third edge on is handled. A pin that changes within the setup and hold
+window of an edge can be taken one edge later, and every count from that pin
+moves with it.
 
 At power-up each domain is undefined until its reset has been asserted for at
 least four cycles of its own clock with that clock running: four ``clk``
@@ -433,6 +465,10 @@ A core reset alone (``rst_n`` low):
   holds ``host_tready`` low until it has arrived, which takes under 64
   ``clk`` cycles. Ingress then accepts and discards beats until one with
   ``host_tuser[2]`` high.
+* With two core resets close together, the answer can be an offer that the
+  first reset asked for. It holds every write that landed two ``clk`` cycles
+  or more before ``rst_n`` rose at the end of the second reset, and a later
+  write reaches the core as any write does.
 * The ring side keeps its registers. A ring access during a core reset is
   carried out as usual. Counter reads return the last snapshot until the core
   sends a new one.
@@ -507,11 +543,16 @@ Where requests meet
    * - ring write while a vector is open
      - takes effect from the next vector
    * - ring write and a core reset
-     - the core takes the latest registers after its reset
+     - the first configuration that the core takes after the reset holds
+       every write that landed before ``rst_n`` rose, or two ``clk`` cycles
+       before it with two resets close together (see Resets); a later write
+       takes effect as any write does
    * - two frames addressed to this node
      - performed in arrival order
    * - first beat of a vector while both slots are busy or the engine is
        disabled
-     - taken only when it directly follows the previous vector's last beat,
-       and then held inside ingress until its vector can start; any later
-       beat waits with ``host_tready`` low
+     - taken only when it directly follows a beat with ``host_tlast`` or
+       closes an open vector, and then held inside ingress until its vector
+       can start, together with the beat after a first beat that closes a
+       vector; while such a beat waits, any later beat waits with
+       ``host_tready`` low

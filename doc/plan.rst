@@ -345,10 +345,10 @@ Transmit bound
 A vector sends one header and ceil(entries/3) body words for every packet,
 one word a cycle. With the default ``max_entries`` of 45 a run of up to 45
 entries is one packet, so such a run costs one header plus ceil(entries/3)
-words. A scattered vector costs two words an element, 512 cycles for 256
-elements, which is close to the merge's 540 cycles, and the staging ring lets
-the two overlap. Vectors of a few pages send far fewer words, and the merge
-sets their rate.
+words. A scattered vector costs two words an element, 512 words for 256
+elements. That is fewer than the merge's 540 cycles, so the merge sets the
+rate of every 256-element vector, and the staging ring lets transmit overlap
+it. Vectors of a few pages send far fewer words.
 
 Idle-to-full power
 ~~~~~~~~~~~~~~~~~~

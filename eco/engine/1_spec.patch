@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-21 06:28:03.571495423 +0000
-+++ b/doc/interface.rst	2026-12-21 06:59:03.711415025 +0000
+--- a/doc/interface.rst
++++ b/doc/interface.rst
 @@ -8,6 +8,27 @@
  configuration registers is specified here. Timing figures are in cycles of the
  clock named with them.
@@ -29,7 +29,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Ports
  -----
  
-@@ -245,7 +266,9 @@
+@@ -262,7 +283,9 @@
       - operation, 0 put, 1 add
     * - 28
       - last packet of the vector
@@ -40,7 +40,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - zero
     * - 39:32
       - entry count, 1 to 45
-@@ -359,13 +382,13 @@
+@@ -378,13 +401,13 @@
     * - 0
       - ``ID``
       - read
@@ -56,30 +56,34 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 2
       - ``TAG``
       - read, write
-@@ -393,15 +416,17 @@
+@@ -412,17 +435,19 @@
       - elements taken into vectors
  
  Other register numbers read as zero and ignore writes, and so do the bits not
--listed. A ``max_entries`` of 0 or above 45 acts as 45. Writes to ``ID`` and
--to the counters are ignored.
+-listed. A ``max_entries`` of 0 or above 45 acts as 45 and reads back as
+-written. Writes to ``ID`` and to the counters are ignored.
 -
 -``CTRL`` and ``TAG`` are the configuration. The ring side offers it to the
 -core after every register write and after a ring reset, and the core asks for
 -it after a core reset. The core takes the whole set at once. A vector uses the
 -configuration that the core holds when the vector's first beat is accepted, so
 -a ring write that arrives while a vector is open takes effect from the next
--vector on.
+-vector on. The core holds a write's configuration at most 4 ``ring_clk``
+-cycles plus 8 ``clk`` cycles after the ``ring_clk`` edge that takes its
+-fourth flit.
 +listed. ``CTRL.engine`` is the number of the engine, 0 or 1, which the header
 +of every packet carries so that the far end can return completions to it. A
-+``max_entries`` of 0 or above 45 acts as 45. Writes to ``ID`` and to the
-+counters are ignored.
++``max_entries`` of 0 or above 45 acts as 45 and reads back as written. Writes
++to ``ID`` and to the counters are ignored.
 +
 +``CTRL`` and ``TAG`` are the configuration, ``CTRL.engine`` included. The ring
 +side offers it to the core after every register write and after a ring reset,
 +and the core asks for it after a core reset. The core takes the whole set at
 +once. A vector uses the configuration that the core holds when the vector's
 +first beat is accepted, so a ring write that arrives while a vector is open
-+takes effect from the next vector on.
++takes effect from the next vector on. The core holds a write's configuration
++at most 4 ``ring_clk`` cycles plus 8 ``clk`` cycles after the ``ring_clk``
++edge that takes its fourth flit.
  
  The counters and the error counts live in the core and count from a core
- reset. The core sends them to the ring side as one snapshot at a time, so a
+ reset. The core sends them to the ring side as one snapshot at a time.
