@@ -223,14 +223,15 @@ except = [
   "u_pack.packet_engine$_DFFE_PP_", "u_pack.s1_engine$_DFFE_PP_", "u_pack.s2_engine$_DFFE_PP_",
   "u_pack.s3_engine$_DFFE_PP_", "u_ring.reg_engine$_DFFE_PP_", "u_sequencer.slot_engine[0]$_DFFE_PP_",
   "u_sequencer.slot_engine[1]$_DFFE_PP_",
-  "u_ring._354_", "u_ring._434_", "u_ring._435_", "u_ring._436_", "u_ring._443_", "u_ring._444_", "u_ring._445_",
-  "u_ring._501_", "u_ring._502_", "u_ring._555_", "u_ring._556_", "u_pack._09305_", "rebuffer19044",
+  "u_ring._342_", "u_ring._410_", "u_ring._411_", "u_ring._436_", "u_ring._458_", "u_ring._459_", "u_ring._475_",
+  "u_ring._479_", "u_ring._515_", "u_ring._555_", "u_ring._556_", "u_pack._08781_",
 ]
-reason = "the engine number of the ECO revision needs 20 new flops, each clocked from the leaf of a register of its own unit beside it, and the 13 gates that fed only the old next state of the ID bits, CTRL bit 16 and header bit 29 drive nothing once those registers take their new cones, so the ECO step removes them"
+reason = "the engine number of the ECO revision needs 20 new flops, each clocked from the leaf of a register of its own unit beside it, and the 12 gates that fed only the old next state of the ID bits, CTRL bit 16 and header bit 29 drive nothing once those registers take their new cones, so the ECO step removes them"
 
 # ECO SIZE
-# Set from the patch before the sign-off run: 20 flops and 136 cone cells, with repair of about one buffer for
-# every four rewired nets, and about 2.5 rerouted nets for every added cell. No start cell moves.
+# Set from the first patch, on the release 1.1 layout: 20 flops and 136 cone cells, with repair of about one
+# buffer for every four rewired nets, and about 2.5 rerouted nets for every added cell. No start cell moves. On
+# the base layout of the mended RTL the patch has 159 cone cells.
 [[goal]]
 figure = "cells_added"
 max = 220
