@@ -360,10 +360,11 @@ Findings of the review of the engine number
        flit, and a verifier cannot derive the testbench's wait of 24
        ``ring_clk`` cycles. The gap is as old as ``TAG``.
      - moderate
-     - None in release 1.2: a bound in the specification needs a testbench
-       check of its worst case (a write while an earlier offer is still
-       crossing), which was not written. The integration notes give the
-       measured delay and tell software to wait for it.
+     - The specification bounds it at 4 ``ring_clk`` plus 8 ``clk``
+       cycles, counted from the RTL's registers and synchronizers, and the
+       integration notes refer to that bound. No testbench check of the
+       worst case (a write while an earlier offer is still crossing) has
+       been written.
      - the review's random bench (no mismatch of header bit 29 against the
        core's copy at acceptance); testbench ``test=config``
    * - E2
@@ -391,8 +392,9 @@ Findings of the review of the engine number
        edges after ``ring_rst_n`` rises is dropped. Neither is stated in the
        specification, which is older text.
      - minor
-     - None in release 1.2. Both belong to the ring protocol of 1.0 and are
-       left for the next revision of the specification.
+     - None in the RTL. Both belong to the ring protocol of 1.0, and the
+       specification states them under "Configuration ring" and
+       "Resets".
      - the review's bench
    * - E5
      - The README called release 1.2 signed off before its whole sign-off
@@ -406,3 +408,43 @@ Findings of the review of the engine number
        0f2548a.
      - release record of 1.2
 
+Defects at the ports of releases 1.1 and 1.2
+--------------------------------------------
+
+Two defects were seen at the ports of both releases after release 1.2. Both
+were mended in the RTL of the base layout, which the ECO revision and the
+1.2 GHz grade are built from, and all three layouts were built again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - ``host_tready`` rose for a first beat presented two or more cycles
+       after a vector's last beat while the engine was disabled or both
+       slots were busy. Ready was decided from the vector state after the
+       head of the beat buffer, so a last beat, the end of an overlong
+       discard or a truncating first beat that still waited behind the head
+       left the vector reading as open.
+     - serious
+     - While such a beat waits in the pin register or the buffer, ready
+       requires ``CTRL.enable`` and a free slot, as with no vector open.
+       The beat directly behind a last beat is still taken and held.
+     - bench run ``test=wake,seed=10`` (123 cases, fails on the unmended
+       RTL)
+   * - D2
+     - An error within the 64-cycle snapshot wait after a core reset left
+       ``STATUS`` clear: the count went 1, 0, 1 with no snapshot of the 0,
+       and the ring side compared the first snapshot with the last one
+       before the reset.
+     - serious
+     - A flag set by the core reset travels with the next snapshot, and the
+       ring side then compares the counts with zero.
+     - bench run ``test=errors,seed=9`` (truncated vectors 0, 20 and 40
+       cycles after a core reset fail on the unmended RTL; the overlong
+       cases end after the first snapshot and pass on both)

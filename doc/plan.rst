@@ -1265,11 +1265,17 @@ below by these names.
        a write during a core reset (R7)
    * - ``test=errors,seed=9``
      - stray beats, overlong vectors at each edge, missing ``host_tlast``,
-       ``STATUS`` set and cleared, unused registers (R8)
+       ``STATUS`` set and cleared, unused registers (R8); then a truncated
+       and an overlong vector 0, 20 and 40 cycles after a core reset, each
+       setting its ``STATUS`` bit
    * - ``test=wake,seed=10``
      - ``host_tready`` two cycles after ``host_tvalid`` on an idle engine,
        ``CTRL.enable`` low holding the first beat, and a first beat taken
-       right behind a last beat held until the engine is enabled (I2)
+       right behind a last beat held until the engine is enabled (I2); then
+       123 cases of a first beat presented 1 to 25 cycles after a last beat,
+       the end of an overlong discard or a truncating first beat, with the
+       engine disabled or both slots busy, ``host_tready`` low from the
+       second cycle on
    * - ``test=directed``
      - the reference model's cases in tests/cases, word by word, and the
        counters against the model
