@@ -1844,6 +1844,81 @@ module sortpack_tb;
     check_counters("after the wake tests");
   endtask
 
+  // FIRST BEAT HELD IN INGRESS
+  // Vector B is open when the engine is disabled, and the one-beat vector C directly follows B's last beat, so
+  // C's beat is taken and held in ingress. The host then stays idle, so the held beat alone must keep ingress
+  // clocked until the enable. In every third round vector D is presented after the enable.
+  task automatic held_first(input int round, input bit followed);
+    string what;
+    int opened_before;
+    int vectors_before;
+    int tail;
+    int waited;
+    what = $sformatf("held first beat, round %0d", round);
+    opened_before = vectors_opened;
+    vectors_before = count_vectors;
+    tail = 4 + $urandom_range(20);
+    gen_paged(64 + $urandom_range(64), 3, 32);
+    push_vector(1'($urandom));
+    gen_paged(1 + $urandom_range(1), 1, 16);
+    push_vector(1'($urandom));
+    while (!(sb_open && host_queue.size() <= tail))
+      @(negedge clk);
+    host_hold = 1'b1;
+    write_config(8'd1, 32'h0000_2D00);
+    host_hold = 1'b0;
+
+    // B's remaining beats, then C's beat right behind the last one
+    waited = 0;
+    while ((host_queue.size() > 0 || host_tvalid) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (host_queue.size() > 0 || host_tvalid || vectors_opened - opened_before != 2) begin
+      fail({"bench: ", what, ", C's beat was not taken right behind B's last beat"});
+      core_enable = 1'b1;
+      ring_write(8'd1, CTRL_DEFAULT);
+      wait_drained();
+      return;
+    end
+
+    // B leaves, C waits
+    while (count_vectors == vectors_before)
+      @(negedge clk);
+    wait_cycles(200 + $urandom_range(600));
+    if (count_vectors != vectors_before + 1)
+      fail({what, ": vector C left while CTRL.enable is 0"});
+    if (host_tready !== 1'b0)
+      fail({what, ": host_tready is high while CTRL.enable is 0 and a first beat is held"});
+
+    core_enable = 1'b1;
+    ring_write(8'd1, CTRL_DEFAULT);
+    if (followed) begin
+      wait_cycles($urandom_range(100));
+      gen_paged(2 * $urandom_range(8, 1), 2, 16);
+      push_vector(1'($urandom));
+    end
+    waited = 0;
+    while (expect_queue.size() > 0 || host_queue.size() > 0 || host_tvalid) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: vector C did not leave within 2000 cycles of CTRL.enable set, %0d words waiting", what,
+                       expect_queue.size()));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    check_counters({"after the ", what});
+  endtask
+
+  task automatic test_held_first();
+    new_pairs();
+    wait_drained();
+    for (int round = 0; round < 6; round++)
+      held_first(round, round % 3 == 2);
+  endtask
+
   task automatic test_directed();
     int beats;
     beat_t beat;
@@ -2150,6 +2225,7 @@ module sortpack_tb;
       end
       "wake": begin
         test_wake();
+        test_held_first();
         test_ready_wait();
       end
       "status_reset": test_status_reset();
