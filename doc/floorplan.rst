@@ -5,8 +5,8 @@ The die is 253.125 x 168.750 um (42,715 um2), a 3:2 rectangle wide east-west,
 with a 240.138 x 155.790 um core inside a 6.48 um supply ring margin. The
 floorplan script sizes it from the synthesized netlist for 54% starting
 utilization (54.0% for the frozen RTL, 57.2% once the flops are scan flops).
-Data flow west to east. Figures are from ``make floorplan`` and the whole
-sign-off of the release 1.1 layout, commit 1eb1a52.
+Data flow west to east. Floorplan figures are from ``make floorplan`` on
+the base layout of commit 63be7ea, and the other figures name their run.
 
 Bank placement
 --------------
@@ -51,10 +51,10 @@ Bank placement
      - MX
      - west, into the staging channel
 
-The two run-bank columns face each other across the bank channel, 48.6 um
+The two run-bank columns face each other across the bank channel, 48.4 um
 wide and the full core height. It is a placement region for exactly the
 crossbar, the prefetch buffers and the merge tree, and no blockage covers it;
-after placement its cells fill 65% of it. The east staging column is
+after placement its cells fill 64% of it. The east staging column is
 mirrored top to bottom so that the dense read and write pin blocks of the two
 columns do not face each other across the 24.5 um staging channel, which is
 a placement region for staging and transmit together with the 8 um transmit
@@ -75,7 +75,7 @@ top-level bench's workload gives ``FIGURE refill_max_cycles 4`` over the 500
 requests that met no other request at their bank and went straight into an
 empty head. Both come from ``make check-refill`` at commit 5bada63. The wire
 across the channel is closed by timing at 909 ps, and the worst crossbar
-return path has 164 ps of setup slack at SS on the layout of 1eb1a52
+return path has 162 ps of setup slack at SS on the base layout of 63be7ea
 (``make report-paths`` on its whole sign-off).
 
 Idle-to-full power
@@ -84,9 +84,9 @@ Idle-to-full power
 ``make check-power`` simulates the routed netlist with its extracted
 parasitics at TT, once on a steady window of the bench's workload and once on
 an idle window in which the ring runs with another engine's frames and no
-vector arrives. On the layout of 1eb1a52, standard-cell power is 0.89 mW idle
-against 34.0 mW at full load, 2.60% against the limit of 18%. Macro power is
-left out of both.
+vector arrives. On the base layout of 63be7ea, standard-cell power is
+1.04 mW idle against 34.2 mW at full load, 3.03% against the limit of 18%.
+Macro power is left out of both.
 
 The 1.2 GHz grade
 -----------------
@@ -98,9 +98,8 @@ in this floorplan. What changed from the base layout, and why:
 * Outline and pins. The floorplan takes the base layout's 577 rows
   (``FLOORPLAN_ROWS``) instead of sizing the core from the netlist, so the
   die, core, pins and pin order are those of release 1.2. The grade's netlist
-  (65,889 cells against 63,383 for release 1.2 when first placed; 64,366
-  since its layout constraints take ``tx_tready`` 25 ps late, run 23) fills
-  it to about 54.6% at the start.
+  (63,082 cells against 62,473 for release 1.2 at commit 63be7ea) fills it
+  to about 54.1% at the start.
 * Macros. From the grade's netlist the columns came out 0.864 um apart from
   the base's (a wider bank channel), which moved the M8 straps over the west
   run column. The grade gives the base's run columns (``RUN_COLUMNS_X``), so
@@ -125,12 +124,13 @@ in this floorplan. What changed from the base layout, and why:
   buffers into the four rows between two stacked run banks and put leaf
   buffers at rail ends 11.9 um from the last VDD stack, where sign-off read
   3.18% VSS and 4.19% VDD in runs 10 and 12; the grid is release 1.2's, so
-  the buffers move. In the layout of release 1.3 (run 23) 189 moved, 8.0 um
-  on average: 50 from far rail ends and 139 out of packs; after legalizing,
-  32 stood in a pack again.
-* Setup. Every setup repair aims at 30 ps (15 in the base): the buffer moves
-  cost the layout about 8 ps, and sign-off reads the grade's setup about
-  11 ps under the layout's own timing.
+  the buffers move. In the layout of 63be7ea, 262 moved, 9.1 um on average:
+  76 from far rail ends and 186 out of packs; after legalizing, 51 stood in
+  a pack again.
+* Setup. Every setup repair aims at 30 ps (15 in the base), since the
+  buffer moves cost the layout about 8 ps. The layout's constraints take
+  ``tx_tready`` 25 ps late, so the layout's own worst setup, on that input,
+  reads lower than sign-off's.
 * Hold. Repairs aim at 14 ps (12 in the base), the clk chains' scan inputs
   and the host inputs are taken as arriving 10 ps early in every repair, and
   the scripted timing ECO runs on the routed database before the final step
@@ -140,27 +140,26 @@ in this floorplan. What changed from the base layout, and why:
   ``scan_en`` into the ring domain; sign-off holds ``scan_en`` constant in
   both modes.
 
-Vt shares on the layout of 6e9101b (tap and fill cells left out): the
-synthesized netlist has 5.17% SLVT and the placed design 11.12%
-(``make GRADE=1200 check-dft`` in the release 1.3 attempt's clean clone),
-the routed design 9.85% (7,315 of 74,257, 15.0% LVT, 75.2% RVT;
-``scripts/check_slvt.py`` on the final DEF), against 5.7% routed in release
-1.2 and the limit of 32%. The repairs swap Vt by slack, so the SLVT cells
-lie on the paths that need them.
+Vt shares on the layout of 63be7ea (tap and fill cells left out), from
+``scripts/check_slvt.py`` on the synthesized netlist, the placed DEF and the
+final DEF: the synthesized netlist has 4.39% SLVT and the placed design
+12.60%, the routed design 9.52% (7,081 of 74,365, 15.1% LVT, 75.4% RVT),
+against 9.4% routed in release 1.2 and the limit of 32%. The repairs swap
+Vt by slack, so the SLVT cells lie on the paths that need them.
 
 Clock tree, from the final step's report on the same layout: ``clk``
-insertion delay 196.7 to 341.5 ps at SS and 106.3 to 207.9 ps at FF,
-``ring_clk`` 77.7 to 96.1 ps at SS. The hold repair after the tree added
-529 buffers, the global route's repair 397 cells, and the routed ECO 356.
-The scan chains hop between clock leaves 726 times after the tree step's
-reordering (4,207 before).
+insertion delay 187.0 to 365.5 ps at SS and 103.7 to 228.6 ps at FF,
+``ring_clk`` 91.8 to 110.1 ps at SS. The hold repair after the tree added
+630 buffers, the global route's repair 1,167 cells, and the routed ECO 430.
+The scan chains hop between clock leaves 964 times after the tree step's
+reordering (4,950 before).
 
-Worst paths, from sign-off on the same layout (``--only
+Worst paths, from sign-off on the layout of 6e9101b (``--only
 slack,placement,routing,power --record``, run 23): setup at SS is +40.0 ps
 at the prefetch run-end registers (``u_prefetch.group_length`` into
 ``g_leaf[1].request_end``), then +40.1 ps in the sort network; hold at FF
 is +15.7 ps, on a hop inside a merge node. ``make GRADE=1200 report-paths``
-on the same layout agrees with sign-off's worst slacks; its tables are in
+on that layout agrees with sign-off's worst slacks; its tables are in
 ``runs/reports/worst_paths_1200.rst``.
 
 The closure runs, with the worst paths of each class before and after each

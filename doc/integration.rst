@@ -23,8 +23,9 @@ For the chip this changes:
   write while a vector is open takes effect from the next vector, as for
   ``TAG``.
 * ``ID`` reads ``0x53500002``, so software can tell the revisions apart.
-* Scan chains 0 to 6 hold 2,303 flops each and chain 7 holds 217, all of
-  odd length, so every chain inverts from ``scan_in`` to ``scan_out``.
+* Scan chains 0 and 1 hold 2,304 flops each, chains 2 to 6 hold 2,303 and
+  chain 7 holds 217, so chains 2 to 7 invert from ``scan_in`` to
+  ``scan_out`` and chains 0 and 1 do not.
 * The timing, power and IR figures of the block changed by the few cells of
   the ECO. Release 1.2's are in the run record "Engine number ECO on the
   release 1.1 layout" and in the README. The figures below are those of
@@ -64,9 +65,10 @@ same place. Its hand-off views are in ``views_1200/``. For the chip:
   release 1.1 layout, which release 1.2 keeps, and the grade's LEF
   (``views_1200/sortpack.lef``) is byte for byte the release 1.2 LEF
   (``views/sortpack.lef``).
-* Function, registers, ``ID`` (``0x53500002``), reset rules and scan chain
-  lengths (2,303 flops on each of chains 0 to 6, 217 on chain 7) are those of
-  release 1.2.
+* Function, registers, ``ID`` (``0x53500002``) and reset rules are those of
+  release 1.2. The scan chains hold the same 16,340 flops with lengths of
+  their own: 2,304 on chains 3 and 5, 2,303 on chains 0 to 2, 4 and 6, and
+  217 on chain 7, so chains 3 and 5 do not invert.
 * Power rises with the clock. Each macro is taken at 2.75 mW for IR drop,
   its 2.5 mW at 1.1 GHz scaled with the access rate.
 
@@ -79,12 +81,6 @@ same place. Its hand-off views are in ``views_1200/``. For the chip:
    * - setup at SS, hold at FF
      - +40.0 ps, +15.7 ps
      - grade sign-off with the release bars, release 1.3 attempt's clone
-   * - ``clk`` insertion delay at SS, at FF
-     - 196.7 to 341.5 ps, 106.3 to 207.9 ps
-     - final report, commit 6e9101b
-   * - ``ring_clk`` insertion delay at SS
-     - 77.7 to 96.1 ps
-     - final report, commit 6e9101b
    * - static IR drop from the M9 straps, 2.75 mW a macro
      - 1.79% VDD, 1.72% VSS (limit 3%)
      - grade sign-off with the release bars, release 1.3 attempt's clone
@@ -100,12 +96,26 @@ same place. Its hand-off views are in ``views_1200/``. For the chip:
      - 2.66% (limit 18%)
      - ``make GRADE=1200 check-power``, release 1.3 attempt's clone
 
+.. list-table:: Clock tree of the 1.2 GHz grade, layout of commit 63be7ea
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - ``clk`` insertion delay at SS, at FF
+     - 187.0 to 365.5 ps, 103.7 to 228.6 ps
+     - final report, commit 63be7ea
+   * - ``ring_clk`` insertion delay at SS
+     - 91.8 to 110.1 ps
+     - final report, commit 63be7ea
+
 Block figures
 -------------
 
 Every figure below names the run that made it. All of them come from the
-layout of commit 1eb1a52, the layout of release 1.1, which its whole
-sign-off signed off (run record "Whole sign-off of the release 1.1 layout").
+base layout of commit 63be7ea, built from the mended RTL, which its whole
+sign-off with ``--record`` signed off at commit 5ba59e5 (run record
+"Host-port ready and STATUS mends: three layouts built again").
 
 .. list-table::
    :header-rows: 1
@@ -115,42 +125,42 @@ sign-off signed off (run record "Whole sign-off of the release 1.1 layout").
      - from
    * - die
      - 253.125 x 168.750 um
-     - floorplan report, commit 1eb1a52
+     - floorplan report, commit 63be7ea
    * - core
      - 240.138 x 155.790 um, lower left corner at (6.48, 6.48) um
-     - floorplan report, commit 1eb1a52
+     - floorplan report, commit 63be7ea
    * - setup at SS, hold at FF
-     - +51.4 ps, +12.3 ps
-     - whole sign-off, commit 1eb1a52
+     - +74.7 ps, +12.5 ps
+     - whole sign-off, commit 5ba59e5
    * - setup at SS, hold at FF, with the layout's own extraction
-     - +45.5 ps, +11.8 ps
-     - final report, commit 1eb1a52
+     - +65.8 ps, +11.2 ps
+     - final report, commit 63be7ea
    * - ``clk`` insertion delay at SS
-     - 215.9 to 367.2 ps
-     - final report, commit 1eb1a52
+     - 215.6 to 362.7 ps
+     - final report, commit 63be7ea
    * - ``clk`` insertion delay at FF
-     - 117.1 to 219.0 ps
-     - final report, commit 1eb1a52
+     - 116.6 to 217.9 ps
+     - final report, commit 63be7ea
    * - ``ring_clk`` insertion delay at SS, at FF
-     - 80.2 to 97.3 ps, 44.3 to 53.6 ps
-     - final report, commit 1eb1a52
+     - 86.0 to 104.8 ps, 48.4 to 58.7 ps
+     - final report, commit 63be7ea
    * - mean ``clk`` and ``ring_clk`` arrival at the registers, at SS
-     - 311.5 ps, 87.1 ps
-     - whole sign-off, commit 1eb1a52
+     - 307.3 ps, 93.8 ps
+     - whole sign-off, commit 5ba59e5
    * - static IR drop from the M9 straps
-     - 2.43% VDD, 2.02% VSS (limit 3%)
-     - whole sign-off, commit 1eb1a52
+     - 2.54% VDD, 2.22% VSS (limit 3%)
+     - whole sign-off, commit 5ba59e5
    * - power at TT, ``test=workload``
-     - 112.3 mW, 81.7 mW of it in the macros
-     - whole sign-off, commit 1eb1a52
+     - 112.6 mW, 81.7 mW of it in the macros
+     - whole sign-off, commit 5ba59e5
    * - power at TT in the full-load and idle windows, and the supply
        current at 0.7 V
-     - 78.1 mW (112 mA) and 2.95 mW (4.2 mA), of which the macros 44.0 mW
+     - 78.2 mW (112 mA) and 3.10 mW (4.4 mA), of which the macros 44.0 mW
        and 2.1 mW
-     - ``make check-power`` on the routed netlist, commit 1eb1a52
+     - ``make check-power`` on the routed netlist, layout of 63be7ea
    * - idle over full-load standard-cell power at TT
-     - 2.60% (limit 18%)
-     - ``make check-power`` on the routed netlist, commit 1eb1a52
+     - 3.03% (limit 18%)
+     - ``make check-power`` on the routed netlist, layout of 63be7ea
 
 An insertion delay is the range of clock arrival over the sinks at the
 rising edge, with the late derate on the latest and the early derate on the
@@ -158,8 +168,8 @@ earliest. The earliest ``clk`` sinks are SRAM clock pins, which are clocked
 about 40 ps ahead of the registers that launch into them. Sign-off takes
 the macros' power only from their Liberty views and its configuration, and
 the activity from a simulation without cell delays, so the power and the
-IR drop are estimates. The layout's own extraction reads setup 3 to 6 ps
-worse than the sign-off's, and the hand-off SPEF is that extraction (see
+IR drop are estimates. The layout's own extraction reads setup about 9 ps
+worse than the sign-off's (+65.8 against +74.7 ps), and the hand-off SPEF is that extraction (see
 Views).
 
 Views
@@ -221,7 +231,7 @@ parasitics and Liberty. ``make views`` extracts the final DEF as sign-off
 does and times each mode and corner in a session of its own. Sign-off picks
 the register nearest the mean in each corner's session, and the hand-off
 files name the one whose larger distance from the mean at SS and FF is the
-smallest (0.03 ps on the layout of commit 1eb1a52). They state their units (ps,
+smallest (0.05 ps on the ECO revision's layout of commit 63be7ea). They state their units (ps,
 fF), which are those of the kit's Liberty, and set every clock propagated.
 
 ``make check-views`` reads the views back. Each SDC file is read in a clean
@@ -238,9 +248,9 @@ the final DEF, and each model is timed with the ``func`` budgets on its
 ports and compared with the flat sign-off (see Port timing). ``make
 check-views-fault`` shows the SDC readback, the model check and the pin check
 failing on a renamed port, a budget that the block can't meet, a model with
-one hold arc 5 ps kinder than the block and a moved pin. On the layout of
-commit 1eb1a52 against its whole sign-off (run record "Whole sign-off of the
-release 1.1 layout"), it gave:
+one hold arc 5 ps kinder than the block and a moved pin. On the base layout
+of commit 63be7ea against its whole sign-off at 5ba59e5 (run record
+"Host-port ready and STATUS mends: three layouts built again"), it gave:
 
 .. list-table::
    :header-rows: 1
@@ -251,33 +261,40 @@ release 1.1 layout"), it gave:
      - setup, hold with the hand-off SPEF
      - sign-off's setup, hold
    * - ``func``, SS
-     - +51.43 ps
-     - +34.97 ps
-     - +45.83 ps, +37.49 ps
-     - +51.43 ps, +34.83 ps
+     - +74.66 ps
+     - +29.50 ps
+     - +67.23 ps, +34.84 ps
+     - +74.66 ps, +31.95 ps
    * - ``func``, FF
-     - +223.19 ps
-     - +12.34 ps
-     - +220.36 ps, +12.45 ps
-     - +223.20 ps, +12.34 ps
+     - +228.81 ps
+     - +12.51 ps
+     - +226.33 ps, +12.94 ps
+     - +229.89 ps, +12.51 ps
    * - ``shift``, SS
-     - +6584.22 ps
-     - +34.97 ps
-     - +6582.53 ps, +37.49 ps
-     - +6584.32 ps, +34.83 ps
+     - +6614.35 ps
+     - +29.50 ps
+     - +6610.91 ps, +34.84 ps
+     - +6611.87 ps, +31.95 ps
    * - ``shift``, FF
-     - +6795.28 ps
-     - +12.34 ps
-     - +6789.11 ps, +12.45 ps
-     - +6795.28 ps, +12.34 ps
+     - +6797.03 ps
+     - +12.51 ps
+     - +6795.59 ps, +12.51 ps
+     - +6795.95 ps, +12.51 ps
 
 Every object pattern matched (102 in ``func``, 98 in ``shift``) and
 check_setup was clean in all eight sessions. With the sign-off's extraction
-every readback lies within 0.14 ps of the sign-off. The hand-off SPEF reads
-setup 5.6 ps worse than the sign-off's extraction at SS in ``func`` and 6.2
-ps worse at FF in ``shift``, and hold up to 2.7 ps better, so a chip-level
-run on the hand-off views is that much pessimistic for setup and kinder for
-hold. The LEF's 580 signal pins agree with the final DEF in name, layer,
+four of the readbacks lie more than the check's 1 ps from sign-off: hold at
+SS 2.45 ps lower, setup at SS in ``shift`` 2.48 ps higher and setup at FF
+1.08 ps off in both modes, so ``make check-views`` fails on this layout.
+The hand-off SDC names one reference register for each clock in every
+corner, while sign-off picks the register nearest the mean in each session,
+and at SS its pick shares a clock gate with the transmit stage's registers
+that capture ``tx_tready`` (run record above). A chip-level run on the
+hand-off SDC is therefore up to 2.5 ps more pessimistic for hold at SS than
+the block's sign-off. The hand-off SPEF reads setup 7.4 ps worse than the
+sign-off's extraction at SS in ``func`` and 3.6 ps worse at FF, and hold up
+to 2.9 ps better, so a chip-level run on the hand-off views is that much
+pessimistic for setup and kinder for hold. hold. The LEF's 580 signal pins agree with the final DEF in name, layer,
 edge and centre, and its supply pins are VDD and VSS. The layout tool reads
 the LEF as a block of 253.125 x 168.750 um with 582 pins, and the three
 models beside it.
@@ -313,7 +330,7 @@ A neighbour that keeps the same bit order along its facing edge avoids
 crossings in the channel between the blocks. The full order of both ports,
 with port, edge, layer and centre of every pin, is in ``views/pin_order.csv``,
 which ``scripts/pin_order.py`` (``make pin-order``) writes from the final DEF.
-The rows below summarize it for the layout of commit 1eb1a52. Coordinates
+The rows below summarize it for the layout of commit 63be7ea. Coordinates
 are pin centres in um from the die's lower left corner.
 
 .. list-table:: Pin rows
@@ -500,8 +517,9 @@ delays that give the resets their clocks are constraints, not exceptions.
 The hand-off SDC files keep the same 20 with the comments that give their
 reasons. A bound is a ``set_max_delay -ignore_clock_latency``, counted from
 the clock source. The crossing schemes are those of the crossings check,
-listed in the sign-off configuration, which found 154 crossings, each under
-its listed scheme, in ``func`` (the check does not search ``shift``).
+listed in the sign-off configuration, which found 156 crossings on the base
+layout of 63be7ea and 157 on its ECO revision, each under its listed scheme,
+in ``func`` (the check does not search ``shift``).
 
 .. list-table::
    :header-rows: 1
@@ -665,8 +683,8 @@ Scan
    * - 0 to 6
      - ``clk``
      - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
-     - release 1.2: 2,303 flops. Release 1.1: 2,300 flops, 2,301 on chains
-       2, 4 and 5
+     - release 1.2: 2,303 flops, 2,304 on chains 0 and 1. Release 1.1:
+       2,301 flops, 2,300 on chains 0 and 3
    * - 7
      - ``ring_clk``
      - ``scan_in[7]``, ``scan_out[7]``
@@ -680,12 +698,12 @@ the next edge of their clock. ``scan_en`` and ``scan_mode`` are 0 in
 functional operation. The chains invert, because the kit's scan flop has only a QN
 output, and the chain report gives the number of inversions on each chain,
 which the tester's patterns must follow. Every flop inverts, so a chain of
-odd length inverts from ``scan_in`` to ``scan_out``: every chain in release
-1.2, and chains 2, 4, 5 and 7 in release 1.1. The tree step reorders each chain by clock leaf but keeps its
+odd length inverts from ``scan_in`` to ``scan_out``: chains 2 to 7 in
+release 1.2, and chains 1, 2 and 4 to 7 in release 1.1. The tree step reorders each chain by clock leaf but keeps its
 length, branches and first and last flop, so the chain report of the tree
 step (``scan_chains_cts.txt``) gives the order of the routed netlist.
-Lengths are from the chain reports at commit 1eb1a52, 16,318 scan flops in
-all, and of the ECO step at commit adfc385, 16,338 in all. The ECO step
+Lengths are from the chain reports of the layouts of commit 63be7ea, 16,320
+scan flops in all in the base layout and 16,340 after the ECO step. The ECO step
 inserts each new flop next to a flop of its own clock leaf and moves flops
 between the ends of neighbouring chains of one branch to keep the chains
 equal. In ``shift`` the tester drives

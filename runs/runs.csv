@@ -95,3 +95,11 @@ ci_1200_lanes_4,2026-12-22,99fb3da,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a c
 release_1_3_attempt,2026-12-22,9ea6cc7,release,-,-,-,-,-,-,-,"make signoff SIGNOFF_FLAGS=--release THREADS=15 from a clean clone, three sign-off lanes: both layouts in 367 s (base final DEF equal to release 1.2's); memory 47.6 GB of 48 GB in the 45th minute, the kernel killed the base and grade sign-offs; stopped at 49 minutes by killing its process group (runs/release_1_3.rst)"
 ci_1200_lanes_5,2026-12-22,9ea6cc7,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 4 threads, beside the release 1.3 attempt: 10 passed in 1801 s"
 grade1200_signoff_release_bars,2026-12-22,9ea6cc7,signoff,40.0,0.0,15.7,-,0,11844,74257,"make GRADE=1200 signoff-one SIGNOFF_FLAGS=--release in the clean clone of the release 1.3 attempt (layout of 6e9101b): SIGNOFF FAIL, 30 passed, record failed on synth_cells (64366 vs 65873, renewed after by --only size --record) and excepted_endpoints (5482 vs 5480, a pending row); IR 1.79% VDD, 1.72% VSS; clocks and faults 10/10 passed; own checks: dft, refill passed, check-views failed func FF by 1.04 ps against 1 ps"
+mend_tests,2026-12-22,88d9f48,bench,-,-,-,-,-,-,-,"signoff --only design,bench: errors seed 9 and wake seed 10 fail on the RTL of 48b968d (STATUS after a truncated vector 0/20/40 cycles after a core reset reads 0; host_tready high in cycle n+3 with the engine disabled) and pass on 88d9f48; other ten runs pass on both; vector_cycles 538.8, scattered_cycles 538"
+mend_mutant97,2026-12-22,5ba59e5,bench,-,-,-,-,-,-,-,"signoff --only mutants on 88d9f48 left survivor 97 (ingress busy_next, buffer_count_next != 0 inverted) beside the known 13, 19 and 99; test_held_first in the wake run fails under that mutation in a scratch copy and the mutants check at 5ba59e5 counts 97 caught"
+mend_base_final,2026-12-22,63be7ea,6_final,65.8,0.0,11.2,-,0,-,-,"base layout from the mended RTL, empty floorplan, 7 threads: final step in 152 s; layout's own extraction"
+mend_eco_final,2026-12-22,63be7ea,6_final,48.7,0.0,11.8,-,0,-,-,"ECO step on the base layout of the mended RTL after 739b887 (balance pairing without an inverting scan-out cut, start cells locked through the repair): 195 cells added, 12 removed, 0 moved or resized, 430 nets routed again by the step, no router violations"
+mend_grade_final,2026-12-22,63be7ea,6_final,3.2,0.0,16.8,-,0,-,-,"1.2 GHz grade from the mended RTL with the settings of run 23, empty floorplan, 7 threads: final step in 194 s; worst layout setup tx_tready into u_tx.stage_busy"
+mend_quick_slack,2026-12-22,63be7ea,signoff,74.7,0.0,12.5,-,-,-,-,"signoff --only slack on the three layouts: base +74.7 ps SS / +12.5 ps FF, ECO +74.8 / +12.5, grade +34.9 / +16.1; grade --only clocks passed 16 of 16"
+ci_mend,2026-12-22,1c97ebe,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 4 threads, beside the ECO revision's power check: 10 passed in 910 s"
+mend_signoff_eco,2026-12-22,5ba59e5,signoff,74.8,0.0,12.5,-,0,11691.9,71431,"make ECO=engine signoff-one SIGNOFF_FLAGS=--record (layout of 63be7ea): SIGNOFF PASS sortpack_engine, 31 checks (frozen 10 of 10, goals 5 of 5, faults 10 of 10, mutants 2 of 2); IR 2.51% VDD, 2.19% VSS; power 111.7 mW; nets rerouted 469; own checks: check-dft, check-refill (4 cycles), check-power (3.06%) passed, check-views failed 3 sessions with sign-off's parasitics (hold at SS 2.44 ps, shift setup 2.37 and 1.01 ps over the 1 ps tolerance); report-paths agrees with sign-off"

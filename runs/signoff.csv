@@ -1,19 +1,19 @@
 name,figure,value
 sortpack,bench_scattered_cycles,538
 sortpack,bench_vector_cycles,538.8
-sortpack,cell_area_um2,11639.4
+sortpack,cell_area_um2,11669.3
 sortpack,core_area_um2,37411.1
 sortpack,die_area_um2,42714.8
-sortpack,excepted_endpoints,5468
+sortpack,excepted_endpoints,5470
 sortpack,exceptions,20
-sortpack,hold_slack_ns,0.012341
+sortpack,hold_slack_ns,0.012513
 sortpack,max_delays_ns,15.909
 sortpack,period_ns,0.909
-sortpack,power_mw,112.345
-sortpack,setup_slack_ns,0.05143
-sortpack,synth_cells,62441
-sortpack,timed_endpoints,69634
-sortpack,wire_length_um,639797
+sortpack,power_mw,112.581
+sortpack,setup_slack_ns,0.074657
+sortpack,synth_cells,62356
+sortpack,timed_endpoints,69642
+sortpack,wire_length_um,612773
 sortpack_1200,bench_scattered_cycles,538
 sortpack_1200,bench_vector_cycles,539.2
 sortpack_1200,cell_area_um2,11843.9
@@ -31,16 +31,16 @@ sortpack_1200,timed_endpoints,69714
 sortpack_1200,wire_length_um,665061
 sortpack_engine,bench_scattered_cycles,538
 sortpack_engine,bench_vector_cycles,539
-sortpack_engine,cell_area_um2,11660.8
+sortpack_engine,cell_area_um2,11691.9
 sortpack_engine,core_area_um2,37411.1
 sortpack_engine,die_area_um2,42714.8
-sortpack_engine,excepted_endpoints,5484
+sortpack_engine,excepted_endpoints,5486
 sortpack_engine,exceptions,20
-sortpack_engine,hold_slack_ns,0.012341
+sortpack_engine,hold_slack_ns,0.012513
 sortpack_engine,max_delays_ns,15.909
 sortpack_engine,period_ns,0.909
-sortpack_engine,power_mw,111.434
-sortpack_engine,setup_slack_ns,0.05143
-sortpack_engine,synth_cells,63383
-sortpack_engine,timed_endpoints,69716
-sortpack_engine,wire_length_um,644676
+sortpack_engine,power_mw,111.672
+sortpack_engine,setup_slack_ns,0.074763
+sortpack_engine,synth_cells,62457
+sortpack_engine,timed_endpoints,69724
+sortpack_engine,wire_length_um,618800
