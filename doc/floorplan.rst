@@ -154,13 +154,14 @@ insertion delay 187.0 to 365.5 ps at SS and 103.7 to 228.6 ps at FF,
 The scan chains hop between clock leaves 964 times after the tree step's
 reordering (4,950 before).
 
-Worst paths, from sign-off on the layout of 6e9101b (``--only
-slack,placement,routing,power --record``, run 23): setup at SS is +40.0 ps
-at the prefetch run-end registers (``u_prefetch.group_length`` into
-``g_leaf[1].request_end``), then +40.1 ps in the sort network; hold at FF
-is +15.7 ps, on a hop inside a merge node. ``make GRADE=1200 report-paths``
-on that layout agrees with sign-off's worst slacks; its tables are in
-``runs/reports/worst_paths_1200.rst``.
+Worst paths, from the whole sign-off with ``--record`` on the layout of
+63be7ea: setup at SS is +34.9 ps at the prefetch run-end registers
+(``u_sequencer.pass_run_length`` into ``g_leaf[4].request_end``), then
++35.0 ps on the transmit outputs from the core reset synchronizer; hold at
+FF is +16.1 ps, on ``scan_in[4]`` into a prefetch store flop and on the
+staging banks' write data. ``make GRADE=1200 report-paths`` on that layout
+agrees with sign-off's worst slacks; its tables are in
+``runs/reports/worst_paths_1200_63be7ea.rst``.
 
 The closure runs, with the worst paths of each class before and after each
 step, are in the run record "1.2 GHz grade: first placement and closure at

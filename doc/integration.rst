@@ -62,7 +62,7 @@ same place. Its hand-off views are in ``views_1200/``. For the chip:
 * The LEF footprint, signal pins, pin layers and pin order are those of
   release 1.2, and so are the M8 and M9 supply straps (27 for each rail on
   M9): sign-off's frozen check compares the grade's final DEF with the
-  release 1.1 layout, which release 1.2 keeps, and the grade's LEF
+  base layout, which the ECO revision keeps, and the grade's LEF
   (``views_1200/sortpack.lef``) is byte for byte the release 1.2 LEF
   (``views/sortpack.lef``).
 * Function, registers, ``ID`` (``0x53500002``) and reset rules are those of
@@ -72,42 +72,35 @@ same place. Its hand-off views are in ``views_1200/``. For the chip:
 * Power rises with the clock. Each macro is taken at 2.75 mW for IR drop,
   its 2.5 mW at 1.1 GHz scaled with the access rate.
 
-.. list-table:: Figures of the 1.2 GHz grade, layout of commit 6e9101b
+.. list-table:: Figures of the 1.2 GHz grade, layout of commit 63be7ea
    :header-rows: 1
 
    * - figure
      - value
      - from
    * - setup at SS, hold at FF
-     - +40.0 ps, +15.7 ps
-     - grade sign-off with the release bars, release 1.3 attempt's clone
-   * - static IR drop from the M9 straps, 2.75 mW a macro
-     - 1.79% VDD, 1.72% VSS (limit 3%)
-     - grade sign-off with the release bars, release 1.3 attempt's clone
-   * - power at TT, ``test=workload`` at 833 ps
-     - 122.2 mW
-     - grade sign-off with the release bars, release 1.3 attempt's clone
-   * - standard-cell power at TT in the full-load and idle windows at 833 ps
-     - 37.72 mW and 1.004 mW, macros left out (47.8 mW and 2.1 mW in the same
-       windows)
-     - ``make GRADE=1200 check-power`` on the routed netlist, release 1.3
-       attempt's clone
-   * - idle over full-load standard-cell power at TT
-     - 2.66% (limit 18%)
-     - ``make GRADE=1200 check-power``, release 1.3 attempt's clone
-
-.. list-table:: Clock tree of the 1.2 GHz grade, layout of commit 63be7ea
-   :header-rows: 1
-
-   * - figure
-     - value
-     - from
+     - +34.9 ps, +16.1 ps
+     - grade sign-off (``--record``), commit 5ba59e5
    * - ``clk`` insertion delay at SS, at FF
      - 187.0 to 365.5 ps, 103.7 to 228.6 ps
      - final report, commit 63be7ea
    * - ``ring_clk`` insertion delay at SS
      - 91.8 to 110.1 ps
      - final report, commit 63be7ea
+   * - static IR drop from the M9 straps, 2.75 mW a macro
+     - 2.05% VDD, 1.79% VSS (limit 3%)
+     - grade sign-off (``--record``), commit 5ba59e5
+   * - power at TT, ``test=workload`` at 833 ps
+     - 123.0 mW
+     - grade sign-off (``--record``), commit 5ba59e5
+   * - standard-cell power at TT in the full-load and idle windows at 833 ps
+     - 38.62 mW and 1.048 mW, macros left out (47.8 mW and 2.1 mW in the same
+       windows)
+     - ``make GRADE=1200 check-power`` on the routed netlist, layout of
+       63be7ea
+   * - idle over full-load standard-cell power at TT
+     - 2.71% (limit 18%)
+     - ``make GRADE=1200 check-power``, layout of 63be7ea
 
 Block figures
 -------------

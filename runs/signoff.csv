@@ -16,19 +16,19 @@ sortpack,timed_endpoints,69642
 sortpack,wire_length_um,612773
 sortpack_1200,bench_scattered_cycles,538
 sortpack_1200,bench_vector_cycles,539.2
-sortpack_1200,cell_area_um2,11843.9
+sortpack_1200,cell_area_um2,11898.6
 sortpack_1200,core_area_um2,37411.1
 sortpack_1200,die_area_um2,42714.8
-sortpack_1200,excepted_endpoints,5480
+sortpack_1200,excepted_endpoints,5482
 sortpack_1200,exceptions,20
-sortpack_1200,hold_slack_ns,0.015675
+sortpack_1200,hold_slack_ns,0.016109
 sortpack_1200,max_delays_ns,15.833
 sortpack_1200,period_ns,0.833
-sortpack_1200,power_mw,122.234
-sortpack_1200,setup_slack_ns,0.040049
-sortpack_1200,synth_cells,64366
-sortpack_1200,timed_endpoints,69714
-sortpack_1200,wire_length_um,665061
+sortpack_1200,power_mw,123.026
+sortpack_1200,setup_slack_ns,0.034872
+sortpack_1200,synth_cells,63066
+sortpack_1200,timed_endpoints,69722
+sortpack_1200,wire_length_um,651416
 sortpack_engine,bench_scattered_cycles,538
 sortpack_engine,bench_vector_cycles,539
 sortpack_engine,cell_area_um2,11691.9
