@@ -105,3 +105,4 @@ ci_mend,2026-12-22,1c97ebe,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clo
 mend_signoff_eco,2026-12-22,5ba59e5,signoff,74.8,0.0,12.5,-,0,11691.9,71431,"make ECO=engine signoff-one SIGNOFF_FLAGS=--record (layout of 63be7ea): SIGNOFF PASS sortpack_engine, 31 checks (frozen 10 of 10, goals 5 of 5, faults 10 of 10, mutants 2 of 2); IR 2.51% VDD, 2.19% VSS; power 111.7 mW; nets rerouted 469; own checks: check-dft, check-refill (4 cycles), check-power (3.06%) passed, check-views failed 3 sessions with sign-off's parasitics (hold at SS 2.44 ps, shift setup 2.37 and 1.01 ps over the 1 ps tolerance); report-paths agrees with sign-off"
 mend_signoff_base,2026-12-22,5ba59e5,signoff,74.7,0.0,12.5,-,0,11669.3,71248,"make signoff-one SIGNOFF_FLAGS=--record (layout of 63be7ea): SIGNOFF PASS sortpack, 29 checks (faults 10 of 10, mutants 2 of 2); IR 2.54% VDD, 2.22% VSS; power 112.6 mW; own checks: check-dft, check-refill (4 cycles), check-power (3.03%) passed, check-views failed 4 sessions with sign-off's parasitics (hold at SS 2.45 ps, setup 2.48 and 1.08 ps over the 1 ps tolerance); report-paths agrees with sign-off"
 mend_signoff_grade,2026-12-23,5ba59e5,signoff,34.9,0.0,16.1,-,0,11898.6,74365,"make GRADE=1200 signoff-one SIGNOFF_FLAGS=--record (layout of 63be7ea): SIGNOFF PASS sortpack_1200, 31 checks (frozen, faults 10 of 10), the grade's first; IR 2.05% VDD, 1.79% VSS; power 123.0 mW; own checks: check-dft, check-refill (4 cycles), check-power (2.71%) and check-views (within 0.18 ps) passed"
+ci_mend_final,2026-12-23,fa4d261,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 8 threads, nothing heavy beside it: 10 passed in 616 s"
