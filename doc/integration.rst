@@ -437,10 +437,10 @@ slack than the flat sign-off of any port group at SS, TT or FF.
 The worst slack left inside the block with these budgets is given below, as
 the models show it and as the flat sign-off measured it. The models are
 timed by ``make check-views`` with the budgets counted from the sign-off's
-mean clock arrival (311.5 ps for ``clk`` and 87.1 ps for ``ring_clk`` at SS,
-182.2 ps and 48.4 ps at FF). The figures come from ``make views`` and ``make
-check-views`` on the layout of commit 1eb1a52 against its whole sign-off
-(run record "Whole sign-off of the release 1.1 layout"). The 32 reserved
+mean clock arrival (307.3 ps for ``clk`` and 93.8 ps for ``ring_clk`` at SS,
+183.1 ps and 52.9 ps at FF). The figures come from ``make views`` and ``make
+check-views-models`` on the base layout of commit 63be7ea against its whole
+sign-off at 5ba59e5. The 32 reserved
 host inputs have no arc, and ``scan_en`` and ``scan_mode`` none in
 ``func``.
 
@@ -453,49 +453,49 @@ host inputs have no arc, and ``scan_en`` and ``scan_mode`` none in
      - setup at FF
      - hold at FF
    * - host inputs
-     - 169.3 / 169.3
-     - 34.8 / 34.8
-     - 329.1 / 329.1
-     - 12.9 / 12.9
+     - 175.4 / 175.4
+     - 53.6 / 53.6
+     - 352.1 / 352.1
+     - 19.1 / 19.1
    * - ``host_tready``
-     - 117.9 / 144.4
-     - 217.3 / 243.9
-     - 300.6 / 314.9
-     - 112.9 / 127.2
+     - 182.4 / 207.2
+     - 204.9 / 229.7
+     - 338.9 / 352.6
+     - 117.7 / 131.4
    * - transmit outputs
-     - 73.1 / 99.7
-     - 71.0 / 97.6
-     - 225.5 / 239.8
-     - 34.3 / 48.6
+     - 74.3 / 99.1
+     - 87.8 / 112.6
+     - 223.8 / 237.5
+     - 43.3 / 57.0
    * - ``tx_tready``
-     - 70.2 / 70.2
-     - 61.0 / 61.0
-     - 223.2 / 223.2
-     - 24.9 / 24.9
+     - 81.4 / 81.4
+     - 31.9 / 31.9
+     - 229.9 / 229.9
+     - 17.9 / 17.9
    * - ``ring_in_*``
-     - 1790.2 / 1790.2
-     - 42.4 / 42.4
-     - 2148.2 / 2148.2
-     - 15.1 / 15.1
+     - 1779.5 / 1779.5
+     - 38.7 / 38.7
+     - 2140.1 / 2140.1
+     - 13.1 / 13.1
    * - ``ring_out_*``
-     - 2112.6 / 2120.3
-     - 121.3 / 129.0
-     - 2303.0 / 2306.9
-     - 51.7 / 55.6
+     - 2125.0 / 2133.2
+     - 116.7 / 124.9
+     - 2306.3 / 2310.5
+     - 50.0 / 54.1
    * - ``scan_in``
-     - 272.8 / 272.8
-     - 68.6 / 68.6
-     - 447.6 / 447.6
-     - 20.5 / 20.5
+     - 340.8 / 340.8
+     - 65.8 / 65.8
+     - 476.8 / 476.8
+     - 21.7 / 21.7
    * - ``scan_out``
-     - 196.8 / 223.3
-     - 115.1 / 141.7
-     - 420.0 / 434.3
-     - 49.6 / 63.9
+     - 226.1 / 250.9
+     - 104.0 / 128.8
+     - 421.2 / 435.0
+     - 41.4 / 55.1
 
 At the inputs the models equal the flat sign-off. At the outputs they read
-less by the reference register's offset from the mean, 26.6 ps for ``clk``
-and 7.7 ps for ``ring_clk`` at SS and 14.3 ps and 3.9 ps at FF. The TT
+less by the reference register's offset from the mean, 24.8 ps for ``clk``
+and 8.2 ps for ``ring_clk`` at SS and 13.7 ps and 4.2 ps at FF. The TT
 model is built and checked the same way and meets every budget as well. The
 chip can take the models' figures as they are.
 
