@@ -320,7 +320,16 @@ proc move_flops {donor donor_end receiver receiver_end count} {
   # The moved flops join the receiver.
   set moved_si [find_iterm $moved_first SI]
   $moved_si disconnect
-  if {$receiver_end eq "tail"} {
+  if {$receiver_end eq "inner"} {
+    set last_si [find_iterm [find_inst [lindex $to end]] SI]
+    set in_net [$last_si getNet]
+    set moved_out [[find_iterm $moved_last QN] getNet]
+    $last_si disconnect
+    $last_si connect $moved_out
+    $moved_si connect $in_net
+    foreach net [list $in_net $moved_out] { dict set ::touched [$net getName] 1 }
+    dict set ::chains $receiver [concat [lrange $to 0 end-1] $moved [lindex $to end]]
+  } elseif {$receiver_end eq "tail"} {
     set last_out [[find_iterm [find_inst [lindex $to end]] QN] getNet]
     set out_load [scan_out_load $last_out [header_word $receiver scan_out]]
     set moved_out [[find_iterm $moved_last QN] getNet]
@@ -351,24 +360,48 @@ proc scan_out_movable {net port} {
   return 1
 }
 
-# A move of count flops between neighbours, donor first: the pairing of ends whose flops share a branch and
-# whose rewired scan outputs leave no inverting cells behind.
+# Moves of count flops between neighbours, donor first. Each move takes the longest run of flops at one end of
+# the donor that shares the clock branch of the receiver's joint flop and whose rewired scan outputs leave no
+# inverting cells behind, so a count that no single pairing holds is moved in parts. Where the receiver's scan
+# output can't move, the run can go in just ahead of its last flop ("inner"), if the last two flops share the
+# run's branch.
 proc balance_move {donor receiver count} {
-  foreach {donor_end receiver_end} {head tail tail head tail tail head head} {
-    set from [dict get $::chains $donor]
-    set to [dict get $::chains $receiver]
-    set moved [expr {$donor_end eq "head" ? [lrange $from 0 $count-1] : [lrange $from end-[expr {$count - 1}] end]}]
-    set joint [expr {$receiver_end eq "tail" ? [lindex $to end] : [lindex $to 0]}]
-    set branches [lsort -unique [lmap name $moved { flop_branch $name }]]
-    if {[llength $branches] != 1 || $branches ne [flop_branch $joint]} continue
-    if {$donor_end eq "tail" &&
-        ![scan_out_movable [[find_iterm [find_inst [lindex $from end]] QN] getNet] [header_word $donor scan_out]]} continue
-    if {$receiver_end eq "tail" &&
-        ![scan_out_movable [[find_iterm [find_inst [lindex $to end]] QN] getNet] [header_word $receiver scan_out]]} continue
-    move_flops $donor $donor_end $receiver $receiver_end $count
-    return [list $donor $donor_end $receiver $receiver_end $count]
+  set moves {}
+  while {$count > 0} {
+    set best ""
+    foreach {donor_end receiver_end} {head tail tail head tail tail head head head inner tail inner} {
+      set from [dict get $::chains $donor]
+      set to [dict get $::chains $receiver]
+      set joint [expr {$receiver_end eq "head" ? [lindex $to 0] : [lindex $to end]}]
+      set branch [flop_branch $joint]
+      if {$receiver_end eq "inner" && [flop_branch [lindex $to end-1]] ne $branch} continue
+      set run 0
+      while {$run < $count && $run < [llength $from] - 1} {
+        set name [expr {$donor_end eq "head" ? [lindex $from $run] : [lindex $from end-$run]}]
+        if {[flop_branch $name] ne $branch} break
+        incr run
+      }
+      if {$run == 0 || ($best ne "" && $run <= [lindex $best 2])} continue
+      if {$donor_end eq "tail" &&
+          ![scan_out_movable [[find_iterm [find_inst [lindex $from end]] QN] getNet] [header_word $donor scan_out]]} continue
+      if {$receiver_end eq "tail" &&
+          ![scan_out_movable [[find_iterm [find_inst [lindex $to end]] QN] getNet] [header_word $receiver scan_out]]} continue
+      set best [list $donor_end $receiver_end $run]
+    }
+    if {$best eq ""} {
+      set ends {}
+      foreach chain [list $donor $receiver] {
+        set names [dict get $::chains $chain]
+        lappend ends "chain $chain head [lmap name [lrange $names 0 5] { flop_branch $name }] tail [lmap name [lrange $names end-5 end] { flop_branch $name }]"
+      }
+      error "eco: no end of chain $donor shares a branch with an end of chain $receiver without an inverting scan-out cut, $count flops left to move ([join $ends {; }])"
+    }
+    lassign $best donor_end receiver_end run
+    move_flops $donor $donor_end $receiver $receiver_end $run
+    lappend moves [list $donor $donor_end $receiver $receiver_end $run]
+    incr count -$run
   }
-  error "eco: no end of chain $donor shares a branch with an end of chain $receiver for $count flops without an inverting scan-out cut"
+  return $moves
 }
 
 set balance_moves {}
@@ -390,9 +423,9 @@ foreach clock $clocks {
     set target [expr {$base + ($index < $extra ? 1 : 0)}]
     set flow [expr {[llength [dict get $chains $chain]] - $target}]
     if {$flow > 0} {
-      lappend balance_moves [balance_move $chain $next $flow]
+      lappend balance_moves {*}[balance_move $chain $next $flow]
     } elseif {$flow < 0} {
-      lappend balance_moves [balance_move $next $chain [expr {-$flow}]]
+      lappend balance_moves {*}[balance_move $next $chain [expr {-$flow}]]
     }
     incr index
   }
