@@ -201,8 +201,9 @@ A first beat accepted this way waits inside ingress, with the configuration
 of the cycle in which it was accepted, until its vector can start, and so
 does a beat accepted behind it. While a beat with ``host_tlast`` or a first
 beat that has been accepted still waits inside ingress, ``host_tready``
-requires ``CTRL.enable`` and a free slot, as with no vector open, so any
-later beat waits with ``host_tready`` low. Later beats of an open vector are
+requires ``CTRL.enable`` and a free slot that no waiting first beat will
+take, as with no vector open, so any later beat waits with ``host_tready``
+low. Later beats of an open vector are
 accepted at up to one a cycle.
 
 Errors on the host port

@@ -216,8 +216,11 @@ module cfg_sync (
     end
   end
 
+  // The ring reset clears the ring side's copy of the toggle, so the toggle
+  // is cleared here too while that reset is seen. Otherwise the ring side
+  // would take the values held from before its reset as its first snapshot.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset | ring_held) begin
       snap_toggle <= 1'b0;
     end else if (snap_load) begin
       snap_toggle <= ~snap_toggle;

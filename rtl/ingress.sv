@@ -157,6 +157,8 @@ module ingress (
   logic        room;
   logic        awake;
   logic        close_waiting;             // a last or first beat accepted and not yet decoded
+  logic [1:0]  first_waiting;             // first beats accepted and not yet decoded
+  logic [1:0]  open_slots;                // free and not claimed by a start
 
   // PIN REGISTERS
   // A first beat can wait in the buffer for a slot, so the configuration
@@ -480,8 +482,15 @@ module ingress (
                          (head_from_buffer & ~buffer_pop & (head.last | head.first)) |
                          ((buffer_count == 2'd2) & (buffer_beat[~buffer_read].last | buffer_beat[~buffer_read].first));
 
+  // Each first beat that waits undecoded will take a slot of its own, so a
+  // further first beat is allowed only while more slots are open than wait.
+  assign first_waiting = {1'b0, buffer_push & pin_beat.first} +
+                         {1'b0, head_from_buffer & ~buffer_pop & head.first} +
+                         {1'b0, (buffer_count == 2'd2) & buffer_beat[~buffer_read].first};
+  assign open_slots    = {1'b0, slot_free[0] & ~claimed_next[0]} + {1'b0, slot_free[1] & ~claimed_next[1]};
+
   assign room  = (buffer_count_next == 2'd0) | ((buffer_count_next == 2'd1) & ~ready_reg);
-  assign allow = cfg_valid & (((mode_next != IDLE) & ~close_waiting) | (cfg_enable & (|(slot_free & ~claimed_next))));
+  assign allow = cfg_valid & (((mode_next != IDLE) & ~close_waiting) | (cfg_enable & (open_slots > first_waiting)));
   assign awake = pin_valid | asleep | (mode_next != IDLE);
 
   assign ready_next = room & allow & awake;
