@@ -223,15 +223,15 @@ except = [
   "u_pack.packet_engine$_DFFE_PP_", "u_pack.s1_engine$_DFFE_PP_", "u_pack.s2_engine$_DFFE_PP_",
   "u_pack.s3_engine$_DFFE_PP_", "u_ring.reg_engine$_DFFE_PP_", "u_sequencer.slot_engine[0]$_DFFE_PP_",
   "u_sequencer.slot_engine[1]$_DFFE_PP_",
-  "u_ring._342_", "u_ring._410_", "u_ring._411_", "u_ring._436_", "u_ring._458_", "u_ring._459_", "u_ring._475_",
-  "u_ring._479_", "u_ring._515_", "u_ring._555_", "u_ring._556_", "u_pack._08781_",
+  "u_ring._376_", "u_ring._413_", "u_ring._414_", "u_ring._416_", "u_ring._417_", "u_ring._431_", "u_ring._460_",
+  "u_ring._467_", "u_ring._510_", "u_ring._545_", "u_ring._546_", "u_pack._09141_",
 ]
 reason = "the engine number of the ECO revision needs 20 new flops, each clocked from the leaf of a register of its own unit beside it, and the 12 gates that fed only the old next state of the ID bits, CTRL bit 16 and header bit 29 drive nothing once those registers take their new cones, so the ECO step removes them"
 
 # ECO SIZE
 # Set from the first patch, on the release 1.1 layout: 20 flops and 136 cone cells, with repair of about one
 # buffer for every four rewired nets, and about 2.5 rerouted nets for every added cell. No start cell moves. On
-# the base layout of the mended RTL the patch has 159 cone cells.
+# the base layout of the current RTL the patch has 156 cone cells.
 [[goal]]
 figure = "cells_added"
 max = 220
