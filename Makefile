@@ -296,7 +296,7 @@ pin-order: $(PNR_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_COMMITTED)
 	python3 scripts/pin_order.py --def $(PNR_DIR)/6_final.def --commit $(LAYOUT_COMMIT) --out $(VIEWS_COMMITTED)/pin_order.csv
 
-VIEWS_REVISION ?= the release 1.1 function with the host-port and STATUS mends, ID 0x53500001
+VIEWS_REVISION ?= the release 1.1 function with the port mends of 02255fd, ID 0x53500001
 
 views-commit: views pin-order
 	python3 scripts/commit_views.py --built $(BUILD)/views --out $(VIEWS_COMMITTED) --commit $(LAYOUT_COMMIT) \

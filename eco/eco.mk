@@ -45,7 +45,7 @@ BUILD = $(ECO_BUILD)
 DESIGN_JSON = $(ECO_DESIGN)
 
 # SIGN-OFF
-VIEWS_REVISION = the ECO revision $(ECO) of the base layout, the release 1.2 function with the host-port and STATUS mends, ID 0x53500002
+VIEWS_REVISION = the ECO revision $(ECO) of the base layout, the release 1.2 function with the port mends of 02255fd, ID 0x53500002
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_$(ECO).toml
 SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN_NAME)_$(ECO)
 SIGNOFF_RUN = $(SIGNOFF_DIR)

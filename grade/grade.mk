@@ -22,7 +22,7 @@ SDC = constraints/flow_$(GRADE).sdc
 SDC_func = constraints/func_$(GRADE).sdc
 
 # SIGN-OFF
-VIEWS_REVISION = the $(GRADE) MHz speed grade of the release 1.2 function with the host-port and STATUS mends, ID 0x53500002, core clock $(GRADE_CLOCK_$(GRADE)) ns
+VIEWS_REVISION = the $(GRADE) MHz speed grade of the release 1.2 function with the port mends of 02255fd, ID 0x53500002, core clock $(GRADE_CLOCK_$(GRADE)) ns
 VIEWS_COMMITTED = views_$(GRADE)
 DOC_PICTURE = doc/images/sortpack_$(GRADE)_final.png
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_$(GRADE).toml

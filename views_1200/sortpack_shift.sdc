@@ -33,32 +33,32 @@ set_load 4 [all_outputs]
 # Scan chains
 # The tester gets 30% of its period on each side for its drive and strobe timing and the board wiring. That
 # leaves 4 ns for the pin-to-chain paths, which layout keeps short.
-set_input_delay -clock clk -reference_pin [get_pins {u_network.level_key[1318]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_network.level_key[1318]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_network.level_key[1318]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_network.level_key[1318]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[26]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_in[7]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[26]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[7]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[26]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_out[7]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[26]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_xbar.bank_ret_key[320]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_xbar.bank_ret_key[320]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_xbar.bank_ret_key[320]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_xbar.bank_ret_key[320]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.out_data[7]$_SDFF_PP0_/CLK}] -max 3000 [get_ports {scan_in[7]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.out_data[7]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_in[7]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.out_data[7]$_SDFF_PP0_/CLK}] -max 3000 [get_ports {scan_out[7]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.out_data[7]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_out[7]}]
 
 # Host port
-set_input_delay -clock clk -reference_pin [get_pins {u_network.level_key[1318]$_DFFE_PP_/CLK}] -max 365 [get_ports {host_tdata[*] host_tlast host_tuser[*] host_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_network.level_key[1318]$_DFFE_PP_/CLK}] -min 0 [get_ports {host_tdata[*] host_tlast host_tuser[*] host_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_network.level_key[1318]$_DFFE_PP_/CLK}] -max 365 [get_ports host_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_network.level_key[1318]$_DFFE_PP_/CLK}] -min 0 [get_ports host_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_xbar.bank_ret_key[320]$_DFFE_PP_/CLK}] -max 365 [get_ports {host_tdata[*] host_tlast host_tuser[*] host_tvalid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_xbar.bank_ret_key[320]$_DFFE_PP_/CLK}] -min 0 [get_ports {host_tdata[*] host_tlast host_tuser[*] host_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_xbar.bank_ret_key[320]$_DFFE_PP_/CLK}] -max 365 [get_ports host_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_xbar.bank_ret_key[320]$_DFFE_PP_/CLK}] -min 0 [get_ports host_tready]
 
 # Transmit port
-set_output_delay -clock clk -reference_pin [get_pins {u_network.level_key[1318]$_DFFE_PP_/CLK}] -max 455 [get_ports {tx_tdata[*] tx_tlast tx_tuser[*] tx_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_network.level_key[1318]$_DFFE_PP_/CLK}] -min 0 [get_ports {tx_tdata[*] tx_tlast tx_tuser[*] tx_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_network.level_key[1318]$_DFFE_PP_/CLK}] -max 455 [get_ports tx_tready]
-set_input_delay -clock clk -reference_pin [get_pins {u_network.level_key[1318]$_DFFE_PP_/CLK}] -min 0 [get_ports tx_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_xbar.bank_ret_key[320]$_DFFE_PP_/CLK}] -max 455 [get_ports {tx_tdata[*] tx_tlast tx_tuser[*] tx_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_xbar.bank_ret_key[320]$_DFFE_PP_/CLK}] -min 0 [get_ports {tx_tdata[*] tx_tlast tx_tuser[*] tx_tvalid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_xbar.bank_ret_key[320]$_DFFE_PP_/CLK}] -max 455 [get_ports tx_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_xbar.bank_ret_key[320]$_DFFE_PP_/CLK}] -min 0 [get_ports tx_tready]
 
 # Ring
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[26]$_DFFE_PP_/CLK}] -max 2500 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[26]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[26]$_DFFE_PP_/CLK}] -max 2500 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_cfg.snap_packets[26]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.out_data[7]$_SDFF_PP0_/CLK}] -max 2500 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.out_data[7]$_SDFF_PP0_/CLK}] -min 0 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.out_data[7]$_SDFF_PP0_/CLK}] -max 2500 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.out_data[7]$_SDFF_PP0_/CLK}] -min 0 [get_ports ring_out_*]
 
 # RESETS
 # The zero input delay only gives rst_n its clock. The bound below sets the limit.
