@@ -2125,6 +2125,89 @@ module sortpack_tb;
     check_counters("after the first beats that waited");
   endtask
 
+  // FIRST BEAT BEHIND A ONE-BEAT VECTOR
+  // tx_tready is held low, so vector A, whose elements each lie on a page of their own, cannot finish. The one-beat
+  // vector C follows the end of A and takes the second slot. The first beat of vector E is presented gap idle cycles
+  // after C and must wait with host_tready low until A has left. Kinds of the end of A: 0 its last beat, 1 no last
+  // beat, C truncates A, 2 A is overlong and its discard ends with its last beat, 3 A is overlong and C ends its
+  // discard.
+  int direct_cases = 0;
+
+  task automatic behind_one_beat(input int kind, input int length, input int gap);
+    string endings[4] = '{"ends with its last beat", "is truncated by C", "is overlong, C follows its last beat",
+                          "is overlong, C ends its discard"};
+    beat_t later[$];
+    string what;
+    int opened_before;
+    int offered;
+    longint previous;
+    longint taken;
+    what = $sformatf("one-beat vector C in the second slot, A of %0d elements %s, E %0d cycles after C", length,
+                     endings[kind], gap);
+    opened_before = vectors_opened;
+    ready_mode = 3;
+    tx_tready = 1'b0;
+    gen_scattered(length);
+    push_vector(1'($urandom), 1'b1, kind == 0 || kind == 2);
+    gen_paged(1 + $urandom_range(1), 1, 16);
+    push_vector(1'($urandom));
+    offered = host_queue.size();
+    gen_paged(2 + $urandom_range(62), 2, 32);
+    push_vector(1'($urandom));
+    hold_back(offered, later);
+
+    // A's beats, then C's beat right behind the last one
+    previous = -2;
+    while (vectors_opened - opened_before < 2) begin
+      if (host_taken)
+        previous = cycle;
+      @(posedge clk);
+      #0.1;
+    end
+    taken = cycle;
+    if (kind == 0 && previous == taken - 1)
+      direct_cases++;
+
+    // E waits while A and C hold both slots. C is taken already, so the guard counts from its beat.
+    arm_guard(what);
+    guard_from = taken;
+    offer_at(taken + 1 + gap, later);
+    wait_cycles(150);
+    if (vectors_opened - opened_before != 2)
+      fail({what, ": the first beat of E was taken while A and C hold both slots"});
+    ready_guard = 1'b0;
+    ready_mode = 0;
+    wait_drained();
+    if (vectors_opened - opened_before != 3)
+      fail({"bench: ", what, ", E was not taken"});
+  endtask
+
+  task automatic test_second_slot();
+    int sizes[8] = '{169, 170, 193, 194, 217, 218, 241, 242};
+    new_pairs();
+    wait_drained();
+
+    // A ends with its last beat. At these sizes C's beat can directly follow the last beat of A, and at least half
+    // of the cases must show it.
+    direct_cases = 0;
+    foreach (sizes[i])
+      for (int gap = 1; gap <= 6; gap++)
+        behind_one_beat(0, sizes[i], gap);
+    if (direct_cases < 24)
+      fail($sformatf("bench: C's beat directly followed the last beat of A in only %0d of 48 cases", direct_cases));
+
+    // C truncates A
+    for (int gap = 1; gap <= 6; gap++)
+      behind_one_beat(1, 160 + $urandom_range(96), gap);
+
+    // end of an overlong discard
+    for (int gap = 1; gap <= 6; gap++) begin
+      behind_one_beat(2, 257 + $urandom_range(20), gap);
+      behind_one_beat(3, 257 + $urandom_range(20), gap);
+    end
+    check_counters("after the first beats behind a one-beat vector");
+  endtask
+
   // STATUS AFTER A CORE RESET
   // Two beats without a last beat, then the first beat of a three-element vector.
   task automatic push_truncating_pair();
@@ -2200,6 +2283,75 @@ module sortpack_tb;
     expect_register(8'd3, 32'h0, "STATUS after a core reset without an error");
   endtask
 
+  // COUNTER READS AFTER A RING RESET
+  // The bench's VECTORS, PACKETS and ELEMENTS at every ring_clk cycle, for the oldest value that a read may return.
+  // ELEMENTS counts closed vectors here, and the elements of an open vector only in the newest value.
+  int count_history[3][256];
+
+  always @(negedge ring_clk) begin
+    count_history[0][ring_cycle % 256] = count_vectors;
+    count_history[1][ring_cycle % 256] = count_packets;
+    count_history[2][ring_cycle % 256] = count_elements;
+  end
+
+  function automatic int count_now(input logic [7:0] number);
+    case (number)
+      8'd4: return count_vectors;
+      8'd5: return count_packets;
+      default: return count_elements + (sb_open ? sb_count : 0);
+    endcase
+  endfunction
+
+  // The core runs on while the ring is reset, and the read's first flit is taken at the given edge after ring_rst_n
+  // rises. It must return 0, or a count between the one 64 ring_clk cycles before that edge and the one now.
+  task automatic read_after_ring_reset(input int length, input int start_edge, input logic [7:0] number);
+    string names[3] = '{"VECTORS", "PACKETS", "ELEMENTS"};
+    int id;
+    longint first_flit;
+    int oldest;
+    int newest;
+    logic [31:0] value;
+    off_edge_ring();
+    ring_rst_n = 1'b0;
+    repeat (length) @(posedge ring_clk);
+    off_edge_ring();
+    ring_rst_n = 1'b1;
+    repeat (start_edge - 1) @(posedge ring_clk);
+    #0.1;
+    first_flit = ring_cycle + 1;
+    push_frame({2'd2, 1'b0, 5'b0, 8'd0}, {8'h0, number}, 32'h0, 1'b0, id);
+    wait_frame(id, value);
+    oldest = count_history[number - 8'd4][(first_flit - 64) % 256];
+    newest = count_now(number);
+    if (value !== 32'h0 && (value < 32'(oldest) || value > 32'(newest)))
+      fail($sformatf("%s read at edge %0d after a ring reset of %0d cycles gives %0d, expected 0 or %0d to %0d",
+                     names[number - 8'd4], start_edge, length, value, oldest, newest));
+  endtask
+
+  task automatic test_ring_reset_reads();
+    new_pairs();
+    ring_noise = 1'b0;
+    ready_mode = 0;
+
+    // defaults, which the ring resets leave as they are
+    write_config(8'd1, CTRL_DEFAULT);
+    write_config(8'd2, 32'h0);
+
+    // vectors of 256 elements at one beat a cycle, so that every count keeps moving
+    for (int length = 70; length <= 200; length += 10)
+      for (int start_edge = 3; start_edge <= 4; start_edge++)
+        for (int number = 4; number <= 6; number++) begin
+          while (host_queue.size() < 200) begin
+            gen_paged(256, 8, 128);
+            push_vector(1'($urandom));
+          end
+          repeat ($urandom_range(40)) @(negedge ring_clk);
+          read_after_ring_reset(length, start_edge, 8'(number));
+        end
+    wait_drained();
+    check_counters("after the counter reads behind ring resets");
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2217,7 +2369,10 @@ module sortpack_tb;
       "duplicates": test_duplicates();
       "backpressure": test_backpressure();
       "core_reset", "core_reset_ring_held": test_core_reset();
-      "ring_reset", "ring_reset_core_held": test_ring_reset();
+      "ring_reset", "ring_reset_core_held": begin
+        test_ring_reset();
+        test_ring_reset_reads();
+      end
       "config": test_config();
       "errors": begin
         test_errors();
@@ -2227,9 +2382,12 @@ module sortpack_tb;
         test_wake();
         test_held_first();
         test_ready_wait();
+        test_second_slot();
       end
       "status_reset": test_status_reset();
       "ready_wait": test_ready_wait();
+      "second_slot": test_second_slot();
+      "ring_reset_reads": test_ring_reset_reads();
       "directed": test_directed();
       "random": test_random();
       default: fail({"unknown test ", test_name});
