@@ -411,9 +411,9 @@ Findings of the review of the engine number
 Defects at the ports of releases 1.1 and 1.2
 --------------------------------------------
 
-Two defects were seen at the ports of both releases after release 1.2. Both
-were mended in the RTL of the base layout, which the ECO revision and the
-1.2 GHz grade are built from, and all three layouts were built again.
+Four defects were seen at the ports of both releases after release 1.2.
+Each was mended in the RTL of the base layout, which the ECO revision and
+the 1.2 GHz grade are built from, and all three layouts were built again.
 
 .. list-table::
    :header-rows: 1
@@ -433,8 +433,9 @@ were mended in the RTL of the base layout, which the ECO revision and the
        left the vector reading as open.
      - serious
      - While such a beat waits in the pin register or the buffer, ready
-       requires ``CTRL.enable`` and a free slot, as with no vector open.
-       The beat directly behind a last beat is still taken and held.
+       requires ``CTRL.enable`` and a free slot, as with no vector open
+       (the slot is counted as D3 gives). The beat directly behind a last
+       beat is still taken and held.
      - bench run ``test=wake,seed=10`` (123 cases, fails on the unmended
        RTL)
    * - D2
@@ -448,3 +449,28 @@ were mended in the RTL of the base layout, which the ECO revision and the
      - bench run ``test=errors,seed=9`` (truncated vectors 0, 20 and 40
        cycles after a core reset fail on the unmended RTL; the overlong
        cases end after the first snapshot and pass on both)
+   * - D3
+     - With one vector holding a slot and unable to finish, a one-beat
+       vector taken directly behind its last beat waited undecoded for the
+       other slot, and the first beat of a third vector was taken 4 to 9
+       cycles later. Ready counted that slot as free because only a start
+       claims a slot.
+     - serious
+     - Every first beat that waits undecoded in the pin register or the
+       buffer counts against the free slots. Ready allows a further first
+       beat only while more slots are free and unclaimed than such beats
+       wait.
+     - bench run ``test=wake,seed=10`` (66 cases, fails on the RTL before
+       the mend)
+   * - D4
+     - A counter read whose first flit came at the third or fourth
+       ``ring_clk`` edge after a ring reset of 70 to 200 cycles returned a
+       count from before the reset. The ring reset cleared the ring side's
+       copy of the snapshot toggle while the core's toggle kept its value,
+       so the ring side took the values held from before its reset.
+     - serious
+     - The core clears its snapshot toggle while it sees the ring reset, so
+       the first snapshot after a ring reset is one that the core loads
+       after it.
+     - bench run ``test=ring_reset_core_held,seed=7`` (84 reads, fails on
+       the RTL before the mend)
