@@ -106,3 +106,11 @@ mend_signoff_eco,2026-12-22,5ba59e5,signoff,74.8,0.0,12.5,-,0,11691.9,71431,"mak
 mend_signoff_base,2026-12-22,5ba59e5,signoff,74.7,0.0,12.5,-,0,11669.3,71248,"make signoff-one SIGNOFF_FLAGS=--record (layout of 63be7ea): SIGNOFF PASS sortpack, 29 checks (faults 10 of 10, mutants 2 of 2); IR 2.54% VDD, 2.22% VSS; power 112.6 mW; own checks: check-dft, check-refill (4 cycles), check-power (3.03%) passed, check-views failed 4 sessions with sign-off's parasitics (hold at SS 2.45 ps, setup 2.48 and 1.08 ps over the 1 ps tolerance); report-paths agrees with sign-off"
 mend_signoff_grade,2026-12-23,5ba59e5,signoff,34.9,0.0,16.1,-,0,11898.6,74365,"make GRADE=1200 signoff-one SIGNOFF_FLAGS=--record (layout of 63be7ea): SIGNOFF PASS sortpack_1200, 31 checks (frozen, faults 10 of 10), the grade's first; IR 2.05% VDD, 1.79% VSS; power 123.0 mW; own checks: check-dft, check-refill (4 cycles), check-power (2.71%) and check-views (within 0.18 ps) passed"
 ci_mend_final,2026-12-23,fa4d261,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 8 threads, nothing heavy beside it: 10 passed in 616 s"
+snap_tests,2026-12-23,2c88526,bench,-,-,-,-,-,-,-,"signoff --only design,bench: wake seed 10 (test_second_slot, 66 cases) and ring_reset_core_held seed 7 (test_ring_reset_reads, 84 reads) fail on the RTL of 848a4ba and pass on 02255fd; the other ten runs pass on both; vector_cycles 538.8, scattered_cycles 538"
+snap_eco_stop,2026-12-23,02255fd,eco,-,-,-,-,-,-,-,"ECO step on the new base layout stopped: chain 3 had to give 4 flops to chain 2 and no end pairing on one branch could take them without an inverting scan-out cut; seen in the working tree with the RTL that 02255fd commits; the step's mend (runs in parts, entry ahead of the receiver's last flop) was committed first, at e5e8ead"
+snap_base_final,2026-12-23,4a5eec6,6_final,31.5,0.0,11.6,-,0,11739.3,72051,"base layout from the RTL of 02255fd, empty floorplan, committed settings, in the clean checkout of make signoff (both layouts in 209 s); the layout's own extraction"
+snap_eco_final,2026-12-23,4a5eec6,6_final,31.5,0.0,11.5,-,0,11762.9,72252,"ECO step on the base layout: 213 cells added (20 flops, 156 cone cells, 50 repair), 12 removed, 0 moved, 445 nets routed again, largest legalization move 37.4 um; chain balance 3 head to 2 inner, 4 flops"
+snap_grade_final,2026-12-23,4a5eec6,6_final,5.1,0.0,16.9,-,0,11923.0,74763,"1.2 GHz grade from the RTL of 02255fd with the settings of the closure's last run; clock IR step moved 185 tree buffers, 9.9 um on average"
+snap_signoff_base,2026-12-23,4a5eec6,signoff,33.2,0.0,11.6,-,0,11739.3,72051,"make signoff SIGNOFF_FLAGS=--record THREADS=12 from a clean checkout, base lane: SIGNOFF PASS sortpack, 28 passed (lock and record not applicable in the clone); IR 2.45% VDD, 1.87% VSS; power 112.8 mW; own checks check-power (2.60%), check-dft, check-refill (4 cycles), check-views (within 0.57 ps) and report-paths passed"
+snap_signoff_eco,2026-12-23,4a5eec6,signoff,32.9,0.0,11.5,-,0,11762.9,72252,"same run, base lane after the base: SIGNOFF PASS sortpack_engine, 30 passed (frozen 10 of 10, goals 5 of 5 with 213 cells added, 0 moved, 497 nets rerouted); IR 2.42% VDD, 1.84% VSS; power 111.9 mW; own checks check-power (2.63%), check-dft, check-refill, check-views (within 0.50 ps) and report-paths passed"
+snap_signoff_grade,2026-12-23,4a5eec6,signoff,20.1,0.0,16.1,-,0,11923.0,74763,"same run, grade lane: SIGNOFF PASS sortpack_1200, 30 passed (frozen 7 of 7); release bars +17 and +12 ps cleared; IR 1.84% VDD, 1.88% VSS; power 122.4 mW; own checks check-power (2.63%), check-dft, check-refill, check-views (within 0.50 ps) and report-paths passed; whole make signoff exit 0 in 7275 s"
