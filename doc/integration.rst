@@ -72,43 +72,43 @@ same place. Its hand-off views are in ``views_1200/``. For the chip:
 * Power rises with the clock. Each macro is taken at 2.75 mW for IR drop,
   its 2.5 mW at 1.1 GHz scaled with the access rate.
 
-.. list-table:: Figures of the 1.2 GHz grade, layout of commit 63be7ea
+.. list-table:: Figures of the 1.2 GHz grade, layout of 4a5eec6
    :header-rows: 1
 
    * - figure
      - value
      - from
    * - setup at SS, hold at FF
-     - +34.9 ps, +16.1 ps
-     - grade sign-off (``--record``), commit 5ba59e5
+     - +20.1 ps, +16.1 ps
+     - whole sign-off (``--record``) from a clean checkout of 4a5eec6
    * - ``clk`` insertion delay at SS, at FF
-     - 187.0 to 365.5 ps, 103.7 to 228.6 ps
-     - final report, commit 63be7ea
+     - 201.4 to 392.2 ps, 108.3 to 236.7 ps
+     - final report, layout of 4a5eec6
    * - ``ring_clk`` insertion delay at SS
-     - 91.8 to 110.1 ps
-     - final report, commit 63be7ea
+     - 82.7 to 100.0 ps
+     - final report, layout of 4a5eec6
    * - static IR drop from the M9 straps, 2.75 mW a macro
-     - 2.05% VDD, 1.79% VSS (limit 3%)
-     - grade sign-off (``--record``), commit 5ba59e5
+     - 1.84% VDD, 1.88% VSS (limit 3%)
+     - whole sign-off (``--record``) from a clean checkout of 4a5eec6
    * - power at TT, ``test=workload`` at 833 ps
-     - 123.0 mW
-     - grade sign-off (``--record``), commit 5ba59e5
+     - 122.4 mW
+     - whole sign-off (``--record``) from a clean checkout of 4a5eec6
    * - standard-cell power at TT in the full-load and idle windows at 833 ps
-     - 38.62 mW and 1.048 mW, macros left out (47.8 mW and 2.1 mW in the same
+     - 37.90 mW and 0.997 mW, macros left out (47.8 mW and 2.1 mW in the same
        windows)
      - ``make GRADE=1200 check-power`` on the routed netlist, layout of
-       63be7ea
+       4a5eec6
    * - idle over full-load standard-cell power at TT
-     - 2.71% (limit 18%)
-     - ``make GRADE=1200 check-power``, layout of 63be7ea
+     - 2.63% (limit 18%)
+     - ``make GRADE=1200 check-power``, layout of 4a5eec6
 
 Block figures
 -------------
 
 Every figure below names the run that made it. All of them come from the
-base layout of commit 63be7ea, built from the mended RTL, which its whole
-sign-off with ``--record`` signed off at commit 5ba59e5 (run record
-"Host-port ready and STATUS mends: three layouts built again").
+base layout of 4a5eec6, built from the RTL of 02255fd, which its whole
+sign-off with ``--record`` from a clean checkout of 4a5eec6 signed off (run
+record "First-beat and ring-snapshot mends: three layouts built again").
 
 .. list-table::
    :header-rows: 1
@@ -118,52 +118,53 @@ sign-off with ``--record`` signed off at commit 5ba59e5 (run record
      - from
    * - die
      - 253.125 x 168.750 um
-     - floorplan report, commit 63be7ea
+     - floorplan report, layout of 4a5eec6
    * - core
      - 240.138 x 155.790 um, lower left corner at (6.48, 6.48) um
-     - floorplan report, commit 63be7ea
+     - floorplan report, layout of 4a5eec6
    * - setup at SS, hold at FF
-     - +74.7 ps, +12.5 ps
-     - whole sign-off, commit 5ba59e5
+     - +33.2 ps, +11.6 ps
+     - whole sign-off (``--record``) from a clean checkout of 4a5eec6
    * - setup at SS, hold at FF, with the layout's own extraction
-     - +65.8 ps, +11.2 ps
-     - final report, commit 63be7ea
+     - +31.5 ps, +11.6 ps
+     - final report, layout of 4a5eec6
    * - ``clk`` insertion delay at SS
-     - 215.6 to 362.7 ps
-     - final report, commit 63be7ea
+     - 201.7 to 329.9 ps
+     - final report, layout of 4a5eec6
    * - ``clk`` insertion delay at FF
-     - 116.6 to 217.9 ps
-     - final report, commit 63be7ea
+     - 108.3 to 199.6 ps
+     - final report, layout of 4a5eec6
    * - ``ring_clk`` insertion delay at SS, at FF
-     - 86.0 to 104.8 ps, 48.4 to 58.7 ps
-     - final report, commit 63be7ea
+     - 81.5 to 99.2 ps, 44.7 to 54.8 ps
+     - final report, layout of 4a5eec6
    * - mean ``clk`` and ``ring_clk`` arrival at the registers, at SS
-     - 307.3 ps, 93.8 ps
-     - whole sign-off, commit 5ba59e5
+     - 286.4 ps, 88.9 ps
+     - whole sign-off (``--record``) from a clean checkout of 4a5eec6
    * - static IR drop from the M9 straps
-     - 2.54% VDD, 2.22% VSS (limit 3%)
-     - whole sign-off, commit 5ba59e5
+     - 2.45% VDD, 1.87% VSS (limit 3%)
+     - whole sign-off (``--record``) from a clean checkout of 4a5eec6
    * - power at TT, ``test=workload``
-     - 112.6 mW, 81.7 mW of it in the macros
-     - whole sign-off, commit 5ba59e5
+     - 112.8 mW, 81.7 mW of it in the macros
+     - whole sign-off (``--record``) from a clean checkout of 4a5eec6
    * - power at TT in the full-load and idle windows, and the supply
        current at 0.7 V
-     - 78.2 mW (112 mA) and 3.10 mW (4.4 mA), of which the macros 44.0 mW
+     - 78.5 mW (112 mA) and 2.96 mW (4.2 mA), of which the macros 44.0 mW
        and 2.1 mW
-     - ``make check-power`` on the routed netlist, layout of 63be7ea
+     - ``make check-power`` on the routed netlist, layout of 4a5eec6
    * - idle over full-load standard-cell power at TT
-     - 3.03% (limit 18%)
-     - ``make check-power`` on the routed netlist, layout of 63be7ea
+     - 2.60% (limit 18%)
+     - ``make check-power`` on the routed netlist, layout of 4a5eec6
 
 An insertion delay is the range of clock arrival over the sinks at the
 rising edge, with the late derate on the latest and the early derate on the
 earliest. The earliest ``clk`` sinks are SRAM clock pins, which are clocked
-about 40 ps ahead of the registers that launch into them. Sign-off takes
+39.9 to 61.1 ps ahead of the registers that launch into them at SS (tree
+step report, base layout of 4a5eec6). Sign-off takes
 the macros' power only from their Liberty views and its configuration, and
 the activity from a simulation without cell delays, so the power and the
-IR drop are estimates. The layout's own extraction reads setup about 9 ps
-worse than the sign-off's (+65.8 against +74.7 ps), and the hand-off SPEF is that extraction (see
-Views).
+IR drop are estimates. The layout's own extraction reads setup about 2 ps
+worse than the sign-off's (+31.5 against +33.2 ps), and the hand-off SPEF is
+that extraction (see Views).
 
 Views
 -----
@@ -224,8 +225,9 @@ parasitics and Liberty. ``make views`` extracts the final DEF as sign-off
 does and times each mode and corner in a session of its own. Sign-off picks
 the register nearest the mean in each corner's session, and the hand-off
 files name the one whose larger distance from the mean at SS and FF is the
-smallest (0.05 ps on the ECO revision's layout of commit 63be7ea). They state their units (ps,
-fF), which are those of the kit's Liberty, and set every clock propagated.
+smallest (at most 0.03 ps on the ECO revision's layout of 4a5eec6). They
+state their units (ps, fF), which are those of the kit's Liberty, and set
+every clock propagated.
 
 ``make check-views`` reads the views back. Each SDC file is read in a clean
 timer session with the hand-off netlist and the kit's and macros' Liberty
@@ -242,8 +244,9 @@ ports and compared with the flat sign-off (see Port timing). ``make
 check-views-fault`` shows the SDC readback, the model check and the pin check
 failing on a renamed port, a budget that the block can't meet, a model with
 one hold arc 5 ps kinder than the block and a moved pin. On the base layout
-of commit 63be7ea against its whole sign-off at 5ba59e5 (run record
-"Host-port ready and STATUS mends: three layouts built again"), it gave:
+of 4a5eec6 against its whole sign-off (``--record``) from a clean checkout
+of 4a5eec6 (run record "First-beat and ring-snapshot mends: three layouts
+built again"), it gave:
 
 .. list-table::
    :header-rows: 1
@@ -254,43 +257,36 @@ of commit 63be7ea against its whole sign-off at 5ba59e5 (run record
      - setup, hold with the hand-off SPEF
      - sign-off's setup, hold
    * - ``func``, SS
-     - +74.66 ps
-     - +29.50 ps
-     - +67.23 ps, +34.84 ps
-     - +74.66 ps, +31.95 ps
+     - +32.96 ps
+     - +36.64 ps
+     - +32.57 ps, +37.41 ps
+     - +33.19 ps, +36.76 ps
    * - ``func``, FF
-     - +228.81 ps
-     - +12.51 ps
-     - +226.33 ps, +12.94 ps
-     - +229.89 ps, +12.51 ps
+     - +211.86 ps
+     - +11.59 ps
+     - +211.48 ps, +11.92 ps
+     - +211.29 ps, +11.59 ps
    * - ``shift``, SS
-     - +6614.35 ps
-     - +29.50 ps
-     - +6610.91 ps, +34.84 ps
-     - +6611.87 ps, +31.95 ps
+     - +6627.26 ps
+     - +36.64 ps
+     - +6615.08 ps, +37.41 ps
+     - +6627.21 ps, +36.76 ps
    * - ``shift``, FF
-     - +6797.03 ps
-     - +12.51 ps
-     - +6795.59 ps, +12.51 ps
-     - +6795.95 ps, +12.51 ps
+     - +6810.11 ps
+     - +11.59 ps
+     - +6804.86 ps, +11.92 ps
+     - +6810.04 ps, +11.59 ps
 
 Every object pattern matched (102 in ``func``, 98 in ``shift``) and
 check_setup was clean in all eight sessions. With the sign-off's extraction
-four of the readbacks lie more than the check's 1 ps from sign-off: hold at
-SS 2.45 ps lower, setup at SS in ``shift`` 2.48 ps higher and setup at FF
-1.08 ps off in both modes, so ``make check-views`` fails on this layout.
-The hand-off SDC names one reference register for each clock in every
-corner, while sign-off picks the register nearest the mean in each session,
-and at SS its pick shares a clock gate with the transmit stage's registers
-that capture ``tx_tready`` (run record above). A chip-level run on the
-hand-off SDC is therefore up to 2.5 ps more pessimistic for hold at SS than
-the block's sign-off. The hand-off SPEF reads setup 7.4 ps worse than the
-sign-off's extraction at SS in ``func`` and 3.6 ps worse at FF, and hold up
-to 2.9 ps better, so a chip-level run on the hand-off views is that much
-pessimistic for setup and kinder for hold. hold. The LEF's 580 signal pins agree with the final DEF in name, layer,
-edge and centre, and its supply pins are VDD and VSS. The layout tool reads
-the LEF as a block of 253.125 x 168.750 um with 582 pins, and the three
-models beside it.
+every readback lies within 0.6 ps of sign-off, inside the check's 1 ps. The
+hand-off SPEF reads setup 0.6 ps lower than sign-off at SS and 0.2 ps higher
+at FF in ``func``, 12.1 ps and 5.2 ps lower in ``shift``, and hold up to
+0.65 ps higher, so a chip-level run on the hand-off views differs from the
+block's sign-off by that much. The LEF's 580 signal pins agree with the
+final DEF in name, layer, edge and centre, and its supply pins are VDD and
+VSS. The layout tool reads the LEF as a block of 253.125 x 168.750 um with
+582 pins, and the three models beside it.
 
 Pins
 ----
@@ -323,7 +319,7 @@ A neighbour that keeps the same bit order along its facing edge avoids
 crossings in the channel between the blocks. The full order of both ports,
 with port, edge, layer and centre of every pin, is in ``views/pin_order.csv``,
 which ``scripts/pin_order.py`` (``make pin-order``) writes from the final DEF.
-The rows below summarize it for the layout of commit 63be7ea. Coordinates
+The rows below summarize it for the layout of 4a5eec6. Coordinates
 are pin centres in um from the die's lower left corner.
 
 .. list-table:: Pin rows
@@ -437,10 +433,10 @@ slack than the flat sign-off of any port group at SS, TT or FF.
 The worst slack left inside the block with these budgets is given below, as
 the models show it and as the flat sign-off measured it. The models are
 timed by ``make check-views`` with the budgets counted from the sign-off's
-mean clock arrival (307.3 ps for ``clk`` and 93.8 ps for ``ring_clk`` at SS,
-183.1 ps and 52.9 ps at FF). The figures come from ``make views`` and ``make
-check-views-models`` on the base layout of commit 63be7ea against its whole
-sign-off at 5ba59e5. The 32 reserved
+mean clock arrival (286.4 ps for ``clk`` and 88.9 ps for ``ring_clk`` at SS,
+171.6 ps and 49.0 ps at FF). The figures come from ``make views`` and ``make
+check-views-models`` on the base layout of 4a5eec6 against its whole
+sign-off (``--record``) from a clean checkout of 4a5eec6. The 32 reserved
 host inputs have no arc, and ``scan_en`` and ``scan_mode`` none in
 ``func``.
 
@@ -453,49 +449,49 @@ host inputs have no arc, and ``scan_en`` and ``scan_mode`` none in
      - setup at FF
      - hold at FF
    * - host inputs
-     - 175.4 / 175.4
-     - 53.6 / 53.6
+     - 175.5 / 175.5
+     - 58.5 / 58.5
      - 352.1 / 352.1
-     - 19.1 / 19.1
+     - 14.1 / 14.1
    * - ``host_tready``
-     - 182.4 / 207.2
-     - 204.9 / 229.7
-     - 338.9 / 352.6
-     - 117.7 / 131.4
+     - 162.1 / 187.8
+     - 213.6 / 239.2
+     - 327.4 / 341.9
+     - 118.0 / 132.4
    * - transmit outputs
-     - 74.3 / 99.1
-     - 87.8 / 112.6
-     - 223.8 / 237.5
-     - 43.3 / 57.0
+     - 107.6 / 133.2
+     - 69.4 / 95.1
+     - 233.6 / 248.0
+     - 30.3 / 44.7
    * - ``tx_tready``
-     - 81.4 / 81.4
-     - 31.9 / 31.9
-     - 229.9 / 229.9
-     - 17.9 / 17.9
+     - 33.2 / 33.2
+     - 65.9 / 65.9
+     - 211.3 / 211.3
+     - 33.7 / 33.7
    * - ``ring_in_*``
-     - 1779.5 / 1779.5
-     - 38.7 / 38.7
-     - 2140.1 / 2140.1
-     - 13.1 / 13.1
+     - 1786.5 / 1786.5
+     - 36.8 / 36.8
+     - 2145.7 / 2145.7
+     - 11.6 / 11.6
    * - ``ring_out_*``
-     - 2125.0 / 2133.2
-     - 116.7 / 124.9
-     - 2306.3 / 2310.5
-     - 50.0 / 54.1
+     - 1986.1 / 1993.8
+     - 120.4 / 128.1
+     - 2232.8 / 2236.8
+     - 51.3 / 55.2
    * - ``scan_in``
-     - 340.8 / 340.8
-     - 65.8 / 65.8
-     - 476.8 / 476.8
-     - 21.7 / 21.7
+     - 285.5 / 285.5
+     - 61.8 / 61.8
+     - 458.2 / 458.2
+     - 16.3 / 16.3
    * - ``scan_out``
-     - 226.1 / 250.9
-     - 104.0 / 128.8
-     - 421.2 / 435.0
-     - 41.4 / 55.1
+     - 241.4 / 267.1
+     - 112.1 / 137.8
+     - 437.9 / 452.4
+     - 50.5 / 65.0
 
 At the inputs the models equal the flat sign-off. At the outputs they read
-less by the reference register's offset from the mean, 24.8 ps for ``clk``
-and 8.2 ps for ``ring_clk`` at SS and 13.7 ps and 4.2 ps at FF. The TT
+less by the reference register's offset from the mean, 25.7 ps for ``clk``
+and 7.7 ps for ``ring_clk`` at SS and 14.5 ps and 3.9 ps at FF. The TT
 model is built and checked the same way and meets every budget as well. The
 chip can take the models' figures as they are.
 
@@ -511,7 +507,7 @@ The hand-off SDC files keep the same 20 with the comments that give their
 reasons. A bound is a ``set_max_delay -ignore_clock_latency``, counted from
 the clock source. The crossing schemes are those of the crossings check,
 listed in the sign-off configuration, which found 156 crossings on the base
-layout of 63be7ea and 157 on its ECO revision, each under its listed scheme,
+layout of 4a5eec6 and 157 on its ECO revision, each under its listed scheme,
 in ``func`` (the check does not search ``shift``).
 
 .. list-table::
@@ -574,7 +570,7 @@ in ``func`` (the check does not search ``shift``).
        that it qualifies, bounded by one ``clk`` period so that the bits
        land before the capture opens
      - crossing schemes ``synchroniser`` (the toggles) and ``qualified``
-       (the snapshot, 128 crossings); the testbench's snapshot reads
+       (the snapshot, 130 crossings); the testbench's snapshot reads
    * - ``func``
      - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]``
      - hold checks of the same paths
@@ -695,8 +691,8 @@ odd length inverts from ``scan_in`` to ``scan_out``: chains 2 to 7 in
 release 1.2, and chains 1, 2 and 4 to 7 in release 1.1. The tree step reorders each chain by clock leaf but keeps its
 length, branches and first and last flop, so the chain report of the tree
 step (``scan_chains_cts.txt``) gives the order of the routed netlist.
-Lengths are from the chain reports of the layouts of commit 63be7ea, 16,320
-scan flops in all in the base layout and 16,340 after the ECO step. The ECO step
+Lengths are from the chain reports of the layouts of 4a5eec6, 16,320 scan
+flops in all in the base layout and 16,340 after the ECO step. The ECO step
 inserts each new flop next to a flop of its own clock leaf and moves flops
 between the ends of neighbouring chains of one branch to keep the chains
 equal. In ``shift`` the tester drives
