@@ -114,7 +114,7 @@ removes (c941c60).
 
    * - figure
      - layout of 63be7ea
-     - layout of 2c88526
+     - layout of 4a5eec6
    * - cells added (flops, cone cells and repair cells made)
      - 195 (20, 159, 32)
      - 213 (20, 156, 50)

@@ -115,3 +115,4 @@ snap_signoff_base,2026-12-23,4a5eec6,signoff,33.2,0.0,11.6,-,0,11739.3,72051,"ma
 snap_signoff_eco,2026-12-23,4a5eec6,signoff,32.9,0.0,11.5,-,0,11762.9,72252,"same run, base lane after the base: SIGNOFF PASS sortpack_engine, 30 passed (frozen 10 of 10, goals 5 of 5 with 213 cells added, 0 moved, 497 nets rerouted); IR 2.42% VDD, 1.84% VSS; power 111.9 mW; own checks check-power (2.63%), check-dft, check-refill, check-views (within 0.50 ps) and report-paths passed"
 snap_signoff_grade,2026-12-23,4a5eec6,signoff,20.1,0.0,16.1,-,0,11923.0,74763,"same run, grade lane: SIGNOFF PASS sortpack_1200, 30 passed (frozen 7 of 7); release bars +17 and +12 ps cleared; IR 1.84% VDD, 1.88% VSS; power 122.4 mW; own checks check-power (2.63%), check-dft, check-refill, check-views (within 0.50 ps) and report-paths passed; whole make signoff exit 0 in 7275 s"
 ci_snap,2026-12-23,4a5eec6,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 8 threads, nothing heavy beside it: 10 passed in 665 s"
+ci_snap_docs,2026-12-23,648c863,ci,-,-,-,-,-,-,-,"make ci by .ci/run from a clean clone with an empty environment and 8 threads after the record and documents were committed: 10 passed in 704 s"
